@@ -323,7 +323,11 @@ Event word
 A word with the marker set carries no event, and its other fields are ignored.
 
 A link can be offered one word in every cycle. ``evtN_ready`` is registered and
-may be 1 before ``evtN_valid`` rises. A lane takes an offered word into its
+may be 1 before ``evtN_valid`` rises. It is 0 while ``CTRL.RUN`` is 0, during
+the clear after a core reset and during MBIST, and falls within one cycle when
+admission stops for one of these reasons. A lane's ingress holds up to two
+words, so after its frame marker it can take one or two more words, which wait
+there until the frame has drained. A lane takes an offered word into its
 ingress register and admits it into the pipeline when all of these hold:
 ``CTRL.RUN`` is 1, no clear or MBIST is in progress, the lane is not holding for
 a frame boundary, no table access takes the cycle, and the lane's output queue
@@ -642,7 +646,7 @@ The sequence is:
 
 1. A start is refused, with ``MBIST_REFUSED`` set, if a drain is running or a
    marker is pending at the top.
-2. Otherwise ``MBIST_BUSY`` rises and admission stops in every lane. From here
+2. Otherwise, and once the clear after a core reset has ended, ``MBIST_BUSY`` rises and admission stops in every lane. From here
    table accesses complete with ``apb_pslverr``.
 3. When every lane and every queue and bank pipeline is empty, the start is
    refused after all, and admission resumes, if a marker reached the top
@@ -654,7 +658,10 @@ The sequence is:
    falls and table accesses are served again.
 
 Each memory holds zero after MBIST, so the tables must be reloaded and
-``CTRL.RUN`` set before events are admitted. ``MBIST_DONE`` and
+``CTRL.RUN`` set before events are admitted. The counts of a frame in progress
+are lost as well, so MBIST should be run between runs, with ``CTRL.RUN`` at 0,
+and a frame that was in progress must be discarded. The configuration
+registers, counters and ``TABLE_SEL`` keep their values. ``MBIST_DONE`` and
 ``MBIST_REFUSED`` are cleared by the next start. A frame marker offered during
 MBIST waits at its link.
 

@@ -1,0 +1,172 @@
+Nashira-HIB design review
+=========================
+
+Before design work, the plan was reviewed by reviewers who had no part in it.
+They worked concrete cases through it step by step and reported only faults
+that they could show with a failing case. A second review of the plan, made the
+same way, added S1 to S5. Every fault below is fixed in the design as built,
+and the last column names the run that covers it. Layout runs marked as not yet
+run belong to the first full layout pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A read-modify-write reads voxel X at edge n and writes it at n+2. A hit
+       on X in cycle n no longer finds X queued, makes a new entry and reads X
+       at n+2, the edge on which port B writes it, so an increment is lost.
+     - serious
+     - X stays pending until the edge that writes it. Later hits fold into its
+       queue entry, or into the increment in flight up to its add cycle. The
+       crossbar folds same-cycle hits from two lanes, and no address is read on
+       the edge that writes it.
+     - Murphi model ``model/bank_pipeline.m``. Bench run ``+test=fold`` (one
+       voxel hit 1, 2 and 3 cycles apart, and the sequences X, X and X, W, X).
+       Bench run ``+test=workload`` checked against the reference model.
+   * - R2
+     - The banks hold random data after power-up, and the cut frame's counts
+       after a core reset in mid-frame, which the next drain adds to the new
+       frame. A reset during a drain leaves the rest of that frame in the banks.
+     - serious
+     - After every core reset, frame control writes zero to all 512 words of the
+       eight banks in parallel through port B, with admission stopped. A drain
+       cut short ends without ``ro_last`` and the DMA neighbor discards that
+       frame.
+     - Bench runs from a random start state. Bench run ``+test=resets`` (core
+       reset mid-frame and mid-drain).
+   * - R3
+     - An MBIST start under traffic lets table reads and bank read-modify-writes
+       cross the BIST enable edge, which the macros forbid. A start during a
+       drain streams March data to the DMA neighbor, and at the end an event
+       waiting at a link reads a table in the cycle after the enable falls.
+     - serious
+     - A start is refused while a drain runs or a marker is pending. Otherwise
+       admission stops, the pipelines empty, one idle cycle passes and the BIST
+       enables rise. The exit takes the same steps in reverse.
+     - Bench run ``+test=mbist`` (start under full traffic, during a drain, and
+       with ``evtN_valid`` held high at the end).
+   * - R4
+     - The event links leave 2.8 ns inside the block after 5.65 ns and the
+       uncertainty. Counted from the clock port, the insertion of about 2 ns to
+       the ingress registers of ``u_lane3`` leaves almost nothing, and the
+       lane's own sign-off cannot see it.
+     - serious
+     - Budgets count from the mean clock arrival at the port registers. The
+       top's tree brings its own registers to the lanes' internal arrival, and
+       the lanes' ``evt_*`` budgets are 5.65 ns plus the top's path from port to
+       lane pin.
+     - Sign-off clocks and sdc checks at both levels, and flat timing over all
+       four lanes. Not yet run.
+   * - R5
+     - TopMetal1 runs north-south and the TopMetal2 straps did too, so only
+       Metal5, about seven times as resistive, spread the three tap columns'
+       current east-west. At about 190 mW the drop at a lane's west end could
+       use the lane's whole share.
+     - serious
+     - TopMetal2 tap rails along the north and south core edges join every tap
+       to every strap, with TopMetal1 jogs where a strap passes under the other
+       net's rail.
+     - Combined IR drop over the top and the lanes, and the sign-off ir check at
+       both levels. Not yet run.
+   * - R6
+     - ``evt_ready`` is registered and still high in the cycle after a marker is
+       taken, so the next event enters behind the marker and is binned into the
+       old frame.
+     - moderate
+     - The frame boundary is at admission from the ingress register, which holds
+       that word until the lanes resume.
+     - Bench run ``+test=frames`` (a marker followed at once by events on every
+       lane, checked against the reference model's per-frame images).
+   * - R7
+     - A table read finds no free SRAM cycle while its lane admits an event
+       every cycle. It waits forever, or takes the port from an event, which
+       then gets the wrong crystal.
+     - moderate
+     - A table read refuses one admission and uses that cycle, as a write does.
+     - Bench run ``+test=tables`` (read-back of every copy under full traffic).
+   * - R8
+     - A word is cleared once read and at least three reads are in flight. When
+       ``ro_ready`` falls the reads already issued have nowhere to go, and their
+       counts are lost.
+     - moderate
+     - A readout FIFO of at least four beats, and the drain issues a read only
+       when the FIFO has room for every read in flight.
+     - Bench run ``+test=readout`` (random ``ro_ready`` with long stalls during
+       the drain).
+   * - R9
+     - A lane holds about 2,900 flops, so two chains would hold about 1,450
+       each, over the limit of about 1,000.
+     - moderate
+     - Four chains per lane on ``scan_in[3:0]`` and ``scan_out[3:0]``.
+     - Scan target script and the shift simulation through every chain. Not yet
+       run.
+   * - R10
+     - With 8 ns of input delay on the lane's ``rst_n``, about 1.2 ns remains to
+       bring the reset to about 3,000 pins across 1,600 um, which takes about
+       1.45 ns.
+     - moderate
+     - Each lane releases ``rst_n`` through a reset synchronizer of its own at
+       its east end, bypassed while ``scan_mode`` is 1.
+     - Sign-off crossings check (reset scheme) and the recovery and removal
+       slack at both levels. Not yet run.
+   * - R11
+     - The core loads the read data register and raises the acknowledge. A core
+       reset just before the APB side captures that register clears it
+       mid-capture, and the transfer ends with bad data and no error. An APB
+       reset during a write does the same to the write data.
+     - moderate
+     - The handshake's data registers have no reset, so a reset of one side
+       changes only the request or the acknowledge.
+     - Bench run ``+test=apb_resets`` (each reset asserted in each cycle of an
+       APB transfer, then a transfer in the first cycle after release).
+   * - S1
+     - A core reset after some lanes have sent a frame's marker and before the
+       others have clears the barrier. The late lanes' markers then close the
+       first frame after reset, and the lanes stay one frame apart for good.
+     - serious
+     - ``CTRL.RUN`` is 0 after every core reset. The coincidence processor
+       restarts all four links at the start of one frame, and software confirms
+       this by setting ``RUN``.
+     - Bench run ``+test=resets`` (core reset between the lanes' markers, links
+       restarted, ``RUN`` set, frames checked against the reference model).
+   * - S2
+     - The start check sees only markers at the top. A marker admitted just
+       before the start is still inside its lane, reaches the top after the BIST
+       enables have risen, and the drain then reads banks under BIST.
+     - serious
+     - MBIST enters only after every lane reports idle and the top is empty, and
+       the start is refused after all if a marker reached the top meanwhile.
+     - Bench run ``+test=mbist`` (start in each cycle from a marker's admission
+       to its arrival at the top).
+   * - S3
+     - Lanes admit events before the crystal tables have been loaded, after
+       power-up and after MBIST, and bin them through random or zeroed
+       positions.
+     - serious
+     - Admission needs ``CTRL.RUN``, which is 0 after every core reset and after
+       MBIST. Software sets it after reloading the tables.
+     - Bench runs ``+test=resets`` and ``+test=mbist`` (events offered before
+       ``RUN`` is set are not admitted).
+   * - S4
+     - An asynchronous core reset during a table write can corrupt the word
+       being written, and nothing tells software which word to reload.
+     - moderate
+     - Every core reset invalidates the tables, and software reloads all of them
+       before setting ``RUN``.
+     - Bench run ``+test=resets`` (core reset in each cycle of a table write,
+       tables reloaded, images checked).
+   * - S5
+     - APB table accesses are not excluded while MBIST enters, runs and leaves,
+       so an access can reach an SRAM under BIST or in the cycle around a BIST
+       enable edge.
+     - moderate
+     - From the MBIST start until one cycle after its end, table accesses
+       complete with ``apb_pslverr`` and touch no SRAM.
+     - Bench run ``+test=mbist`` (a table access in each phase, expecting the
+       error and a passing result).

@@ -1,0 +1,10 @@
+Nashira-HIB
+===========
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   design_review
+   integration

@@ -1,0 +1,694 @@
+Nashira-HIB design specification
+================================
+
+Nashira-HIB is the time-of-flight histo-image binner of the PET acquisition
+chip, built in IHP SG13G2 for 115 MHz at the slow corner. Four identical lane
+partitions take one coincidence stream each and turn every event into an
+increment of one voxel of a 16 x 16 x 16 image, kept in two views. The top
+steers the increments into eight count banks, folds repeat hits on a voxel into
+one read-modify-write, and drains the image to the DMA neighbor on every frame
+marker. Software loads the crystal tables and runs memory BIST over APB, and a
+TAP gives test access.
+
+What is visible at the ports and registers, including the bit-true lane
+arithmetic, is defined in the interface specification. This document explains
+how the block is built to meet it. Figures marked as estimates rest on planning
+figures (18 um2 per placed cell, the SRAM outlines and a first power estimate),
+and the first synthesis and placement replace them.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - SRAMs
+   * - top
+     - ``hib``
+     - 1
+     - 15,000
+     - eight ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (685 x 220 um)
+   * - lane partition
+     - ``hib_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 17,000 each
+     - two ``RM_IHPSG13_1P_512x32_c2_bm_bist`` (417 x 191 um)
+
+The lane is hardened once and placed four times, with no parameter override.
+That gives 83,000 placed cells and 16 SRAMs in all, of which 32,000 cells are
+unique.
+
+Data flow
+---------
+
+Lane units
+~~~~~~~~~~
+
+A lane runs without internal stalls. Every stage advances on every cycle, and
+back-pressure from the top is handled only at admission.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ingress
+     - skid register on ``evt_*``, credit counter, marker tagging
+   * - crystal tables
+     - tables A and B (one SRAM each) give x and y of the two crystals, and
+       z comes from the ring
+   * - geometry
+     - midpoint, direction from A to B and squared length
+   * - reciprocal length
+     - seed ROM on the normalized squared length and one Newton step
+   * - TOF shift
+     - moves the midpoint toward the earlier detection by the TOF distance
+   * - quantizer
+     - picks the view, forms the coarse voxel and drops events outside the
+       field of view
+   * - egress
+     - output FIFO on ``inc_*``, registered
+   * - lane registers
+     - configuration copies, counters, table access, and the MBIST engine of
+       both tables
+
+The credit counter counts the words that the output FIFO may still have to
+hold, which are the events and markers in flight plus the words already in the
+FIFO. A word is admitted only while that count is below the FIFO depth, so the
+FIFO never overflows when the top holds ``inc_ready`` low. An event that the
+quantizer drops returns its credit. To admit one word per cycle with
+``inc_ready`` high, the FIFO must be at least as deep as the cycles from
+admission to the return of the credit, which is the pipeline depth plus the
+return path.
+
+The voxel picks the bank and the word. Take voxel (7, 8, 7): its low bits
+{z[0], y[0], x[0]} = 101 select bank 5, and {z[3:1], y[3:1], x[3:1]} = 011 100
+011 select word 227. The eight central voxels (x, y and z in 7 and 8) differ in
+their low bits, so they land in eight different banks and the hot spot spreads
+over all of them.
+
+Top units
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - increment ingress
+     - one registered skid buffer per lane at the partition boundary
+   * - crossbar
+     - steers increments to the banks, folds same-cycle hits and rotates lane
+       priority
+   * - merge queue (x8)
+     - ``MERGE_DEPTH`` entries, each an address and two increment counts (one
+       per view)
+   * - bank (x8)
+     - one two-port SRAM, read on port A and written on port B, with its read
+       data register, forwarding and write-back in the pair band
+   * - frame control
+     - marker barrier over the four lanes, drain, and the clear after reset
+   * - readout
+     - FIFO of at least four beats on the 64-bit ``ro_*`` stream
+   * - APB slave and registers
+     - APB4 in the ``apb_pclk`` domain, registers and table access in the
+       ``clk`` domain, joined by one request and acknowledge handshake
+   * - MBIST controller
+     - March C- on all 16 SRAMs at speed, started from APB or the TAP
+   * - TAP
+     - IEEE 1149.1 with IDCODE, BYPASS and an MBIST data register
+
+Latency
+~~~~~~~
+
+Without contention, an event must reach the clock edge that writes its bank
+within 30 cycles of the edge that takes it from ``evtN_data``. The budget is
+split between the levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Span
+     - Cycles
+   * - lane, from the taking edge to the edge that raises ``inc_valid``
+     - 22
+   * - top, from there to the edge that writes the bank
+     - 8
+   * - total
+     - 30
+
+The bank pipeline uses three of the top's eight cycles (read, read data
+register, write). The increment ingress, the crossbar and the queue share the
+rest.
+
+Banks and merge queues
+----------------------
+
+Read-modify-write pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank retires one read-modify-write per cycle. The SRAM's clock-to-output is
+6.4 to 6.7 ns at the slow corner, so the read data is registered beside the
+DOUT pins and the add happens in the following cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge or cycle
+     - Action
+   * - edge n
+     - port A reads voxel X
+   * - edge n+1
+     - the read data register captures the word
+   * - cycle n+1 (add cycle)
+     - read data plus the increment in flight, both counts saturating at
+       65535
+   * - edge n+2
+     - port B writes X
+
+In the add cycle the registered read data meets the increment, which by then
+also carries the hits forwarded into the write in flight, and nothing else lies
+on that path.
+The macro's two ports have no conflict handling, so the design never reads an
+address on the edge that writes it.
+
+Fold rule
+~~~~~~~~~
+
+A voxel stays pending from the edge that makes its queue entry until the edge
+that writes it, and no second entry for it exists meanwhile. A hit folds into
+the queue entry while the voxel waits, and into the increment in flight up to
+the add cycle. A later hit makes a new entry, which appears no earlier than the
+write edge, so its read always comes after the write.
+
+With X read at edge n and written at edge n+2, a hit on X that the crossbar
+steers to the bank
+
+- before cycle n folds into X's queue entry,
+- in cycle n, while X is read, folds into the increment in flight and is
+  added in cycle n+1,
+- in cycle n+1 or later makes a new entry at edge n+2 or later, which is read
+  at edge n+3 at the earliest and sees the written word.
+
+The crossbar compares each increment with the queue as it will stand after the
+next edge, including the entry that retires at that edge, so that no hit falls
+between these cases.
+
+Two hits on one voxel one, two or three cycles apart therefore end up in one
+read-modify-write or in two, depending on when the first was read, and never
+lose a count. In the sequence X, W, X the second X is handled the same way,
+whatever W does in between.
+
+In each cycle the crossbar gives every bank at most two voxels that are not yet
+pending there, and any number of hits on voxels that are. Two lanes that hit
+one voxel in the same cycle are folded into one hit. When more lanes offer new
+voxels to a bank than it can take, the lane priority rotates so that no lane
+is passed over for long. An increment that is not taken waits in its lane's
+ingress skid buffer, and a full queue takes no new voxel.
+
+Taking two new voxels per bank and cycle is what carries the hot-spot load. An
+early cycle-level estimate of the queues (random pairs, a quarter of the events
+on the central voxels) gave about 3.3 events per cycle with one new voxel per
+bank and cycle, and about 3.95 with two at depth 4. The testbench's workload
+run measures the real figure, which must be at least 3.5 at depth 4.
+
+The bank pipeline and its fold rule are model-checked cycle by cycle with a
+Murphi model (``model/bank_pipeline.m``, run by ``make model``) at the
+smallest size at which hits collide. It checks that every increment is
+counted once, that no address is read on the edge that writes it, and that the
+queue cannot deadlock. The model has not yet been run.
+
+Frames
+------
+
+Barrier and drain
+~~~~~~~~~~~~~~~~~
+
+Each lane passes its frame marker down its pipeline in order, as an increment
+with the marker bit set, and admits nothing more after it. The boundary is at
+admission from the ingress register, so a word taken in the cycle after the
+marker waits there until the lanes resume, even though ``evt_ready`` was still
+high when it came in.
+
+Frame control counts the markers at the top. When all four have arrived and
+every queue and bank pipeline is empty, the drain reads the 4,096 words in
+voxel order, one word of each bank in a pair per beat, and clears each word
+through port B after reading it. Beats 0 to 7 read words 0 to 7 of banks 0 and
+1, beats 8 to 15 the same words of banks 2 and 3, and beats 16 to 23 words 8
+to 15 of banks 0 and 1. The pairs of banks 4 to 7 hold the odd z planes.
+After the 2,048th beat is taken, frame control pulses ``csr_resume`` and every
+lane resumes admission. Throughput is counted between markers, so the drain is
+outside it.
+
+Readout FIFO
+~~~~~~~~~~~~
+
+A word is cleared as soon as it is read, so a read that has been issued must
+always find room. The readout FIFO holds at least four beats, and the drain
+issues a read only when the FIFO's free entries exceed the reads in flight.
+For example, with two beats waiting and two reads in flight, the drain waits.
+A beat reaches the FIFO two edges after its read, so four beats are enough for
+the drain to send one beat per cycle while ``ro_ready`` is high.
+
+Clear after reset
+~~~~~~~~~~~~~~~~~
+
+After every core reset, frame control writes zero to all 512 words of the eight
+banks in parallel through port B. That takes 512 cycles, during which
+``STATUS.CLEAR_BUSY`` is 1 and no lane admits anything. Power-up contents and a
+frame cut short by a reset therefore never reach the next frame.
+
+Registers and tables
+--------------------
+
+The APB slave runs on ``apb_pclk`` and the registers and tables are in the
+``clk`` domain. They are joined by one four-phase handshake. The APB side
+holds the address, the write flag and the write data in registers and raises
+the request. The core side synchronizes the request, performs the access, loads
+its read data and error flag into registers and raises the acknowledge. The APB
+side synchronizes the acknowledge, ends the transfer, and drops the request,
+and the core drops the acknowledge in turn. A new request waits until the last
+acknowledge has fallen.
+
+The handshake's data registers have no reset, so a reset of either side changes
+only the request or the acknowledge and never the data that the other side is
+capturing. The APB side also sees the core's reset through a synchronizer and
+ends any transfer that meets the core in reset with ``apb_pslverr``.
+
+A table access goes to the lanes over their ``csr_*`` ports and takes the
+lane's table port for one cycle, in which that lane admits no event. Reads and
+writes both work this way, so an access completes under full traffic.
+
+Memory BIST
+-----------
+
+The MBIST controller at the top runs March C- on the eight banks and starts the
+lanes' own engines over ``mbist_*``. The steps, the results and the refusals
+are given in the interface specification, section Memory BIST. The design
+keeps to these rules:
+
+- MBIST enters only after every lane reports ``csr_idle`` and every queue and
+  bank pipeline at the top is empty. That wait also covers the bank clear
+  after a reset, which holds port B of every bank.
+- A marker that reaches the top while MBIST waits for the empty condition
+  refuses the start after all, and the frame drains as usual. A marker can be
+  inside a lane when the start is accepted, and without this rule it would
+  start a drain on banks under BIST.
+- From the start until one cycle after the end, table accesses complete with
+  an error and touch no SRAM.
+- The macros allow no access in the cycle before or after a BIST enable edge,
+  so one idle cycle is left on each side of both edges.
+- MBIST clears ``CTRL.RUN`` when the BIST enables rise. Every memory is zero
+  afterwards, and no event is binned through an unloaded table until software
+  has reloaded the tables and set ``RUN`` again.
+
+Run bit and tables
+------------------
+
+Admission needs ``CTRL.RUN``, which is 0 after every core reset and after
+MBIST. Setting it is how software confirms that the block may bin again, and
+it covers two conditions:
+
+- Every core reset invalidates the tables, because an access in progress when
+  the reset is asserted can corrupt a table word and nothing records which.
+  Software reloads all of them before setting ``RUN``.
+- After every core reset, the coincidence processor must restart all four
+  links at the start of one frame. The reset clears the barrier, so a lane
+  whose marker had not yet arrived would otherwise close its old frame with
+  the first marker after reset and stay one frame behind the others for good.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, asserted asynchronously and
+released through a two-stage reset synchronizer clocked in that domain. What
+each reset does alone, and the minimum length, are in the interface
+specification, section Clocks and resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Reset port
+     - Synchronizer
+   * - ``clk``, top
+     - ``rst_n``
+     - beside the ``rst_n`` pin at the north edge
+   * - ``clk``, each lane
+     - lane ``rst_n``
+     - the lane's own, at its east end
+   * - ``apb_pclk``
+     - ``apb_presetn``
+     - beside the APB slave
+   * - ``tap_tck``
+     - ``tap_trst_n``
+     - beside the TAP
+
+The ``rst_n`` port fans out to the top's synchronizer and to the ``rst_n`` pins
+of the four lanes. Each lane releases its reset tree from a synchronizer of its
+own at its east end, because a lane is too long (about 1,600 um and 3,000
+reset pins) for a reset that arrives with little of the cycle left. The release
+into a lane's synchronizer is an asynchronous crossing, bounded to one period
+from the lane pin with no hold check. The lanes and the top may therefore leave
+reset a cycle apart, which is harmless because the clear holds admission for
+512 cycles.
+
+While ``scan_mode`` is 1 every synchronizer is bypassed, so the tester drives
+every reset directly.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func and mbist
+     - shift
+     - Contents
+   * - ``clk``
+     - 8.695 ns (115 MHz)
+     - 40 ns
+     - lanes, crossbar, banks, frame control, readout, registers, MBIST
+   * - ``apb_pclk``
+     - 20 ns
+     - 40 ns
+     - APB4 slave and its side of the handshake
+   * - ``tap_tck``
+     - 40 ns
+     - 40 ns
+     - TAP controller and its data registers
+
+The three clocks are asynchronous to each other. Every clock has 0.26 ns of
+setup and 0.05 ns of hold uncertainty. Setup is timed at the slow corner
+(1.08 V, 125 C) and hold at the slow and fast corners, both with 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Timed
+   * - ``func``
+     - ``scan_en`` 0, ``scan_mode`` 0, MBIST select 0
+     - the functional paths into the SRAMs
+   * - ``shift``
+     - ``scan_en`` 1, ``scan_mode`` 1
+     - the chains, with the tester's 25 MHz on ``clk`` and ``apb_pclk``
+   * - ``mbist``
+     - ``scan_en`` 0, ``scan_mode`` 0, MBIST select 1
+     - the BIST paths into the SRAMs
+
+The MBIST select is the controller's register that drives the BIST enables of
+all 16 macros. The lane has the same three modes.
+
+Port budgets
+------------
+
+Sign-off counts every port budget from the mean clock arrival at the registers
+on that port's paths, and holds those registers within 300 ps of that mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Period (ns)
+     - Budget outside (ns)
+     - Left inside after 0.26 ns (ns)
+   * - ``evtN_*``
+     - ``clk``
+     - 8.695
+     - 5.65 (65%)
+     - 2.785
+   * - ``ro_*``
+     - ``clk``
+     - 8.695
+     - 3.9
+     - 4.535
+   * - ``apb_*``
+     - ``apb_pclk``
+     - 20
+     - 8
+     - 11.74
+   * - ``tap_*``
+     - ``tap_tck``
+     - 40
+     - 8
+     - 31.74, or 11.74 for ``tap_tdo`` and ``tap_tdo_en`` from the falling
+       edge
+   * - ``rst_n``
+     - ``clk``
+     - 8.695
+     - 8
+     - 0.435
+   * - every port in ``shift``
+     - all three
+     - 40
+     - 8
+     - 31.74
+
+Every port is driven by ``sg13g2_buf_4`` and loaded with 20 fF. The 0.435 ns
+on ``rst_n`` is why the top's core synchronizer sits right at its pin.
+
+Event links
+~~~~~~~~~~~
+
+The event links' registers are in the lanes, which the top's own sign-off sees
+only through their timing views. We therefore derive the lanes' ``evt_*``
+budgets from the top's. Let T be the period, U the setup uncertainty, D the
+top's budget of 5.65 ns, and t_in and t_out the top's delay from an
+``evtN_*`` port to the lane's ``evt_*`` pin and back (port buffer and wire, at
+the slow corner with derates). Both levels count from the mean arrival at the
+same registers, the lanes' ingress and ``evt_ready`` registers, so the lane's
+budgets are
+
+- input: D_lane_in = D + t_in
+- output: D_lane_out = D + t_out
+
+leaving T - D - t - U inside the lane. For hold, the lane keeps the top's
+minimum of 0 ns, which ignores the top's shortest path and is pessimistic. The
+lanes sit against the west edge with only the port buffer strip between them
+and the pins, and we estimate t_in and t_out at 0.35 ns each. With the
+period's figures that gives
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value (ns)
+   * - left inside the block, T - D - U
+     - 2.785
+   * - top's path from port to lane pin (estimate)
+     - 0.35
+   * - lane ``evt_*`` input and output budget, D + 0.35
+     - 6.0
+   * - left inside the lane
+     - 2.435
+
+The lanes are hardened with 6.0 ns, so the 0.35 ns becomes the top's own
+budget for its path from an ``evtN_*`` port to the lane pin, which its first
+placement must meet. The top's tree brings its own registers to the same
+arrival, so the ``ro_*`` ports and the paths between the top and the lanes
+count from it too. Counting from the clock port instead
+would have lost the clock insertion to the lanes' ingress registers, about 2 ns
+for ``u_lane3``, out of those 2.8 ns. The four lanes' ingress registers must
+lie within 300 ps of their common mean, so the top's tree delivers ``clk`` to
+the four lanes' clock pins with less skew than that. Flat timing over all four
+lanes judges the result.
+
+Every partition output is registered, and every partition input but ``rst_n``
+reaches a register through at most a few gates. The lane's other ports face
+the top's own registers and get 5.5 ns. That leaves the top about 3.5 ns for
+clock-to-output, some 2.4 mm of buffered wire to the far lane and a few gates,
+and the lane 2.935 ns for the few gates behind each of its pins.
+
+Clock tree
+----------
+
+``clk`` enters at the north edge where the lane column meets the crossbar band,
+so that the lanes and the banks are about equally far from it. The top's tree
+balances its own registers to the lanes' clock pins plus the latency that the
+lanes' timing views give, so the whole block shares one clock arrival.
+
+Each bank has four clock pins (``A_CLK``, ``B_CLK`` and the two BIST clocks),
+32 in all. Their leaf buffers are spread along the pair bands rather than
+bunched at the pins, to keep the clock current out of the densest corner. The
+SRAM read path is the tightest in the design, so the first register sits
+beside the DOUT pins and no other logic lies on that path.
+
+Floorplan
+---------
+
+Utilization at a level is its standard cells and SRAMs over its core, less the
+footprints of the lanes that it contains. Both levels start at 52%.
+
+Lane
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (estimate)
+   * - 17,000 cells at 18 um2
+     - 306,000 um2
+   * - two tables of 417 x 191 um
+     - 159,000 um2
+   * - core at 52%
+     - 894,000 um2
+   * - outline at 3:1
+     - about 1,640 x 550 um
+
+Table A sits at the northwest corner (R0, pins facing south) and table B at
+the southwest corner (MX, pins facing north). The ingress lies in the 168 um
+between them, where the ``evt_*`` pins are. The arithmetic fills eastward, and
+the egress, lane registers and MBIST engine sit at the east end beside the
+``inc_*``, ``csr_*``, ``mbist_*``, ``scan_*``, ``clk`` and ``rst_n`` pins.
+That places 50 pins on the west edge and 114 on the east edge.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (estimate)
+   * - 15,000 cells at 18 um2
+     - 270,000 um2
+   * - eight banks of 685 x 220 um
+     - 1,205,000 um2
+   * - own core at 52%
+     - 2,840,000 um2
+   * - four lane footprints
+     - 3,608,000 um2
+   * - core needed
+     - 6,448,000 um2
+   * - core chosen
+     - about 2,830 x 2,300 um (6,509,000 um2)
+   * - die at 1.2:1
+     - about 2,850 x 2,380 um
+
+The core height is set by the lane column, four lanes of 550 um and three
+channels of 30 um (2,290 um). Across the core, the lanes, the crossbar band
+(about 420 um) and the bank column (685 um) leave about 85 um for the port
+buffer strip and the channels beside the band. The margins of about 40 um on
+the north and south edges hold the tap rails, and those on the east and west
+edges are about 10 um. The top's own utilization at this outline is about 51%.
+
+The lanes are stacked against the west edge, ``u_lane0`` at the north, all in
+R0, with channels of at most 30 um and a strip at the west edge for the port
+buffers. East of them a band of about 420 um holds the increment ingress, the
+crossbar and the merge queues, with the APB slave, TAP, MBIST controller and
+registers at its north end under their pins. The banks form one column against
+the east edge as four facing pairs, bank 2p in R0 above and bank 2p+1 in MX
+below, with their pins facing a band of about 100 um that holds the pair's read
+data registers, forwarding and write-back. The readout sits between the middle
+two pairs, beside the ``ro_*`` pins on the east edge. The column is 2,160 um of
+pairs plus the readout. The pair bands and the readout hold logic. Every gap
+between macros or partitions that holds none is a channel of at most 30 um.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - west
+     - ``evtN_*``
+     - 200
+   * - east
+     - ``ro_*``
+     - 67
+   * - north
+     - ``apb_*``, ``tap_*``, ``scan_*``, ``clk``, ``rst_n``
+     - 144
+
+Power grid
+----------
+
+Supply enters only at six taps per rail on TopMetal2, three on the north edge
+and three on the south edge. VDD taps are at x = W/6, W/2 and 5W/6 (about 475,
+1,425 and 2,375 um) and VSS taps one strap pitch east of each. Two of those
+columns lie over the lane column and one over the banks.
+
+- The top's TopMetal2 straps run north-south across the whole die, so current
+  can flow over the lanes.
+- Wide TopMetal2 tap rails along the north and south core edges tie each tap to
+  every strap, VDD outside and VSS inside. Where a strap passes under the other
+  net's rail it drops to TopMetal1 for the crossing. TopMetal1 runs vertically
+  and Metal5 is about seven times as resistive as TopMetal2, so without these
+  rails nothing thick would spread tap current east-west.
+- Each lane draws its TopMetal1 straps, which are its supply pins, at the same
+  pitch and offset as the top's TopMetal2 straps, which lie along them and join
+  them by via arrays. The pitch is chosen so that every tap falls on a strap of
+  its own net.
+- Inside a lane, Metal1 rails and Metal5 straps feed the cells, and Metal5
+  straps cross the tables' Metal4 supply pins. The top's own area uses Metal1,
+  Metal5 and TopMetal1 under the TopMetal2 straps in the same way, including
+  Metal5 over the banks' Metal4 pins.
+- Lanes route signals on Metal1 to Metal5. The top routes signals up to
+  TopMetal1, none across a lane and none on TopMetal2.
+
+The IR limit is 2% (24 mV) at 1.25 times the power-virus power. Drop scales
+with current, so that is 1.6% at the power that sign-off simulates. The levels'
+drops add, and the limit is shared as 1.0% (12 mV) for the top, from the taps to
+the lanes' pins, and 0.6% (7.2 mV) inside a lane.
+
+The power virus runs every lane at one event per cycle with random crystal
+pairs spread over all banks, and its power on the final netlist is the
+reference for IR drop. A first estimate of that power is about 190 mW (56 mW of
+SRAM access, 80 mW of clock for about 15,000 flops, and the rest logic). At
+1.25 times that is about 200 mA per rail, or about 33 mA per tap. Current
+density must stay under 70% of the technology LEF's DC limit at 1.25 times the
+simulated power. The tap current is small against the TopMetal2 rails, so the
+limit matters mainly on Metal5 and the via stacks around the SRAMs.
+
+The bank cluster, where eight SRAMs, the crossbar and the queues draw current
+far from the taps, and the lanes' multiplier region are the expected hot spots.
+Their added straps and vias, and the moves of their clock buffers, are steps of
+their own in the grid and clock scripts, so that the IR maps can show each hot
+spot before and after.
+
+Test
+----
+
+Full scan covers the ``clk`` and ``apb_pclk`` domains. The TAP stays outside
+the chains because it controls test. A chain never crosses a clock domain,
+holds at most about 1,000 flops, and never ends on a synchronizer's first
+stage. A lane holds about 3,000 flops and has four chains on its own scan
+ports. The top has 22 chains in all, the lanes' 16 and six of its own, as listed
+in the interface specification, section Scan.
+
+Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with their test enable on
+``scan_en``, so every gate is open while the chains shift. SRAMs, clock gates
+and synchronizers are all instantiated through wrappers.
+
+Size
+----
+
+The merge-queue depth per bank is the package parameter ``MERGE_DEPTH``. It is
+planned at 4, and 2 to 8 is accepted. It is the parameter that moves the size
+most, and it is set after the first synthesis to bring the total nearest
+83,000 placed cells. The throughput is stated at depth 4.
+
+.. list-table:: Planned size (estimates)
+   :header-rows: 1
+
+   * - Item
+     - Cells
+     - SRAMs
+   * - lane, each
+     - 17,000
+     - 2
+   * - top
+     - 15,000
+     - 8
+   * - unique
+     - 32,000
+     - 10
+   * - placed
+     - 83,000
+     - 16
