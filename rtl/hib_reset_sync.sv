@@ -19,7 +19,13 @@ module hib_reset_sync (
     end
   end
 
-  // The tester drives every reset directly in scan mode
-  assign rst_out_n = scan_mode ? rst_in_n : second_stage;
+  // The tester drives every reset directly in scan mode. A kit mux keeps the
+  // selection to one cell, so the reset cannot glitch through a decomposed mux.
+  sg13g2_mux2_2 u_bypass (
+    .A0 (second_stage),
+    .A1 (rst_in_n),
+    .S  (scan_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule
