@@ -492,16 +492,22 @@ edge to the edge at which the drain's first beat is offered.
 Registers
 ---------
 
-APB4 transfers have no wait states on the APB side beyond those of the
-handshake into the ``clk`` domain, which typically takes 6 to 10 ``apb_pclk``
-cycles. ``apb_pprot`` is ignored, and ``apb_paddr[1:0]`` is ignored.
+Every register access is carried into the ``clk`` domain by one handshake, so
+a transfer takes 5 to 9 ``apb_pclk`` cycles from its setup phase. A transfer
+that fails on the APB side (a strobe error, or the core in reset) completes
+with no wait state. The slave starts a transfer on ``apb_psel`` and raises
+``apb_pready`` only in the access phase, so ``apb_penable`` is not needed.
+``apb_pprot`` and ``apb_paddr[1:0]`` are ignored.
 
 A transfer completes with ``apb_pslverr`` set, and changes nothing, when:
 
 - the address is not in the map
 - it writes a read-only register
 - it is a write with ``apb_pstrb`` other than ``4'b1111``
-- the core is in reset, or enters reset before the transfer completes
+- the core is in reset, or enters reset before the transfer completes. The
+  APB side learns of the core's reset through a synchronizer, so a transfer
+  that starts up to 100 ns after ``rst_n`` rises may still complete with this
+  error. A transfer that starts later is served.
 - it accesses the table window from the MBIST start until one cycle after the
   end of MBIST (`Memory BIST`_)
 
@@ -661,8 +667,11 @@ Each memory holds zero after MBIST, so the tables must be reloaded and
 ``CTRL.RUN`` set before events are admitted. The counts of a frame in progress
 are lost as well, so MBIST should be run between runs, with ``CTRL.RUN`` at 0,
 and a frame that was in progress must be discarded. The configuration
-registers, counters and ``TABLE_SEL`` keep their values. ``MBIST_DONE`` and
-``MBIST_REFUSED`` are cleared by the next start. A frame marker offered during
+registers, counters and ``TABLE_SEL`` keep their values. ``MBIST_DONE``,
+``MBIST_REFUSED`` and ``MBIST_RESULT`` are cleared by the next start, even one
+that is refused. Besides the lanes and the top's pipelines, the wait in step 3
+also covers the clear after a core reset and any lane request that is still
+outstanding. A frame marker offered during
 MBIST waits at its link.
 
 Test access port
@@ -688,7 +697,9 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
      - 1111 and every other code
      - 1 bit, captures 0
 
-``fail`` is 1 when any bit of ``MBIST_RESULT`` is 1. ``tap_tdo`` changes on the
+``fail`` is 1 when any bit of ``MBIST_RESULT`` is 1. ``tap_trst_n`` is released
+through a synchronizer, so the controller stays in Test-Logic-Reset for two
+``tap_tck`` rising edges after ``tap_trst_n`` rises. ``tap_tdo`` changes on the
 falling edge of ``tap_tck`` and ``tap_tdo_en`` is 1 in Shift-IR and Shift-DR.
 
 Scan
