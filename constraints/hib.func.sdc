@@ -1,0 +1,3 @@
+# Top level, operation
+set hib_mode func
+source constraints/hib.sdc

@@ -1,0 +1,3 @@
+# Top level, memory test
+set hib_mode mbist
+source constraints/hib.sdc

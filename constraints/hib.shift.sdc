@@ -1,0 +1,3 @@
+# Top level, scan shift at 25 MHz
+set hib_mode shift
+source constraints/hib.sdc

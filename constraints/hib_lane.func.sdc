@@ -1,0 +1,3 @@
+# Lane partition, operation
+set hib_mode func
+source constraints/hib_lane.sdc

@@ -1,0 +1,3 @@
+# Lane partition, memory test
+set hib_mode mbist
+source constraints/hib_lane.sdc

@@ -1,0 +1,3 @@
+# Lane partition, scan shift at 25 MHz
+set hib_mode shift
+source constraints/hib_lane.sdc

@@ -1,0 +1,157 @@
+# Top power grid
+
+source flow/hib/setup.tcl
+read_db $::build/2_floorplan.odb
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+proc to_dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [microns [$die xMax]]
+set core_x0 [microns [$core xMin]]
+set core_x1 [microns [$core xMax]]
+set core_y0 [microns [$core yMin]]
+set core_y1 [microns [$core yMax]]
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -power VDD -ground VSS
+set vdd [$block findNet VDD]
+set vss [$block findNet VSS]
+
+# Strap places
+# The lanes' TopMetal1 straps fix the places of all straps: VDD at the
+# lanes' VDD straps and every pitch from there, VSS half a pitch east.
+set lane [$block findInst u_lane0]
+set lane_x [microns [lindex [$lane getOrigin] 0]]
+set first ""
+foreach mpin [[[$lane getMaster] findMTerm VDD] getMPins] {
+  foreach box [$mpin getGeometry] {
+    if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+      set center [expr {$lane_x + ([microns [$box xMin]] + [microns [$box xMax]]) / 2.0}]
+      if {$first eq "" || $center < $first} {
+        set first $center
+        set lane_strap_width [expr {[microns [$box xMax]] - [microns [$box xMin]]}]
+      }
+    }
+  }
+}
+if {$first eq ""} {
+  error "the lanes have no VDD straps on TopMetal1"
+}
+set vdd_phase [expr {fmod($first - $core_x0, $::strap_pitch)}]
+set vdd_straps {}
+for {set x [expr {$core_x0 + $vdd_phase}]} {$x < $core_x1 - $::strap_width} {set x [expr {$x + $::strap_pitch}]} {
+  lappend vdd_straps $x
+}
+set vss_straps [lmap x $vdd_straps {expr {$x + $::strap_pitch / 2.0}}]
+if {[lindex $vss_straps end] > $core_x1 - $::strap_width} {
+  set vss_straps [lrange $vss_straps 0 end-1]
+}
+
+# Tap rails
+# TopMetal2 rails in the margins north and south of the core, VDD outside
+# and VSS inside, tie every strap to the taps.
+set rail_width 20.0
+set rail_gap 6.0
+set inner_gap 4.0
+set rails [dict create \
+  VSS_north [list [expr {$core_y1 + $inner_gap}] [expr {$core_y1 + $inner_gap + $rail_width}]] \
+  VDD_north [list [expr {$core_y1 + $inner_gap + $rail_width + $rail_gap}] [expr {$core_y1 + $inner_gap + 2 * $rail_width + $rail_gap}]] \
+  VSS_south [list [expr {$core_y0 - $inner_gap - $rail_width}] [expr {$core_y0 - $inner_gap}]] \
+  VDD_south [list [expr {$core_y0 - $inner_gap - 2 * $rail_width - $rail_gap}] [expr {$core_y0 - $inner_gap - $rail_width - $rail_gap}]]]
+
+set top2 [$tech findLayer TopMetal2]
+set top1 [$tech findLayer TopMetal1]
+set wires [dict create VDD [odb::dbSWire_create $vdd ROUTED] VSS [odb::dbSWire_create $vss ROUTED]]
+proc draw {net layer x0 y0 x1 y1} {
+  odb::dbSBox_create [dict get $::wires $net] $layer [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1] STRIPE
+}
+set rail_x0 [expr {[lindex $vdd_straps 0] - $::strap_width}]
+set rail_x1 [expr {[lindex $vss_straps end] + $::strap_width}]
+dict for {name span} $rails {
+  draw [lindex [split $name _] 0] $top2 $rail_x0 [lindex $span 0] $rail_x1 [lindex $span 1]
+}
+
+# Straps
+# TopMetal2 runs north-south across the whole die. A VSS strap ends on the
+# VSS rails. A VDD strap passes under each VSS rail on a TopMetal1 jog
+# and ends on the VDD rails beyond.
+set half [expr {$::strap_width / 2.0}]
+foreach x $vss_straps {
+  draw VSS $top2 [expr {$x - $half}] [lindex [dict get $rails VSS_south] 0] [expr {$x + $half}] [lindex [dict get $rails VSS_north] 1]
+}
+set clearance 6.0
+foreach x $vdd_straps {
+  set x0 [expr {$x - $half}]
+  set x1 [expr {$x + $half}]
+  set inside_south [expr {[lindex [dict get $rails VSS_south] 1] + $clearance}]
+  set inside_north [expr {[lindex [dict get $rails VSS_north] 0] - $clearance}]
+  set outside_south [expr {[lindex [dict get $rails VSS_south] 0] - $clearance}]
+  set outside_north [expr {[lindex [dict get $rails VSS_north] 1] + $clearance}]
+  draw VDD $top2 $x0 $inside_south $x1 $inside_north
+  draw VDD $top2 $x0 [lindex [dict get $rails VDD_south] 0] $x1 $outside_south
+  draw VDD $top2 $x0 $outside_north $x1 [lindex [dict get $rails VDD_north] 1]
+  draw VDD $top1 $x0 [expr {$outside_south - $::strap_width}] $x1 [expr {$inside_south + $::strap_width}]
+  draw VDD $top1 $x0 [expr {$inside_north - $::strap_width}] $x1 [expr {$outside_north + $::strap_width}]
+}
+
+# Taps
+# Three per rail on each of the north and south edges, VDD at a sixth,
+# half and five sixths of the die's width and VSS one pitch east of each.
+# They are the top's supply pins.
+foreach net {VDD VSS} {
+  set bterm [odb::dbBTerm_create [$block findNet $net] $net]
+  $bterm setSigType [expr {$net eq "VDD" ? "POWER" : "GROUND"}]
+  $bterm setIoType INOUT
+  foreach fraction {1 3 5} {
+    set x [expr {$die_width * $fraction / 6.0 + ($net eq "VSS" ? $::strap_pitch : 0.0)}]
+    foreach side {north south} {
+      set span [dict get $rails ${net}_$side]
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $top2 [to_dbu [expr {$x - 10.0}]] [to_dbu [lindex $span 0]] [to_dbu [expr {$x + 10.0}]] [to_dbu [lindex $span 1]]
+      $bpin setPlacementStatus FIRM
+    }
+  }
+}
+
+# Cell grid
+# Metal1 rails under TopMetal1 straps that lie along the TopMetal2 straps.
+define_pdn_grid -name core
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $lane_strap_width -pitch $::strap_pitch -starts_with POWER \
+  -offset [expr {$vdd_phase - $lane_strap_width / 2.0}]
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Banks
+# Metal5 straps cross their Metal4 supply pins, as in the lanes.
+define_pdn_grid -name banks -macro -cells $::sram -grid_over_boundary
+add_pdn_stripe -grid banks -layer Metal5 -width 2.2 -pitch 22.68 -offset 5.67
+add_pdn_connect -grid banks -layers {Metal4 Metal5}
+add_pdn_connect -grid banks -layers {Metal5 TopMetal1}
+
+# Lanes
+# Via arrays join the TopMetal2 straps to the lanes' TopMetal1 straps.
+define_pdn_grid -name lanes -macro -cells hib_lane -grid_over_boundary
+add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
+
+# The drawn straps, rails and jogs join the grid by via arrays
+define_pdn_grid -name drawn -existing
+add_pdn_connect -grid drawn -layers {TopMetal1 TopMetal2}
+
+pdngen
+check_supplies {VDD VSS}
+save_stage 3_grid

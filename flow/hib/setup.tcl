@@ -1,0 +1,44 @@
+# Top level: libraries, views and settings
+
+source flow/common.tcl
+source flow/scan.tcl
+
+set ::level hib
+set ::build $::env(BUILD)/hib
+set ::lane_views $::env(BUILD)/hib_lane/views
+set ::sram RM_IHPSG13_2P_512x32_c2_bm_bist
+set ::asynchronous_inputs {rst_n apb_presetn tap_trst_n}
+
+read_lef $::tech_lef
+read_lef $::cell_lef
+read_lef [sram_view $::sram lef]
+read_lef $::lane_views/hib_lane.lef
+read_liberty [cell_lib]
+read_liberty [sram_view $::sram lib]
+read_liberty $::lane_views/hib_lane_slow_1p08V_125C.lib
+
+set_dont_use $::dont_use
+
+# The layout variant of the constraints leaves the test controls free
+set hib_layout 1
+
+# Routing
+# The top routes signals up to TopMetal1 between and around the lanes and
+# keeps TopMetal2 for power.
+set ::signal_layers Metal2-TopMetal1
+set ::clock_layers Metal3-Metal5
+
+# Supply straps on TopMetal2 run north-south over the lanes' TopMetal1
+# straps, at the same pitch
+set ::strap_pitch 75.6
+set ::strap_width 8.0
+
+proc set_wire_values {} {
+  source $::kit_flow/setRC.tcl
+}
+
+proc load_stage {name} {
+  read_db $::build/$name.odb
+  read_constraints constraints/hib.func.sdc
+  set_wire_values
+}

@@ -1,0 +1,88 @@
+include = "signoff/hib.limits.toml"
+design = "design.json"
+
+# The layout to judge: final once routed, 5_place for the crossings and
+# early checks of a placed database (-D stage=5_place)
+[vars]
+stage = "final"
+
+[files]
+synth = "build/hib/synth.v"
+def = "build/hib/$stage.def"
+gds = "build/hib/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hib.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hib.shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/hib.mbist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "hib_lane"
+lef = "build/hib_lane/views/hib_lane.lef"
+gds = "build/hib_lane/final.gds"
+lib = { slow = "build/hib_lane/views/hib_lane_slow_1p08V_125C.lib", typical = "build/hib_lane/views/hib_lane_typ_1p20V_25C.lib", fast = "build/hib_lane/views/hib_lane_fast_1p32V_m40C.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps the flops of clk and apb_pclk for their scan twins and stitches chains 16 to 21 by location; the RTL ties those scan outputs low"
+
+# Resets, each into a reset synchronizer of its own domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn", "tap_trst_n"]
+modes = ["func", "mbist"]
+reason = "each reset is asserted asynchronously and released by a two-stage reset synchronizer in its own domain, the lanes' own included"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn", "tap_trst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives every reset pin directly while no clock runs"
+
+# Clock crossings: the APB handshake, and MBIST start and status with the TAP
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request", "u_regs.acknowledge", "u_tap.mbist_start_request", "u_mbist.busy", "u_mbist.done", "u_mbist.failed", "u_mbist.refused"]
+reason = "levels into two-stage synchronizers: the handshake's request and acknowledge between the APB and core domains, the TAP's MBIST start into the core and the MBIST status into the TAP"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_regs.core_active"]
+reason = "the core's flag that it is out of reset, which the APB side synchronizes so that a transfer ends with pslverr while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.request_address", "u_apb_slave.request_write", "u_apb_slave.request_wdata"]
+reason = "request data, loaded only while request and acknowledge are both low and held until the acknowledge falls; the core reads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_rdata", "u_regs.response_error"]
+reason = "response data, loaded before the acknowledge rises and held while it is high; the APB side reads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func", "mbist"]
+reason = "outside shift the scan inputs reach only the scan flops' scan inputs, which scan_en low deselects"
+
+# Taps on the TopMetal2 rails: VDD at a sixth, half and five sixths of the
+# die's width on the north and south edges, VSS one strap pitch east
+[power]
+sources.VDD = [["TopMetal2", 452.32, 2342.02], ["TopMetal2", 1356.96, 2342.02], ["TopMetal2", 2261.6, 2342.02], ["TopMetal2", 452.32, 16.7], ["TopMetal2", 1356.96, 16.7], ["TopMetal2", 2261.6, 16.7]]
+sources.VSS = [["TopMetal2", 527.92, 2316.02], ["TopMetal2", 1432.56, 2316.02], ["TopMetal2", 2337.2, 2316.02], ["TopMetal2", 527.92, 42.7], ["TopMetal2", 1432.56, 42.7], ["TopMetal2", 2337.2, 42.7]]

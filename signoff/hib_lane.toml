@@ -1,0 +1,69 @@
+include = "signoff/hib_lane.limits.toml"
+design = "designs/hib_lane.json"
+
+# The layout to judge: final once routed, 5_place for the crossings and
+# early checks of a placed database (-D stage=5_place)
+[vars]
+stage = "final"
+
+[files]
+synth = "build/hib_lane/synth.v"
+def = "build/hib_lane/$stage.def"
+gds = "build/hib_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hib_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hib_lane.shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/hib_lane.mbist.sdc"]
+
+# Port budgets, from the top's budgets and its paths to the lane's pins
+[[timing.port]]
+name = ["evt_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["inc_*", "csr_*", "mbist_*", "scan_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps every flop for its scan twin and stitches the chains by location; the RTL reads no scan input and ties every scan output low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "the top's core reset, asserted asynchronously and released by the lane's own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizer, so the tester drives every reset pin from rst_n while no clock runs"
