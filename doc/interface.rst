@@ -71,8 +71,9 @@ After a core reset
 ~~~~~~~~~~~~~~~~~~
 
 When ``rst_n`` is released, frame control writes zero to all 512 words of the
-eight banks in parallel, which takes 512 ``clk`` cycles. ``STATUS.CLEAR_BUSY``
-is 1 meanwhile. A core reset also invalidates the crystal tables, because an
+eight banks in parallel, one word a cycle. The clear ends 515 ``clk`` cycles
+after the core's reset synchronizer releases, about 520 cycles after ``rst_n``
+rises, and ``STATUS.CLEAR_BUSY`` is 1 until then. A core reset also invalidates the crystal tables, because an
 access in progress when the reset is asserted can corrupt a table word.
 ``CTRL.RUN`` is 0 after reset, so no event is admitted until software has
 reloaded the tables, confirmed that the coincidence processor restarts all four
@@ -482,11 +483,11 @@ within 30 ``clk`` cycles of the edge that takes it from ``evtN_data``. The lane
 takes up to 22 of these cycles, up to ``inc_valid``.
 
 The bank writes are not visible at the ports, so a testbench bounds the latency
-through the drain. Once every marker of a frame has reached the top, the first
-beat of the drain is offered no earlier than 4 cycles after the edge that
-writes the frame's last increment. An event followed at once by markers on all
-four lanes therefore reached its bank write at most ``t_first - 4`` cycles
-after its acceptance, where ``t_first`` counts the cycles from the acceptance
+through the drain. ``ro_valid`` of the drain's first beat rises exactly 5
+cycles after the later of two edges: the one that writes the frame's last
+increment and the one at which the top takes the last marker. An event
+followed at once by markers on all four lanes therefore reached its bank write
+at most ``t_first - 5`` cycles after its acceptance, where ``t_first`` counts the cycles from the acceptance
 edge to the edge at which the drain's first beat is offered.
 
 Registers

@@ -205,7 +205,8 @@ pending there, and any number of hits on voxels that are. Two lanes that hit
 one voxel in the same cycle are folded into one hit. When more lanes offer new
 voxels to a bank than it can take, the lane priority rotates so that no lane
 is passed over for long. An increment that is not taken waits in its lane's
-ingress skid buffer, and a full queue takes no new voxel.
+ingress skid buffer. A full queue takes a new voxel only into the entry that
+retires at the same edge.
 
 Taking two new voxels per bank and cycle is what carries the hot-spot load. An
 early cycle-level estimate of the queues (random pairs, a quarter of the events

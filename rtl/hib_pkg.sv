@@ -2,7 +2,7 @@
 package hib_pkg;
 
   // Merge-queue entries per bank
-  localparam int MERGE_DEPTH = 4;
+  localparam int MERGE_DEPTH = 2;
 
   localparam int LANES = 4;
   localparam int BANKS = 8;
