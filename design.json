@@ -72,13 +72,29 @@
   "bench": {
     "top": "hib_tb",
     "files": [
+      "tb/hib_reference_pkg.sv",
       "tb/hib_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/lane_table.hex",
+      "tests/cases/lane_config.hex",
+      "tests/cases/lane_events.hex"
+    ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=vectors",
+      "+test=fold",
+      "+test=frames",
+      "+test=readout",
+      "+test=tables",
+      "+test=registers",
+      "+test=mbist",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=apb_resets +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -50,15 +50,31 @@
       "rtl/hib_mbist.sv",
       "rtl/hib_tap.sv",
       "rtl/hib.sv",
+      "tb/hib_reference_pkg.sv",
       "tb/hib_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/lane_table.hex",
+      "tests/cases/lane_config.hex",
+      "tests/cases/lane_events.hex"
+    ],
     "seconds": 40,
-    "instance": "dut.u_lane0",
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=latency",
+      "+test=vectors",
+      "+test=fold",
+      "+test=frames",
+      "+test=readout",
+      "+test=tables",
+      "+test=registers",
+      "+test=mbist",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=apb_resets +verilator+rand+reset+2 +verilator+seed+12"
+    ],
+    "instance": "dut.u_lane0"
   },
   "spec": "doc/specification.rst",
   "model": "model/hib_model.py",

@@ -159,8 +159,8 @@ run belong to the first full layout pass.
      - moderate
      - Every core reset invalidates the tables, and software reloads all of them
        before setting ``RUN``.
-     - Bench run ``+test=resets`` (core reset in each cycle of a table write,
-       tables reloaded, images checked).
+     - Bench run ``+test=apb_resets`` (core reset in each cycle of a table
+       write, tables reloaded, images checked).
    * - S5
      - APB table accesses are not excluded while MBIST enters, runs and leaves,
        so an access can reach an SRAM under BIST or in the cycle around a BIST

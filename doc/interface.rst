@@ -494,9 +494,9 @@ Registers
 ---------
 
 Every register access is carried into the ``clk`` domain by one handshake, so
-a transfer takes 5 to 9 ``apb_pclk`` cycles from its setup phase. A transfer
-that fails on the APB side (a strobe error, or the core in reset) completes
-with no wait state. The slave starts a transfer on ``apb_psel`` and raises
+a transfer takes 5 to 9 ``apb_pclk`` cycles from its setup phase. A write
+with a strobe error completes with no wait state, and a transfer that meets
+the core in reset completes within three cycles. The slave starts a transfer on ``apb_psel`` and raises
 ``apb_pready`` only in the access phase, so ``apb_penable`` is not needed.
 ``apb_pprot`` and ``apb_paddr[1:0]`` are ignored.
 
@@ -700,7 +700,9 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
 
 ``fail`` is 1 when any bit of ``MBIST_RESULT`` is 1. ``tap_trst_n`` is released
 through a synchronizer, so the controller stays in Test-Logic-Reset for two
-``tap_tck`` rising edges after ``tap_trst_n`` rises. ``tap_tdo`` changes on the
+``tap_tck`` rising edges after ``tap_trst_n`` rises. An MBIST start is sent at
+the falling edge of ``tap_tck`` in Update-DR, so it still runs if
+``tap_trst_n`` is asserted at the next rising edge or later. ``tap_tdo`` changes on the
 falling edge of ``tap_tck`` and ``tap_tdo_en`` is 1 in Shift-IR and Shift-DR.
 
 Scan

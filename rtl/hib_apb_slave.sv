@@ -65,9 +65,13 @@ module hib_apb_slave (
   );
 
   // Transfer start and errors found here
-  assign start = (state == IDLE) && apb_psel && !acknowledge_seen;
+  // A strobe error needs no handshake, so it does not wait for the last
+  // acknowledge to fall and completes with no wait state. A transfer that
+  // meets the core in reset still waits, because both synchronizers show
+  // their reset values for two cycles after our own reset.
   assign strobe_error = apb_pwrite && (apb_pstrb != 4'b1111);
   assign local_error = strobe_error || !core_running;
+  assign start = (state == IDLE) && apb_psel && (strobe_error || !acknowledge_seen);
   assign load_request = start && !local_error;
 
   assign finish = (start && local_error) || ((state == WAIT_CORE) && (acknowledge_seen || !core_running));

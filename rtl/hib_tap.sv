@@ -1,7 +1,8 @@
 // IEEE 1149.1 test access port with IDCODE, BYPASS and an MBIST register. The
 // MBIST register captures the controller's status through synchronizers, and
 // an update with bit 0 set holds mbist_start_request high for one tap_tck
-// cycle, which the clk domain detects as a rising edge.
+// cycle from the falling edge in Update-DR, which the clk domain detects as a
+// rising edge.
 module hib_tap (
   input  logic tap_tck,
   input  logic rst_n,
@@ -168,7 +169,10 @@ module hib_tap (
   end
 
   // MBIST start
-  always_ff @(posedge tap_tck or negedge rst_n) begin
+  // The request rises on the falling edge in Update-DR, as an update register
+  // does, so it is high for half a tap_tck period (several clk edges) before a
+  // tap_trst_n at the next rising edge can clear it.
+  always_ff @(negedge tap_tck or negedge rst_n) begin
     if (!rst_n) begin
       mbist_start_request <= 1'b0;
     end else begin
