@@ -26,7 +26,8 @@ run belong to the first full layout pass.
        queue entry, or into the increment in flight up to its add cycle. The
        crossbar folds same-cycle hits from two lanes, and no address is read on
        the edge that writes it.
-     - Murphi model ``model/bank_pipeline.m``. Bench run ``+test=fold`` (one
+     - Murphi model ``model/bank_pipeline.m``, which also shows the original
+       rule failing. Bench run ``+test=fold`` (one
        voxel hit 1, 2 and 3 cycles apart, and the sequences X, X and X, W, X).
        Bench run ``+test=workload`` checked against the reference model.
    * - R2
