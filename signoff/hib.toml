@@ -86,3 +86,8 @@ reason = "outside shift the scan inputs reach only the scan flops' scan inputs, 
 [power]
 sources.VDD = [["TopMetal2", 452.32, 2342.02], ["TopMetal2", 1356.96, 2342.02], ["TopMetal2", 2261.6, 2342.02], ["TopMetal2", 452.32, 16.7], ["TopMetal2", 1356.96, 16.7], ["TopMetal2", 2261.6, 16.7]]
 sources.VSS = [["TopMetal2", 527.92, 2316.02], ["TopMetal2", 1432.56, 2316.02], ["TopMetal2", 2337.2, 2316.02], ["TopMetal2", 527.92, 42.7], ["TopMetal2", 1432.56, 42.7], ["TopMetal2", 2337.2, 42.7]]
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_pprot", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "the slave starts a transfer on apb_psel and answers only in the access phase, so apb_penable is not needed; apb_pprot and the byte offset of apb_paddr are ignored, as the interface specification says"

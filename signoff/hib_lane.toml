@@ -50,6 +50,11 @@ load_ff = 20.0
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# The banks are not in the lane, but the testbench runs the lane inside the
+# top's RTL and needs their model
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -67,3 +72,8 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizer, so the tester drives every reset pin from rst_n while no clock runs"
+
+[[allow]]
+what = "unread_input"
+names = ["evt_data[45]", "evt_data[46]", "evt_data[47]"]
+reason = "bits 47 to 45 of the event word carry nothing, and the lane ignores them as the interface specification says"
