@@ -23,42 +23,83 @@ LANE_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("de
 LANE := $(BUILD)/hib_lane
 TOP := $(BUILD)/hib
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+MODES := func shift mbist
 LANE_VIEWS := $(foreach corner,$(CORNERS),$(LANE)/views/hib_lane_$(corner).lib)
+TOP_VIEWS := $(foreach corner,$(CORNERS),$(TOP)/views/hib_$(corner).lib)
 
 export BUILD PDK_ROOT FLOW_HOME THREADS
 
-.PHONY: all synth cells lane top equiv early check-floorplan function images clean
+.PHONY: all synth cells lane top lane-gds top-gds layout handoff signoff flat-timing own-checks ir-share current-density eco equiv early check-floorplan function images clean
 
 all: lane top
 
+# Through placement, as CI runs them, and on to GDS
 lane: $(LANE)/5_place.odb
 top: $(TOP)/5_place.odb $(LANE_VIEWS)
+lane-gds: $(LANE)/final.gds $(LANE_VIEWS)
+top-gds: $(TOP)/final.gds $(TOP_VIEWS)
+layout: lane-gds top-gds
+
+# A stage runs again only when the content of its inputs has changed, not
+# just their dates. The hash of the inputs is kept beside the target.
+inputs_hash = cat $^ | sha256sum | cut -d' ' -f1
+unchanged = { [ -f $@ ] && [ "$$($(inputs_hash))" = "$$(cat $@.inputs 2>/dev/null)" ] && touch $@ && echo "$@: inputs unchanged"; }
+record_inputs = $(inputs_hash) >$@.inputs
 
 # Synthesis
 synth: $(LANE)/synth.v $(TOP)/synth.v
 
 $(LANE)/synth.v: $(LANE_RTL) constraints/hib_lane.sdc constraints/hib_lane.func.sdc tools/synth.tcl
 	mkdir -p $(@D)
-	$(call synthesize,hib_lane,$(LANE_RTL),constraints/hib_lane.func.sdc,$(@D),$(CELL_LIB_SLOW) $(call sram_lib,$(SRAM_1P),slow_1p08V_125C))
-	$(PYTHON) scripts/cell_count.py --lane $(@D)/synth_cells.txt | tee $(@D)/cell_count.txt
+	@$(unchanged) || { echo "$@"; $(call synthesize,hib_lane,$(LANE_RTL),constraints/hib_lane.func.sdc,$(@D),$(CELL_LIB_SLOW) $(call sram_lib,$(SRAM_1P),slow_1p08V_125C)) && \
+	  $(PYTHON) scripts/cell_count.py --lane $(@D)/synth_cells.txt | tee $(@D)/cell_count.txt && $(record_inputs); }
 
 $(TOP)/synth.v: $(RTL) constraints/hib.sdc constraints/hib.func.sdc tools/synth.tcl $(LANE)/views/hib_lane_slow_1p08V_125C.lib
 	mkdir -p $(@D)
-	$(call synthesize,hib,$(RTL),constraints/hib.func.sdc,$(@D),$(CELL_LIB_SLOW) $(call sram_lib,$(SRAM_2P),slow_1p08V_125C) $(LANE)/views/hib_lane_slow_1p08V_125C.lib,hib_lane)
-	$(PYTHON) scripts/cell_count.py --top $(@D)/synth_cells.txt | tee $(@D)/cell_count.txt
+	@$(unchanged) || { echo "$@"; $(call synthesize,hib,$(RTL),constraints/hib.func.sdc,$(@D),$(CELL_LIB_SLOW) $(call sram_lib,$(SRAM_2P),slow_1p08V_125C) $(LANE)/views/hib_lane_slow_1p08V_125C.lib,hib_lane) && \
+	  $(PYTHON) scripts/cell_count.py --top $(@D)/synth_cells.txt | tee $(@D)/cell_count.txt && $(record_inputs); }
 
 # Lane layout
-$(LANE)/2_floorplan.odb: $(LANE)/synth.v flow/common.tcl flow/scan.tcl flow/hib_lane/setup.tcl flow/hib_lane/floorplan.tcl constraints/hib_lane.sdc
-	$(call layout,flow/hib_lane/floorplan.tcl,$(LANE)/2_floorplan.log)
+LANE_SETUP := flow/common.tcl tools/hooks.tcl flow/scan.tcl flow/hib_lane/setup.tcl constraints/hib_lane.sdc
 
-$(LANE)/3_grid.odb: $(LANE)/2_floorplan.odb flow/hib_lane/grid.tcl
-	$(call layout,flow/hib_lane/grid.tcl,$(LANE)/3_grid.log)
+$(LANE)/2_floorplan.odb: $(LANE)/synth.v $(LANE_SETUP) flow/hib_lane/floorplan.tcl
+	@$(unchanged) || { echo "$@"; $(call layout,flow/hib_lane/floorplan.tcl,$(LANE)/2_floorplan.log) && $(record_inputs); }
 
-$(LANE)/4_global.odb: $(LANE)/3_grid.odb flow/hib_lane/global.tcl
-	$(call layout,flow/hib_lane/global.tcl,$(LANE)/4_global.log)
+$(LANE)/3_grid.odb: $(LANE)/2_floorplan.odb $(LANE_SETUP) flow/hib_lane/grid.tcl
+	@$(unchanged) || { echo "$@"; $(call layout,flow/hib_lane/grid.tcl,$(LANE)/3_grid.log) && $(record_inputs); }
 
-$(LANE)/5_place.odb: $(LANE)/4_global.odb flow/hib_lane/place.tcl
-	$(call layout,flow/hib_lane/place.tcl,$(LANE)/5_place.log)
+$(LANE)/4_global.odb: $(LANE)/3_grid.odb $(LANE_SETUP) flow/hib_lane/global.tcl
+	@$(unchanged) || { echo "$@"; $(call layout,flow/hib_lane/global.tcl,$(LANE)/4_global.log) && $(record_inputs); }
+
+$(LANE)/5_place.odb: $(LANE)/4_global.odb $(LANE_SETUP) flow/hib_lane/place.tcl
+	@$(unchanged) || { echo "$@"; $(call layout,flow/hib_lane/place.tcl,$(LANE)/5_place.log) && $(record_inputs); }
+
+$(LANE)/6_clock.odb: $(LANE)/5_place.odb $(LANE_SETUP) flow/hib_lane/clock.tcl
+	@$(unchanged) || { echo "$@"; $(call layout,flow/hib_lane/clock.tcl,$(LANE)/6_clock.log) && $(record_inputs); }
+
+$(LANE)/7_repair.odb: $(LANE)/6_clock.odb $(LANE_SETUP) flow/hib_lane/repair.tcl
+	@$(unchanged) || { echo "$@"; $(call layout,flow/hib_lane/repair.tcl,$(LANE)/7_repair.log) && $(record_inputs); }
+
+$(LANE)/8_groute.odb: $(LANE)/7_repair.odb $(LANE_SETUP) flow/hib_lane/groute.tcl
+	@$(unchanged) || { echo "$@"; $(call layout,flow/hib_lane/groute.tcl,$(LANE)/8_groute.log) && $(record_inputs); }
+
+$(LANE)/9_route.odb: $(LANE)/8_groute.odb $(LANE_SETUP) flow/hib_lane/route.tcl
+	@$(unchanged) || { echo "$@"; $(call layout,flow/hib_lane/route.tcl,$(LANE)/9_route.log) && $(record_inputs); }
+
+$(LANE)/10_fill.odb: $(LANE)/9_route.odb $(LANE_SETUP) flow/hib_lane/fill.tcl
+	@$(unchanged) || { echo "$@"; $(call layout,flow/hib_lane/fill.tcl,$(LANE)/10_fill.log) && $(record_inputs); }
+
+$(LANE)/final.odb: $(LANE)/10_fill.odb $(LANE_SETUP) flow/hib_lane/final.tcl
+	@$(unchanged) || { echo "$@"; $(call layout,flow/hib_lane/final.tcl,$(LANE)/final.log) && $(record_inputs); }
+
+# GDS: the routed DEF over the kit's layer map, with the cells' own layouts
+CELL_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds
+stream = klayout -zz -r flow/stream.py -rd def=$(1) -rd tech=$(PLATFORM)/sg13g2.lyt \
+  -rd "lefs=$(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef $(2)" -rd "cells=$(CELL_GDS) $(3)" -rd out=$(4) >$(4:.gds=_gds.log) 2>&1 || \
+  { tail -n 5 $(4:.gds=_gds.log); exit 1; }
+
+$(LANE)/final.gds: $(LANE)/final.odb flow/stream.py
+	@$(unchanged) || { echo "$@"; $(call stream,$(LANE)/final.def,$(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef,$(KIT)/sg13g2_sram/gds/$(SRAM_1P).gds,$@) && $(record_inputs); }
 
 # Equivalence of the placed lane, scan stitched, with its RTL
 LANE_LIBS := $(CELL_LIB_SLOW) $(call sram_lib,$(SRAM_1P),slow_1p08V_125C)
@@ -69,27 +110,138 @@ $(LANE)/equiv/passed: $(LANE)/5_place.odb tools/equiv.yaml.in scripts/strip_port
 
 # Lane views for the top
 
-$(LANE)/views/hib_lane_%.lib: $(LANE)/5_place.odb flow/hib_lane/views.tcl
+# One session for each corner: with several corners loaded, every view
+# would take the slow corner's clock-to-output
+$(LANE)/views/hib_lane_%.lib: $(LANE)/final.odb constraints/hib_lane.sdc flow/hib_lane/views.tcl
 	mkdir -p $(@D)
-	VIEW_CORNER=$* $(call layout,flow/hib_lane/views.tcl,$(LANE)/views/$*.log)
+	@$(unchanged) || { echo "$@"; VIEW_CORNER=$* $(call layout,flow/hib_lane/views.tcl,$(LANE)/views/$*.log) && $(record_inputs); }
 
 $(LANE)/views/hib_lane.lef: $(LANE)/views/hib_lane_typ_1p20V_25C.lib
 
 # Top layout
-$(TOP)/2_floorplan.odb: $(TOP)/synth.v $(LANE)/views/hib_lane.lef flow/common.tcl flow/scan.tcl flow/hib/setup.tcl flow/hib/floorplan.tcl constraints/hib.sdc
-	$(call layout,flow/hib/floorplan.tcl,$(TOP)/2_floorplan.log)
+TOP_SETUP := flow/common.tcl tools/hooks.tcl flow/scan.tcl flow/hib/setup.tcl constraints/hib.sdc $(LANE_VIEWS)
 
-$(TOP)/3_grid.odb: $(TOP)/2_floorplan.odb flow/hib/grid.tcl
-	$(call layout,flow/hib/grid.tcl,$(TOP)/3_grid.log)
+$(TOP)/2_floorplan.odb: $(TOP)/synth.v $(LANE)/views/hib_lane.lef $(TOP_SETUP) flow/hib/floorplan.tcl
+	@$(unchanged) || { echo "$@"; $(call layout,flow/hib/floorplan.tcl,$(TOP)/2_floorplan.log) && $(record_inputs); }
 
-$(TOP)/4_global.odb: $(TOP)/3_grid.odb flow/hib/global.tcl
-	$(call layout,flow/hib/global.tcl,$(TOP)/4_global.log)
+$(TOP)/3_grid.odb: $(TOP)/2_floorplan.odb $(TOP_SETUP) flow/hib/grid.tcl
+	@$(unchanged) || { echo "$@"; $(call layout,flow/hib/grid.tcl,$(TOP)/3_grid.log) && $(record_inputs); }
 
-$(TOP)/5_place.odb: $(TOP)/4_global.odb flow/hib/place.tcl
-	$(call layout,flow/hib/place.tcl,$(TOP)/5_place.log)
+$(TOP)/4_global.odb: $(TOP)/3_grid.odb $(TOP_SETUP) flow/hib/global.tcl
+	@$(unchanged) || { echo "$@"; $(call layout,flow/hib/global.tcl,$(TOP)/4_global.log) && $(record_inputs); }
+
+$(TOP)/5_place.odb: $(TOP)/4_global.odb $(TOP_SETUP) flow/hib/place.tcl
+	@$(unchanged) || { echo "$@"; $(call layout,flow/hib/place.tcl,$(TOP)/5_place.log) && $(record_inputs); }
+
+$(TOP)/6_clock.odb: $(TOP)/5_place.odb $(TOP_SETUP) flow/hib/clock.tcl
+	@$(unchanged) || { echo "$@"; $(call layout,flow/hib/clock.tcl,$(TOP)/6_clock.log) && $(record_inputs); }
+
+$(TOP)/7_repair.odb: $(TOP)/6_clock.odb $(TOP_SETUP) flow/hib/repair.tcl
+	@$(unchanged) || { echo "$@"; $(call layout,flow/hib/repair.tcl,$(TOP)/7_repair.log) && $(record_inputs); }
+
+$(TOP)/8_groute.odb: $(TOP)/7_repair.odb $(TOP_SETUP) flow/hib/groute.tcl
+	@$(unchanged) || { echo "$@"; $(call layout,flow/hib/groute.tcl,$(TOP)/8_groute.log) && $(record_inputs); }
+
+$(TOP)/9_route.odb: $(TOP)/8_groute.odb $(TOP_SETUP) flow/hib/route.tcl
+	@$(unchanged) || { echo "$@"; $(call layout,flow/hib/route.tcl,$(TOP)/9_route.log) && $(record_inputs); }
+
+$(TOP)/10_fill.odb: $(TOP)/9_route.odb $(TOP_SETUP) flow/hib/fill.tcl
+	@$(unchanged) || { echo "$@"; $(call layout,flow/hib/fill.tcl,$(TOP)/10_fill.log) && $(record_inputs); }
+
+$(TOP)/final.odb: $(TOP)/10_fill.odb $(TOP_SETUP) flow/hib/final.tcl
+	@$(unchanged) || { echo "$@"; $(call layout,flow/hib/final.tcl,$(TOP)/final.log) && $(record_inputs); }
+
+$(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds flow/stream.py
+	@$(unchanged) || { echo "$@"; $(call stream,$(TOP)/final.def,$(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef $(LANE)/views/hib_lane.lef,$(KIT)/sg13g2_sram/gds/$(SRAM_2P).gds $(LANE)/final.gds,$@) && $(record_inputs); }
+
+$(TOP)/views/hib_%.lib: $(TOP)/final.odb constraints/hib.sdc flow/hib/views.tcl
+	mkdir -p $(@D)
+	@$(unchanged) || { echo "$@"; VIEW_CORNER=$* $(call layout,flow/hib/views.tcl,$(TOP)/views/$*.log) && $(record_inputs); }
+
+$(TOP)/views/hib.lef: $(TOP)/views/hib_typ_1p20V_25C.lib
+
+# ECO on a routed level, from a script of edits in eco/:
+#   make eco ECO_LEVEL=hib ECO_EDITS=eco/NAME.tcl
+eco:
+	test -f "$(ECO_EDITS)" && test -f $(BUILD)/$(ECO_LEVEL)/final.odb
+	ECO_LEVEL=$(ECO_LEVEL) ECO_EDITS=$(ECO_EDITS) $(call layout,flow/eco.tcl,$(BUILD)/$(ECO_LEVEL)/eco.log)
+	$(call stream,$(BUILD)/$(ECO_LEVEL)/eco.def,$(ECO_LEFS_$(ECO_LEVEL)),$(ECO_GDS_$(ECO_LEVEL)),$(BUILD)/$(ECO_LEVEL)/eco.gds)
+
+ECO_LEFS_hib_lane := $(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef
+ECO_GDS_hib_lane := $(KIT)/sg13g2_sram/gds/$(SRAM_1P).gds
+ECO_LEFS_hib := $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef $(LANE)/views/hib_lane.lef
+ECO_GDS_hib := $(KIT)/sg13g2_sram/gds/$(SRAM_2P).gds $(LANE)/final.gds
+
+# Constraints of each mode as the routed level resolves them
+$(LANE)/final_%.sdc: $(LANE)/final.odb constraints/hib_lane.sdc flow/sdc.tcl
+	SDC_LEVEL=hib_lane SDC_MODE=$* $(call layout,flow/sdc.tcl,$(LANE)/final_$*_sdc.log)
+
+$(TOP)/final_%.sdc: $(TOP)/final.odb constraints/hib.sdc flow/sdc.tcl
+	SDC_LEVEL=hib SDC_MODE=$* $(call layout,flow/sdc.tcl,$(TOP)/final_$*_sdc.log)
+
+# Hand-off views: GDS, abstract, Liberty of each corner, netlist,
+# parasitics and the constraints of each mode, at both levels
+HANDOFF := $(BUILD)/handoff
+handoff: $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds $(TOP_VIEWS) \
+  $(foreach mode,$(MODES),$(LANE)/final_$(mode).sdc $(TOP)/final_$(mode).sdc)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/hib_lane $(HANDOFF)/hib
+	cp $(LANE)/final.gds $(HANDOFF)/hib_lane/hib_lane.gds
+	cp $(LANE)/views/hib_lane.lef $(LANE_VIEWS) $(HANDOFF)/hib_lane/
+	cp $(LANE)/final.v $(HANDOFF)/hib_lane/hib_lane.v
+	cp $(LANE)/final.spef $(HANDOFF)/hib_lane/hib_lane.spef
+	cp $(TOP)/final.gds $(HANDOFF)/hib/hib.gds
+	cp $(TOP)/views/hib.lef $(TOP_VIEWS) $(HANDOFF)/hib/
+	cp $(TOP)/final.v $(HANDOFF)/hib/hib.v
+	cp $(TOP)/final.spef $(HANDOFF)/hib/hib.spef
+	for mode in $(MODES); do \
+	  cp $(LANE)/final_$$mode.sdc $(HANDOFF)/hib_lane/hib_lane.$$mode.sdc; \
+	  cp $(TOP)/final_$$mode.sdc $(HANDOFF)/hib/hib.$$mode.sdc; \
+	done
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum >SHA256SUMS
 
 # Checks
 equiv: $(LANE)/equiv/passed
+
+# Flat timing of the routed top with its routed lanes, every mode at the
+# slow and fast corners
+TIMING_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+FLAT_RESULTS := $(foreach mode,$(MODES),$(foreach corner,$(TIMING_CORNERS),$(BUILD)/flat/$(mode)/$(corner)/summary.txt))
+flat-timing: $(FLAT_RESULTS)
+
+$(BUILD)/flat/%/summary.txt: $(LANE)/final.odb $(TOP)/final.odb scripts/flat_timing.tcl constraints/hib.sdc
+	mkdir -p $(@D)
+	FLAT_MODE=$(word 1,$(subst /, ,$*)) FLAT_CORNER=$(word 2,$(subst /, ,$*)) \
+	  $(call layout,scripts/flat_timing.tcl,$(@D)/flat.log)
+
+SIGNOFF_OUT := $(BUILD)/signoff
+
+# The project's own checks beside the sign-off command. Those not written
+# yet fail, each under its row in signoff/pending.
+OWN_MISSING := scan-shift reset-x
+own-checks: check-floorplan flat-timing ir-share current-density $(OWN_MISSING)
+
+# Both read the supply drops and currents of the last sign-off runs
+ir-share:
+	$(PYTHON) scripts/ir_share.py --top $(SIGNOFF_OUT)/hib --lane $(SIGNOFF_OUT)/hib_lane
+
+current-density:
+	$(PYTHON) scripts/current_density.py --signoff $(SIGNOFF_OUT)/hib_lane --def $(LANE)/final.def --lef $(TECH_LEF)
+	$(PYTHON) scripts/current_density.py --signoff $(SIGNOFF_OUT)/hib --def $(TOP)/final.def --lef $(TECH_LEF)
+
+$(OWN_MISSING):
+	@echo "$@: no check is written yet" && exit 1
+
+# Sign-off: both levels from a clean build to GDS, the sign-off command on
+# each, and the project's own checks. Every step runs, and the target
+# fails at the end if any did.
+signoff:
+	rm -rf $(LANE) $(TOP) $(BUILD)/flat
+	$(MAKE) layout handoff
+	status=0; \
+	signoff run signoff/hib_lane.toml --out $(SIGNOFF_OUT)/hib_lane || status=1; \
+	signoff run signoff/hib.toml --out $(SIGNOFF_OUT)/hib || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 early: $(LANE)/5_place.odb $(TOP)/5_place.odb
 	signoff run signoff/hib_lane.toml --early $(LANE)/5_place.def --out $(BUILD)/signoff/hib_lane.early
@@ -109,13 +261,15 @@ check-floorplan: $(LANE)/5_place.odb $(TOP)/5_place.odb
 cells: $(LANE)/synth.v $(TOP)/synth.v
 	$(PYTHON) scripts/cell_count.py --lane $(LANE)/synth_cells.txt --top $(TOP)/synth_cells.txt
 
-# Pictures of the placed levels for the run records
-images: $(LANE)/5_place.odb $(TOP)/5_place.odb flow/image.tcl
+# Pictures of the placed and routed levels for the run records
+picture = QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(1)" IMAGE_DEF=$(2) IMAGE_PNG=$(3) IMAGE_RESOLUTION=$(4) \
+  openroad -exit -no_init flow/image.tcl >$(3:.png=.log) 2>&1
+images: $(LANE)/5_place.odb $(TOP)/5_place.odb $(LANE)/final.odb $(TOP)/final.odb flow/image.tcl
 	mkdir -p $(BUILD)/images
-	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef" IMAGE_DEF=$(LANE)/5_place.def \
-	  IMAGE_PNG=$(BUILD)/images/hib_lane_place.png IMAGE_RESOLUTION=2.5 openroad -exit -no_init flow/image.tcl >$(BUILD)/images/hib_lane.log 2>&1
-	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef $(LANE)/views/hib_lane.lef" IMAGE_DEF=$(TOP)/5_place.def \
-	  IMAGE_PNG=$(BUILD)/images/hib_place.png IMAGE_RESOLUTION=3 openroad -exit -no_init flow/image.tcl >$(BUILD)/images/hib.log 2>&1
+	$(call picture,$(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef,$(LANE)/5_place.def,$(BUILD)/images/hib_lane_place.png,2.5)
+	$(call picture,$(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef $(LANE)/views/hib_lane.lef,$(TOP)/5_place.def,$(BUILD)/images/hib_place.png,3)
+	$(call picture,$(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef,$(LANE)/final.def,$(BUILD)/images/hib_lane_route.png,2.5)
+	$(call picture,$(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef $(LANE)/views/hib_lane.lef,$(TOP)/final.def,$(BUILD)/images/hib_route.png,4)
 
 clean:
-	rm -rf $(LANE) $(TOP)
+	rm -rf $(LANE) $(TOP) $(BUILD)/flat $(BUILD)/handoff

@@ -1,5 +1,8 @@
 # Procedures shared by the lane and the top
 
+# Options of the layout tool beyond OpenROAD's own
+source tools/hooks.tcl
+
 # The cells' views come from the kit's flow platform, which sign-off reads
 # too, and the SRAMs' from the kit itself
 set ::kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -11,17 +14,45 @@ proc cell_lib {{corner slow_1p08V_125C}} {
   return $::kit_flow/lib/sg13g2_stdcell_$corner.lib
 }
 
+# Timing corners by the names of the cells' Liberty. The SRAMs' fast view
+# is characterized at -55 C, not -40 C.
+set ::kit_corners {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C}
+set ::sram_corners {slow_1p08V_125C slow_1p08V_125C typ_1p20V_25C typ_1p20V_25C fast_1p32V_m40C fast_1p32V_m55C}
+
 # Cells that repair must not pick: the spare clock gates, the bus keeper,
 # the latches and the second drive of the plain flop, which the kit's
 # flow bars as well
 set ::dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
   sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1}
 
+set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 proc sram_view {name kind {corner slow_1p08V_125C}} {
   if {$kind eq "lef"} {
     return $::kit/sg13g2_sram/lef/$name.lef
   }
-  return $::kit/sg13g2_sram/lib/${name}_$corner.lib
+  return $::kit/sg13g2_sram/lib/${name}_[dict get $::sram_corners $corner].lib
+}
+
+# Reads the Liberty of the cells and of the given views, one set for each
+# corner in ::timing_corners, or the slow corner alone. A view is a proc
+# that returns its file for a corner of the cells.
+proc read_timing_libraries {views} {
+  if {![info exists ::timing_corners]} {
+    read_liberty [cell_lib]
+    foreach view $views {
+      read_liberty [{*}$view slow_1p08V_125C]
+    }
+    return
+  }
+  define_corners {*}$::timing_corners
+  foreach corner $::timing_corners {
+    set kit_corner [dict get $::kit_corners $corner]
+    read_liberty -corner $corner [cell_lib $kit_corner]
+    foreach view $views {
+      read_liberty -corner $corner [{*}$view $kit_corner]
+    }
+  }
 }
 
 # Reads one SDC file and stops at any warning, such as a name that matches

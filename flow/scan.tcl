@@ -69,6 +69,37 @@ proc clock_root {iterm} {
   return ""
 }
 
+# Removes a net that no longer reaches a port or a load, with the tie cell
+# or buffer that drives it, and so on back to the tie. Synthesis may drive
+# a tied output through a buffer, and a buffer left behind would keep the
+# port's old net, whose name then clashes with the port's.
+proc remove_tie_net {net} {
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_tie* $master] && ![string match sg13g2_buf* $master]} {
+      return
+    }
+    set input ""
+    if {[string match sg13g2_buf* $master]} {
+      set input [[$inst findITerm A] getNet]
+    }
+    odb::dbInst_destroy $inst
+    if {$input ne "NULL" && $input ne ""} {
+      remove_tie_net $input
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
 # Stitches the scan flops of one clock into chains between the given ports,
 # whose pins lie on the given side (east, west or north). The flops are cut
 # into bands of equal count across that side. Each chain runs away from the
@@ -134,16 +165,7 @@ proc stitch_scan_chains {clock inputs outputs side} {
     set old [$port getNet]
     if {$old ne "NULL"} {
       $port disconnect
-      if {![llength [$old getBTerms]]} {
-        foreach iterm [$old getITerms] {
-          if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-            odb::dbInst_destroy [$iterm getInst]
-          }
-        }
-        if {![llength [$old getITerms]]} {
-          odb::dbNet_destroy $old
-        }
-      }
+      remove_tie_net $old
     }
     $port connect $previous
     set longest [expr {max($longest, [llength $order])}]

@@ -3,3 +3,9 @@ first-placement,hib_lane,placed,0.88,0.00,-0.27,0.0995,not routed,459173,20826,e
 first-placement,hib,placed,1.18,0.00,-0.54,0.0994,not routed,4824321,20852,e1c3967 and working tree
 placement-buffers,hib_lane,placed,1.17,0.00,-0.27,0.0990,not routed,458823,20579,e1c3967 and working tree
 placement-buffers,hib,placed,1.19,0.00,-0.43,0.0986,not routed,4806299,18609,e1c3967 and working tree
+lane-first-route,hib_lane,routed and signed off but the testbench checks,0.84,0.00,0.075,0 tracks,0,468742,21322,4fac4be and working tree
+lane-route-repair,hib_lane,routed and signed off but the testbench checks,0.61,0.00,0.072,0 tracks,0,468073,21239,4fac4be and working tree
+top-first-route,hib,detailed route (global-route figures),0.68,0.00,0.10,126 tracks,20,4762652,not counted,4fac4be and working tree
+top-route-layers,hib,routed and signed off in part (electrical failed),0.61,0.00,0.061,212 tracks,0,4765736,16441,4fac4be and working tree
+lane-signoff,hib_lane,signed off (SIGNOFF PASS),0.61,0.00,0.072,0 tracks,0,468073,21239,46b52b2 and working tree
+top-signoff,hib,signed off (SIGNOFF PASS),0.86,0.00,0.041,50 tracks,0,4766395,16685,46b52b2 and working tree

@@ -94,6 +94,10 @@ foreach x $vss_straps {
   draw VSS $top2 [expr {$x - $half}] [lindex [dict get $rails VSS_south] 0] [expr {$x + $half}] [lindex [dict get $rails VSS_north] 1]
 }
 set clearance 6.0
+# The jogs overlap the straps by 4 um, enough for a via array. A full
+# strap width put the north jog 1.3 um from u_lane0's edge, which the
+# lane's abstract blocks on TopMetal1.
+set overlap 4.0
 foreach x $vdd_straps {
   set x0 [expr {$x - $half}]
   set x1 [expr {$x + $half}]
@@ -104,8 +108,8 @@ foreach x $vdd_straps {
   draw VDD $top2 $x0 $inside_south $x1 $inside_north
   draw VDD $top2 $x0 [lindex [dict get $rails VDD_south] 0] $x1 $outside_south
   draw VDD $top2 $x0 $outside_north $x1 [lindex [dict get $rails VDD_north] 1]
-  draw VDD $top1 $x0 [expr {$outside_south - $::strap_width}] $x1 [expr {$inside_south + $::strap_width}]
-  draw VDD $top1 $x0 [expr {$inside_north - $::strap_width}] $x1 [expr {$outside_north + $::strap_width}]
+  draw VDD $top1 $x0 [expr {$outside_south - $overlap}] $x1 [expr {$inside_south + $overlap}]
+  draw VDD $top1 $x0 [expr {$inside_north - $overlap}] $x1 [expr {$outside_north + $overlap}]
 }
 
 # Taps

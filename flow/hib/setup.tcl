@@ -13,9 +13,10 @@ read_lef $::tech_lef
 read_lef $::cell_lef
 read_lef [sram_view $::sram lef]
 read_lef $::lane_views/hib_lane.lef
-read_liberty [cell_lib]
-read_liberty [sram_view $::sram lib]
-read_liberty $::lane_views/hib_lane_slow_1p08V_125C.lib
+proc lane_view {corner} {
+  return $::lane_views/hib_lane_$corner.lib
+}
+read_timing_libraries [list [list sram_view $::sram lib] lane_view]
 
 set_dont_use $::dont_use
 
@@ -37,8 +38,17 @@ proc set_wire_values {} {
   source $::kit_flow/setRC.tcl
 }
 
+# Behind the tree the port budgets count from the registers' mean clock
+# arrival, which the constraints look up, so the wires are estimated first
 proc load_stage {name} {
   read_db $::build/$name.odb
-  read_constraints constraints/hib.func.sdc
   set_wire_values
+  set built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+  if {$built} {
+    estimate_parasitics -placement
+  }
+  read_constraints constraints/hib.func.sdc
+  if {$built} {
+    set_propagated_clock [all_clocks]
+  }
 }

@@ -11,8 +11,7 @@ set ::asynchronous_inputs {rst_n}
 read_lef $::tech_lef
 read_lef $::cell_lef
 read_lef [sram_view $::sram lef]
-read_liberty [cell_lib]
-read_liberty [sram_view $::sram lib]
+read_timing_libraries [list [list sram_view $::sram lib]]
 
 set_dont_use $::dont_use
 
@@ -28,10 +27,19 @@ proc set_wire_values {} {
   source $::kit_flow/setRC.tcl
 }
 
+# Behind the tree the port budgets count from the registers' mean clock
+# arrival, which the constraints look up, so the wires are estimated first
 proc load_stage {name} {
   read_db $::build/$name.odb
-  read_constraints constraints/hib_lane.func.sdc
   set_wire_values
+  set built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+  if {$built} {
+    estimate_parasitics -placement
+  }
+  read_constraints constraints/hib_lane.func.sdc
+  if {$built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 # Supply straps on TopMetal1, at the pitch and offset that the top's

@@ -5,7 +5,6 @@ source flow/common.tcl
 set ::build $::env(BUILD)/hib_lane
 set corner $::env(VIEW_CORNER)
 set sram RM_IHPSG13_1P_512x32_c2_bm_bist
-set sram_corner [dict get {slow_1p08V_125C slow_1p08V_125C typ_1p20V_25C typ_1p20V_25C fast_1p32V_m40C fast_1p32V_m55C} $corner]
 
 read_lef $::tech_lef
 read_lef $::cell_lef
@@ -13,17 +12,19 @@ read_lef [sram_view $sram lef]
 # One corner per session: with several loaded, every model would take the
 # slow corner's clock-to-output
 read_liberty [cell_lib $corner]
-read_liberty [sram_view $sram lib $sram_corner]
-read_db $::build/5_place.odb
+read_liberty [sram_view $sram lib $corner]
+read_db $::build/final.odb
+read_spef $::build/final.spef
 
 # The layout variant keeps the arcs of the test and BIST pins, which the
 # top's modes then hold by their own case analysis. The port drivers are
-# left out, since at the top they are the top's own cells.
+# left out, since at the top they are the top's own cells and would
+# otherwise count twice in every arc.
 set hib_layout 1
 set hib_view 1
+set ::clock_tree_built 1
 read_constraints constraints/hib_lane.func.sdc
-source $::kit_flow/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 file mkdir $::build/views
 write_timing_model -cell_name hib_lane -library_name hib_lane_$corner $::build/views/hib_lane_$corner.lib
