@@ -51,3 +51,9 @@ bench-sim:
 	exit $$status
 
 .DEFAULT_GOAL := $(sim_default_goal)
+
+# Final netlists for the project's own checks, in four states from X, with
+# the kit's cell models and without their timing:
+# $(call netlist_sim,FILES,TOP,LOG)
+netlist_sim = $(SIM_POPPY) sim $(1) -nospecify --timescale 1ns/1ps --top $(2) --seed 1 \
+  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) >$(3) 2>&1 || { tail -n 20 $(3); exit 1; }
