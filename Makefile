@@ -215,10 +215,8 @@ $(BUILD)/flat/%/summary.txt: $(LANE)/final.odb $(TOP)/final.odb scripts/flat_tim
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
-# The project's own checks beside the sign-off command. Those not written
-# yet fail, each under its row in signoff/pending.
-OWN_MISSING := scan-shift reset-x
-own-checks: check-floorplan flat-timing ir-share current-density $(OWN_MISSING)
+# The project's own checks beside the sign-off command
+own-checks: check-floorplan flat-timing ir-share current-density scan-shift reset-x ir-maps
 
 # Both read the supply drops and currents of the last sign-off runs
 ir-share:
@@ -228,8 +226,43 @@ current-density:
 	$(PYTHON) scripts/current_density.py --signoff $(SIGNOFF_OUT)/hib_lane --def $(LANE)/final.def --lef $(TECH_LEF)
 	$(PYTHON) scripts/current_density.py --signoff $(SIGNOFF_OUT)/hib --def $(TOP)/final.def --lef $(TECH_LEF)
 
-$(OWN_MISSING):
-	@echo "$@: no check is written yet" && exit 1
+# Shift through every chain, and the outputs after each reset, on the final
+# netlists in four states from X. A copy of a netlist can be given instead:
+#   make scan-shift LANE_NETLIST=FILE
+.PHONY: scan-shift reset-x ir-maps
+CHECKS := $(BUILD)/checks
+LANE_NETLIST ?= $(LANE)/final.v
+TOP_NETLIST ?= $(TOP)/final.v
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+LANE_SIM := $(CELL_MODELS) $(KIT)/sg13g2_sram/verilog/$(SRAM_1P).v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(LANE_NETLIST)
+TOP_SIM := $(LANE_SIM) $(KIT)/sg13g2_sram/verilog/$(SRAM_2P).v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(TOP_NETLIST)
+simulator = $(if $(value netlist_sim),$(call netlist_sim,$(1),$(2),$(3)),$(error no netlist simulation in tools/sim.mk))
+
+scan-shift: $(LANE_NETLIST) $(TOP_NETLIST) $(LANE)/4_global.log $(TOP)/4_global.log scripts/scan_shift.py scripts/scan_shift_tb.sv
+	rm -rf $(CHECKS)/scan_shift && mkdir -p $(CHECKS)/scan_shift
+	$(PYTHON) scripts/scan_shift.py expect --lane $(LANE_NETLIST) --top $(TOP_NETLIST) \
+	  --lane-report $(LANE)/4_global.log --top-report $(TOP)/4_global.log --out $(CHECKS)/scan_shift/chains.json \
+	  >$(CHECKS)/scan_shift/chains.txt
+	$(call simulator,$(LANE_SIM) scripts/scan_shift_tb.sv,scan_shift_lane,$(CHECKS)/scan_shift/hib_lane.log)
+	$(call simulator,$(TOP_SIM) scripts/scan_shift_tb.sv,scan_shift_top,$(CHECKS)/scan_shift/hib.log)
+	$(PYTHON) scripts/scan_shift.py judge --chains $(CHECKS)/scan_shift/chains.json \
+	  --lane-log $(CHECKS)/scan_shift/hib_lane.log --top-log $(CHECKS)/scan_shift/hib.log
+
+reset-x: $(LANE_NETLIST) $(TOP_NETLIST) scripts/reset_x_tb.sv
+	rm -rf $(CHECKS)/reset_x && mkdir -p $(CHECKS)/reset_x
+	$(call simulator,$(LANE_SIM) scripts/reset_x_tb.sv,reset_x_lane,$(CHECKS)/reset_x/hib_lane.log)
+	$(call simulator,$(TOP_SIM) scripts/reset_x_tb.sv,reset_x_top,$(CHECKS)/reset_x/hib.log)
+	grep -h '^RESET-X' $(CHECKS)/reset_x/hib_lane.log $(CHECKS)/reset_x/hib.log
+	grep -q '^RESET-X PASS hib_lane' $(CHECKS)/reset_x/hib_lane.log && grep -q '^RESET-X PASS hib:' $(CHECKS)/reset_x/hib.log
+
+# Static IR drop of both levels, drawn from the last sign-off runs
+IR_MAPS ?= runs
+ir-maps:
+	$(PYTHON) scripts/ir_maps.py --top $(SIGNOFF_OUT)/hib --lane $(SIGNOFF_OUT)/hib_lane \
+	  --top-def $(TOP)/final.def --lane-def $(LANE)/final.def --lef $(LANE)/views/hib_lane.lef \
+	  --lef $(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef --lef $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef --out $(IR_MAPS)
 
 # Sign-off: both levels from a clean build to GDS, the sign-off command on
 # each, and the project's own checks. Every step runs, and the target
