@@ -52,11 +52,64 @@ package hib_reference_pkg;
     return (value < 0) ? -value : value;
   endfunction
 
-  // Voxel and view of one event word, given the two table words it reads
+  // Reciprocal length R of a squared length S, and its shift h
+  function automatic longint reciprocal(input longint length_squared, output int shift);
+    longint normalized;
+    longint seed;
+    longint mantissa;
+    longint newton_t;
+    longint newton_u;
+    if (length_squared == 0) begin
+      shift = 16;
+      normalized = 0;
+    end else begin
+      shift = leading_zeros_34(length_squared) >> 1;
+      normalized = (length_squared << (2 * shift)) & ((longint'(1) << 34) - 1);
+    end
+    seed = seed_entry(int'(normalized >> 28));
+    mantissa = normalized >> 16;
+    newton_t = (mantissa * (seed * seed)) >> 18;
+    newton_u = 3 * 65536 - newton_t;
+    return (seed * newton_u) >> 10;
+  endfunction
+
+  // Seed index of a squared length, Sn[33:28]
+  function automatic int seed_index(input longint length_squared);
+    int shift;
+    if (length_squared == 0)
+      return 0;
+    shift = leading_zeros_34(length_squared) >> 1;
+    return int'(((length_squared << (2 * shift)) & ((longint'(1) << 34) - 1)) >> 28);
+  endfunction
+
+  function automatic longint tof_distance(input logic [47:0] word, input lane_config_t config_regs);
+    return (signed_field(word[43:32], 12) * longint'(config_regs[CFG_TOF_SCALE])) >>> 8;
+  endfunction
+
+  // Q = 2^16 * D / L, saturated to 18 bits
+  function automatic longint tof_factor(input longint distance, input longint recip, input int shift);
+    longint q;
+    q = (distance * recip) >>> (16 - shift);
+    if (q > 131071)
+      q = 131071;
+    if (q < -131072)
+      q = -131072;
+    return q;
+  endfunction
+
+  function automatic longint tof_offset(input longint q, input longint direction);
+    return (q * direction) >>> 15;
+  endfunction
+
+  // Voxel and view of one event word, given the two table words it reads.
+  // The nudges move R and Q away from their exact values, so that a test can
+  // show that an event depends on their last bits.
   function automatic lane_result_t bin_event(input logic [47:0] word,
                                              input logic [31:0] word_a,
                                              input logic [31:0] word_b,
-                                             input lane_config_t config_regs);
+                                             input lane_config_t config_regs,
+                                             input longint recip_nudge = 0,
+                                             input longint q_nudge = 0);
     // One function in the simulation model, so that its many callers stay small
     /* verilator no_inline_task */
     longint ring_pitch;
@@ -67,14 +120,7 @@ package hib_reference_pkg;
     longint sum [3];
     longint direction [3];
     longint length_squared;
-    longint normalized;
-    longint seed;
-    longint mantissa;
-    longint newton_t;
-    longint newton_u;
     longint recip;
-    longint tof;
-    longint distance;
     longint q;
     longint point;
     longint offset;
@@ -100,34 +146,14 @@ package hib_reference_pkg;
       length_squared += direction[axis] * direction[axis];
     end
 
-    // Reciprocal length
-    if (length_squared == 0) begin
-      shift = 16;
-      normalized = 0;
-    end else begin
-      shift = leading_zeros_34(length_squared) >> 1;
-      normalized = (length_squared << (2 * shift)) & ((longint'(1) << 34) - 1);
-    end
-    seed = seed_entry(int'(normalized >> 28));
-    mantissa = normalized >> 16;
-    newton_t = (mantissa * (seed * seed)) >> 18;
-    newton_u = 3 * 65536 - newton_t;
-    recip = (seed * newton_u) >> 10;
-
-    // TOF shift
-    tof = signed_field(word[43:32], 12);
-    scale = longint'(config_regs[CFG_TOF_SCALE]);
-    distance = (tof * scale) >>> 8;
-    q = (distance * recip) >>> (16 - shift);
-    if (q > 131071)
-      q = 131071;
-    if (q < -131072)
-      q = -131072;
+    // Reciprocal length and TOF shift
+    recip = reciprocal(length_squared, shift) + recip_nudge;
+    q = tof_factor(tof_distance(word, config_regs), recip, shift) + q_nudge;
 
     // Quantizer
     result = '0;
     for (int axis = 0; axis < 3; axis++) begin
-      point = sum[axis] + ((q * direction[axis]) >>> 15);
+      point = sum[axis] + tof_offset(q, direction[axis]);
       offset = point - 2 * signed_field(config_regs[CFG_FOV_MIN_X + axis], 16);
       scale = longint'(config_regs[CFG_VSCALE_X + axis]);
       index = (offset * scale) >>> 22;

@@ -1245,6 +1245,10 @@ module hib_tb;
   // The model's vectors through the block
   int file_count [2][VOXELS];
 
+  // Events L0, L1 and X of the directed bank cases, on the model's table
+  localparam logic [47:0] LAST_BEAT_CASE [3] = '{48'h0040_e65a_f00c, 48'h0fae_ea10_ea48,
+                                                  48'h0000_81f8_81f8};
+
   task automatic test_vectors();
     logic [31:0] table_file [512];
     logic [15:0] config_file [CFG_REGISTERS];
@@ -1255,7 +1259,7 @@ module hib_tb;
     int dropped_file [4];
     int model_differences;
     int differences;
-    watchdog_ns = 1.0e6;
+    watchdog_ns = 2.0e6;
     for (int index = 0; index < 512; index++)
       table_file[index] = 'x;
     for (int index = 0; index < 1024; index++)
@@ -1335,6 +1339,417 @@ module hib_tb;
       apb_expect(REG_LANE + 12'(64 * lane + 4), 32'(dropped_file[lane]),
                  $sformatf("vectors: DROPPED of lane %0d", lane));
     check_counters("after the vectors", 1'b1);
+
+    // Resume before the last clear, from the directed bank cases: the next
+    // frame's hits on the two voxels of the last beat wait in the ingress, so
+    // they are admitted as soon as the lanes resume and must not meet the
+    // clear of that word
+    ro_policy = RO_ALWAYS;
+    wait_cycles(20);
+    for (int lane = 0; lane < 4; lane++)
+      for (int frame = 0; frame < 2; frame++) begin
+        if (lane < 3)
+          push_event(lane, LAST_BEAT_CASE[lane]);
+        lane_queue[lane].push_back({1'b0, marker_word()});
+      end
+    for (int frame = 0; frame < 2; frame++) begin
+      wait_frames(frames_drained + 1, 6000);
+      if (seen_count[1][voxel_index(14, 15, 15)] != 1 || seen_count[1][voxel_index(15, 15, 15)] != 1
+          || seen_count[0][voxel_index(8, 8, 8)] != 1)
+        fail($sformatf("resume before the last clear, frame %0d: counts %0d, %0d and %0d, expected 1 each", frame,
+                       seen_count[1][voxel_index(14, 15, 15)], seen_count[1][voxel_index(15, 15, 15)],
+                       seen_count[0][voxel_index(8, 8, 8)]));
+      check_image_zero_except('{voxel_index(14, 15, 15), voxel_index(15, 15, 15), voxel_index(8, 8, 8)},
+                              "resume before the last clear");
+    end
+    check_counters("after the resume case", 1'b1);
+    test_arithmetic();
+    check_counters("after the arithmetic probes", 1'b1);
+  endtask
+
+  // Events on the edge of the arithmetic's precision. Each probe is placed so
+  // that its voxel moves when Q moves by a few units, or by one unit of R:
+  // the axis whose offset grows with Q sits on the top word of a voxel, the
+  // axis whose offset falls with Q on the bottom word. The probes cover every
+  // shift h and every seed index, and each goes through all four lanes.
+  typedef struct packed {
+    logic [47:0] word;
+    logic [31:0] word_a;
+    logic [31:0] word_b;
+    longint      score;
+    bit          recip_sensitive;
+    int          shift;
+    int          index;
+  } probe_t;
+
+  localparam int ROLES_BOTH = 0;
+  localparam int ROLES_UP = 1;
+  localparam int ROLES_DOWN = 2;
+
+  localparam int PROBE_VSCALE = 32640;
+
+  function automatic longint random_long(input longint bound);
+    longint value;
+    value = (longint'(random_below(1 << 30)) << 30) | longint'(random_below(1 << 30));
+    return value % bound;
+  endfunction
+
+  function automatic longint square_root_floor(input longint value);
+    longint root;
+    if (value <= 0)
+      return 0;
+    root = longint'($sqrt(real'(value)));
+    while (root * root > value)
+      root--;
+    while ((root + 1) * (root + 1) <= value)
+      root++;
+    return root;
+  endfunction
+
+  function automatic longint floor_div(input longint numerator, input longint denominator);
+    if (numerator >= 0)
+      return numerator / denominator;
+    return -((-numerator + denominator - 1) / denominator);
+  endfunction
+
+  // First E of voxel v, with VSCALE not a power of two so that the first
+  // words of the voxels alternate between even and odd
+  function automatic longint voxel_bottom(input int v);
+    return (longint'(v) * (longint'(1) << 22) + PROBE_VSCALE - 1) / PROBE_VSCALE;
+  endfunction
+
+  // Smallest change of Q, upwards or downwards, that changes Q * d >>> 15
+  function automatic longint q_step(input longint q, input longint direction, input bit up);
+    longint offset;
+    longint target;
+    if (direction == 0)
+      return 0;
+    offset = tof_offset(q, direction);
+    if (up && direction > 0)
+      target = -floor_div(-(offset + 1) * 32768, direction);
+    else if (up)
+      target = floor_div(-offset * 32768, -direction) + 1;
+    else if (direction > 0)
+      target = -floor_div(-offset * 32768, direction) - 1;
+    else
+      target = floor_div(-(offset + 1) * 32768, -direction);
+    if (tof_offset(target, direction) == offset
+        || tof_offset(up ? target - 1 : target + 1, direction) != offset)
+      fail($sformatf("bench: Q step from %0d along %0d is not %0d", q, direction, target));
+    if (target > 131071 || target < -131072)
+      return 0;
+    return (target > q) ? target - q : q - target;
+  endfunction
+
+  // One probe with S in [low, high), the best of a number of random tries
+  function automatic bit build_probe(input longint low, input longint high,
+                                     input lane_config_t config_regs, input bit need_recip,
+                                     input int roles, input bit positive, input int tries,
+                                     output probe_t best);
+    longint window_base;
+    longint window_top;
+    longint direction [2];
+    longint z_step;
+    longint x_limit;
+    longint y_low;
+    longint y_high;
+    longint rest_low;
+    longint rest_high;
+    longint length_squared;
+    longint recip;
+    longint q;
+    longint q_above;
+    longint q_below;
+    longint step_up;
+    longint step_down;
+    longint score;
+    longint offset;
+    longint target_edge;
+    longint position [2];
+    longint numerator;
+    longint swap;
+    real q_low;
+    real q_high;
+    real bound_a;
+    real bound_b;
+    int ring_a;
+    int ring_b;
+    int shift;
+    int tof;
+    int scale;
+    int up_axis;
+    int down_axis;
+    int start;
+    int v;
+    bit want_top;
+    bit want_bottom;
+    bit placed;
+    bit recip_ok;
+    bit found;
+    logic [47:0] word;
+    logic [31:0] word_a;
+    logic [31:0] word_b;
+    lane_result_t base;
+
+    found = 1'b0;
+    best = '0;
+    window_base = 2 * signed_field(config_regs[CFG_FOV_MIN_X], 16);
+    window_top = window_base + voxel_bottom(16) - 1;
+    scale = int'(config_regs[CFG_TOF_SCALE]);
+    for (int attempt = 0; attempt < tries; attempt++) begin
+
+      // Direction: z only where S needs more than x and y can give
+      ring_a = random_below(128);
+      ring_b = ring_a;
+      z_step = 0;
+      if (low >= (longint'(1) << 33)) begin
+        ring_b = random_range(20, 126);
+        ring_a = random_below(128 - ring_b);
+        ring_b += ring_a;
+        z_step = signed_field(longint'(ring_b) * config_regs[CFG_RING_PITCH][7:0]
+                              + signed_field(config_regs[CFG_AXIAL_ORIGIN], 16), 16)
+                 - signed_field(longint'(ring_a) * config_regs[CFG_RING_PITCH][7:0]
+                                + signed_field(config_regs[CFG_AXIAL_ORIGIN], 16), 16);
+      end
+      if (high - 1 - z_step * z_step < 0)
+        continue;
+      x_limit = square_root_floor(high - 1 - z_step * z_step);
+      if (x_limit > 65535)
+        x_limit = 65535;
+      direction[0] = random_long(x_limit + 1);
+      rest_low = low - direction[0] * direction[0] - z_step * z_step;
+      rest_high = high - 1 - direction[0] * direction[0] - z_step * z_step;
+      if (rest_high < 0)
+        continue;
+      y_low = (rest_low > 0) ? square_root_floor(rest_low - 1) + 1 : 0;
+      y_high = square_root_floor(rest_high);
+      if (y_high > 65535)
+        y_high = 65535;
+      if (y_low > y_high)
+        continue;
+      direction[1] = y_low + random_long(y_high - y_low + 1);
+      if (random_below(2) == 1) begin
+        swap = direction[0];
+        direction[0] = direction[1];
+        direction[1] = swap;
+      end
+      if (!positive) begin
+        if (random_below(2) == 1)
+          direction[0] = -direction[0];
+        if (random_below(2) == 1)
+          direction[1] = -direction[1];
+      end
+      length_squared = direction[0] * direction[0] + direction[1] * direction[1] + z_step * z_step;
+      recip = reciprocal(length_squared, shift);
+
+      // TOF: a Q that can bring both x and y into the field of view
+      q_low = -131070.0;
+      q_high = 131070.0;
+      for (int axis = 0; axis < 2; axis++) begin
+        if (direction[axis] == 0)
+          continue;
+        bound_a = real'(window_base - 65534 + abs_value(direction[axis])) * 32768.0 / real'(direction[axis]);
+        bound_b = real'(window_top + 1 + 65536 - abs_value(direction[axis])) * 32768.0 / real'(direction[axis]);
+        if (bound_a > bound_b) begin
+          q_low = (bound_b > q_low) ? bound_b : q_low;
+          q_high = (bound_a < q_high) ? bound_a : q_high;
+        end else begin
+          q_low = (bound_a > q_low) ? bound_a : q_low;
+          q_high = (bound_b < q_high) ? bound_b : q_high;
+        end
+      end
+      if (positive && q_low < 1.0)
+        q_low = 1.0;
+      if (q_low > q_high)
+        continue;
+      tof = int'((q_low + (q_high - q_low) * real'(random_below(1 << 20)) / 1048576.0)
+                 * real'(longint'(1) << (16 - shift)) / real'(recip) * 256.0 / real'(scale));
+      if (tof > 2047)
+        tof = 2047;
+      if (tof < -2048)
+        tof = -2048;
+      if (tof == 0)
+        continue;
+      q = tof_factor((longint'(tof) * scale) >>> 8, recip, shift);
+      if (q >= 131071 || q <= -131071 || q == 0)
+        continue;
+      q_above = tof_factor((longint'(tof) * scale) >>> 8, recip + 1, shift);
+      q_below = tof_factor((longint'(tof) * scale) >>> 8, recip - 1, shift);
+      if (q_above < q_below) begin
+        swap = q_above;
+        q_above = q_below;
+        q_below = swap;
+      end
+
+      // Which axis shows a rise of Q and which a fall
+      for (int option = 0; option < 2; option++) begin
+        up_axis = (roles == ROLES_DOWN) ? -1 : option;
+        down_axis = (roles == ROLES_UP) ? -1 : (roles == ROLES_DOWN) ? option : 1 - option;
+        step_up = (up_axis >= 0) ? q_step(q, direction[up_axis], 1'b1) : 0;
+        step_down = (down_axis >= 0) ? q_step(q, direction[down_axis], 1'b0) : 0;
+        if ((up_axis >= 0 && step_up == 0) || (down_axis >= 0 && step_down == 0))
+          continue;
+        recip_ok = (up_axis < 0 || q_above - q >= step_up) && (down_axis < 0 || q - q_below >= step_down);
+        if (need_recip && !recip_ok)
+          continue;
+        score = (step_up > step_down) ? step_up : step_down;
+        if (found && score >= best.score)
+          continue;
+
+        // Place each axis on the chosen edge of a voxel
+        placed = 1'b1;
+        for (int axis = 0; axis < 2 && placed; axis++) begin
+          offset = tof_offset(q, direction[axis]);
+          want_top = (axis == up_axis && direction[axis] > 0) || (axis == down_axis && direction[axis] < 0);
+          want_bottom = (axis == up_axis && direction[axis] < 0) || (axis == down_axis && direction[axis] > 0);
+          start = random_below(16);
+          placed = 1'b0;
+          for (int n = 0; n < 16 && !placed; n++) begin
+            v = (start + n) % 16;
+            if ((want_top && v == 15) || (want_bottom && v == 0))
+              continue;
+            if (want_top)
+              target_edge = voxel_bottom(v + 1) - 1;
+            else if (want_bottom)
+              target_edge = voxel_bottom(v);
+            else
+              target_edge = voxel_bottom(v) + random_long(voxel_bottom(v + 1) - voxel_bottom(v));
+            numerator = target_edge + window_base - direction[axis] - offset;
+            if (numerator % 2 != 0)
+              continue;
+            position[axis] = numerator / 2;
+            if (position[axis] < -32768 || position[axis] > 32767
+                || position[axis] + direction[axis] < -32768 || position[axis] + direction[axis] > 32767)
+              continue;
+            placed = 1'b1;
+          end
+        end
+        if (!placed)
+          continue;
+
+        // The reference must agree that the voxel moves
+        word_a = {16'(position[1]), 16'(position[0])};
+        word_b = {16'(position[1] + direction[1]), 16'(position[0] + direction[0])};
+        word = event_word(0, ring_a, 1, ring_b, tof);
+        base = bin_event(word, word_a, word_b, config_regs);
+        if (base.outside)
+          continue;
+        if (up_axis >= 0 && bin_event(word, word_a, word_b, config_regs, 0, step_up) == base)
+          continue;
+        if (down_axis >= 0 && bin_event(word, word_a, word_b, config_regs, 0, -step_down) == base)
+          continue;
+        if (recip_ok && (bin_event(word, word_a, word_b, config_regs, 1, 0) == base
+                         || bin_event(word, word_a, word_b, config_regs, -1, 0) == base))
+          recip_ok = 1'b0;
+        if (need_recip && !recip_ok)
+          continue;
+        found = 1'b1;
+        best.word = word;
+        best.word_a = word_a;
+        best.word_b = word_b;
+        best.score = score;
+        best.recip_sensitive = recip_ok;
+        best.shift = shift;
+        best.index = seed_index(length_squared);
+      end
+      if (found && (need_recip || best.score == 1))
+        break;
+    end
+    return found;
+  endfunction
+
+  function automatic lane_config_t probe_config(input bit long_lines);
+    lane_config_t config_regs;
+    config_regs[CFG_RING_PITCH] = 16'd255;
+    config_regs[CFG_AXIAL_ORIGIN] = 16'h0;
+    config_regs[CFG_TOF_SCALE] = long_lines ? 16'd16384 : 16'd256;
+    config_regs[CFG_FOV_MIN_X] = long_lines ? 16'h7FFF : 16'h0;
+    config_regs[CFG_FOV_MIN_X + 1] = long_lines ? 16'h7FFF : 16'h0;
+    config_regs[CFG_FOV_MIN_X + 2] = 16'h8000;
+    config_regs[CFG_VSCALE_X] = 16'(PROBE_VSCALE);
+    config_regs[CFG_VSCALE_X + 1] = 16'(PROBE_VSCALE);
+    config_regs[CFG_VSCALE_X + 2] = 16'd128;
+    return config_regs;
+  endfunction
+
+  probe_t probes [$];
+  bit [16:0] probe_shifts;
+  bit [63:0] probe_indices;
+
+  task automatic add_probe(input longint low, input longint high, input lane_config_t config_regs,
+                           input bit need_recip, input int roles, input bit positive, input int tries);
+    probe_t probe;
+    if (!build_probe(low, high, config_regs, need_recip, roles, positive, tries, probe)) begin
+      fail($sformatf("bench found no probe with S in [%0d, %0d)", low, high));
+      return;
+    end
+    probes.push_back(probe);
+    probe_shifts[probe.shift] = 1'b1;
+    if (probe.recip_sensitive)
+      probe_indices[probe.index] = 1'b1;
+  endtask
+
+  // Loads the probes' crystals and sends every probe on every lane
+  task automatic send_probes(input lane_config_t config_regs);
+    logic [47:0] word;
+    write_config(config_regs);
+    foreach (probes[index]) begin
+      table_write(2 * index, probes[index].word_a);
+      table_write(2 * index + 1, probes[index].word_b);
+    end
+    foreach (probes[index]) begin
+      word = probes[index].word;
+      word[8:0] = 9'(2 * index);
+      word[24:16] = 9'(2 * index + 1);
+      for (int lane = 0; lane < 4; lane++)
+        push_event(lane, word);
+    end
+    wait_lanes_empty(2000);
+    end_frame(8000);
+    probes.delete();
+  endtask
+
+  task automatic test_arithmetic();
+    lane_config_t short_lines;
+    lane_config_t long_lines;
+    longint low;
+    int total;
+    short_lines = probe_config(1'b0);
+    long_lines = probe_config(1'b1);
+    probe_shifts = '0;
+    probe_indices = '0;
+    total = 0;
+
+    // S with its leading one at each bit, up to 2^22 at a TOF scale of one
+    for (int bit_index = 0; bit_index < 22; bit_index++)
+      for (int copy = 0; copy < ((bit_index <= 13) ? 3 : 2); copy++)
+        add_probe(longint'(1) << bit_index, longint'(1) << (bit_index + 1), short_lines, 1'b0,
+                  (bit_index > 0) ? ROLES_BOTH : (copy == 1) ? ROLES_DOWN : ROLES_UP, 1'b0, 300);
+    total += probes.size();
+    send_probes(short_lines);
+
+    // Long lines: the remaining bits, then every seed index at h = 1 and,
+    // as far as the rings reach, at h = 0, each moved by one unit of R
+    for (int bit_index = 22; bit_index < 34; bit_index++)
+      for (int copy = 0; copy < 2; copy++)
+        add_probe(longint'(1) << bit_index, longint'(1) << (bit_index + 1), long_lines, 1'b0,
+                  ROLES_BOTH, 1'b0, 300);
+    for (int shift = 1; shift >= 0; shift--)
+      for (int index = 16; index < ((shift == 1) ? 64 : 36); index++) begin
+        low = (longint'(index) << 28) >> (2 * shift);
+        add_probe(low, ((longint'(index) + 1) << 28) >> (2 * shift), long_lines, 1'b1, ROLES_BOTH,
+                  1'b1, 1500);
+      end
+    total += probes.size();
+    send_probes(long_lines);
+
+    if (probe_shifts != '1)
+      fail($sformatf("arithmetic probes reach the shifts %b, not all of 0 to 16", probe_shifts));
+    if (probe_indices[63:16] != '1)
+      fail($sformatf("arithmetic probes sensitive to R reach the seed indices %h, not all of 16 to 63",
+                     probe_indices));
+    $display("arithmetic probes: %0d events on every lane, shifts %b, R-sensitive seed indices %h",
+             total, probe_shifts, probe_indices);
   endtask
 
   // Repeat hits on one voxel (design review R1), bank contention and
@@ -1586,8 +2001,22 @@ module hib_tb;
         fail($sformatf("EVENTS of lane %0d is %0d during the drain, expected %0d (no admission after the marker)",
                        lane, data, events_accepted[lane] - holding_accepts[lane]));
     end
+
+    // RUN cleared during the held drain: the words that wait behind the
+    // markers stay in the ingress when the lanes resume, until RUN is set
+    set_run(1'b0);
     ro_policy = RO_RANDOM;
     wait_frames(5, 6000);
+    wait_cycles(100);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (holding_accepts[lane] == 0)
+        fail($sformatf("bench: lane %0d holds no word behind its marker", lane));
+      apb_read(REG_LANE + 12'(64 * lane), data);
+      if (data !== 32'(events_accepted[lane] - holding_accepts[lane]))
+        fail($sformatf("EVENTS of lane %0d is %0d after the lanes resumed with CTRL.RUN at 0, expected %0d",
+                       lane, data, events_accepted[lane] - holding_accepts[lane]));
+    end
+    set_run(1'b1);
     end_frame(6000);
     check_counters("after the frame boundaries", 1'b1);
   endtask
@@ -1695,6 +2124,61 @@ module hib_tb;
     check_image_zero_except(listed, "table write against lookups");
     table_shadow[crystal] = new_word;
     check_counters("after the table tests", 1'b0);
+
+    // Admission lost to register and table accesses under full traffic.
+    // Each lane hits one voxel of a bank of its own, so nothing but a table
+    // access can refuse a word, and that costs exactly one word.
+    for (int lane = 0; lane < 4; lane++) begin
+      crystal = 16 * (2 + lane / 2) + 2 + lane % 2;
+      if (!table_loaded[crystal] || table_shadow[crystal] !== grid_word(crystal))
+        table_write(crystal, grid_word(crystal));
+      feed_word[lane] = voxel_event(2 + lane % 2, 2 + lane / 2, 4, 0, 1'b0);
+    end
+    feed_all(FEED_FIXED);
+    wait_cycles(100);
+    expect_admission_loss(0, 0, "no access");
+    expect_admission_loss(1, 0, "an ID read");
+    expect_admission_loss(2, 0, "a configuration write");
+    expect_admission_loss(3, 0, "an EVENTS read");
+    expect_admission_loss(4, 0, "a table write");
+    for (int copy = 0; copy < 8; copy++)
+      expect_admission_loss(5, copy, $sformatf("a table read of copy %0d", copy));
+    apb_write(REG_TABLE_SEL, 32'h0);
+    end_frame(8000);
+    check_counters("after the admission counts", 1'b0);
+  endtask
+
+  // Counts the words that each lane takes in a window around one access
+  task automatic expect_admission_loss(input int kind, input int copy, input string what);
+    int taken [4];
+    int lost;
+    longint window_start;
+    logic [31:0] data;
+    if (kind == 5)
+      apb_write(REG_TABLE_SEL, 32'(copy));
+    wait_cycles(20);
+    #1ns;
+    window_start = cycle;
+    for (int lane = 0; lane < 4; lane++)
+      taken[lane] = accepts_since_release[lane];
+    case (kind)
+      0: wait_cycles(20);
+      1: apb_read(REG_ID, data);
+      2: apb_write(REG_CONFIG + 12'(4 * CFG_TOF_SCALE), {16'h0, config_shadow[CFG_TOF_SCALE]});
+      3: apb_read(REG_LANE + 12'(64 * 2), data);
+      4: table_write(450, random_word());
+      default: apb_read(TABLE_WINDOW + 12'(4 * 450), data);
+    endcase
+    wait_cycles(30);
+    #1ns;
+    for (int lane = 0; lane < 4; lane++) begin
+      lost = int'(cycle - window_start) - (accepts_since_release[lane] - taken[lane]);
+      if (lost != ((kind == 4 || (kind == 5 && lane == copy / 2)) ? 1 : 0))
+        fail($sformatf("lane %0d took %0d words in %0d cycles around %s", lane,
+                       accepts_since_release[lane] - taken[lane], cycle - window_start, what));
+    end
+    if (kind == 5 && data !== table_shadow[450])
+      fail($sformatf("%s returned %h, expected %h", what, data, table_shadow[450]));
   endtask
 
   // Every register, its errors, and the TAP
@@ -2086,6 +2570,7 @@ module hib_tb;
     bit completed;
     longint clear_end;
     logic [63:0] unused_shift;
+    int crystal;
     watchdog_ns = 2.0e6;
     bring_up(32, no_crystals);
     ro_policy = RO_RANDOM;
@@ -2168,6 +2653,34 @@ module hib_tb;
       wait_cycles(300);
       end_frame(8000);
     end
+
+    // Core resets while every lane floods one bank with new voxels, so that
+    // the top's skid registers are full when the reset is asserted
+    feed_list.delete();
+    for (int column = 0; column < 16; column++) begin
+      crystal = 16 * (1 + 2 * (column / 4)) + 1 + 2 * (column % 4);
+      table_write(crystal, grid_word(crystal));
+      for (int z = 1; z < 16; z += 2)
+        feed_list.push_back(voxel_event(crystal % 16, crystal / 16, z, 0, 1'b1));
+    end
+    for (int trial = 0; trial < 4; trial++) begin
+      feed_all(FEED_LIST);
+      wait_cycles(random_range(40, 90));
+      #(real'(random_below(8)) * 1ns);
+      core_reset_pulse(100.0);
+      wait_clear_done();
+      write_config(grid_config());
+      for (int column = 0; column < 16; column++) begin
+        crystal = 16 * (1 + 2 * (column / 4)) + 1 + 2 * (column % 4);
+        table_write(crystal, grid_word(crystal));
+      end
+      set_run(1'b1);
+    end
+    load_pool(32);
+    feed_all(FEED_INSIDE);
+    wait_cycles(300);
+    end_frame(8000);
+    check_counters("after core resets in a flood of one bank", 1'b1);
 
     // Core reset in mid-drain
     feed_all(FEED_INSIDE);
