@@ -8,3 +8,4 @@ Nashira-HIB
    interface
    design_review
    integration
+   verification

@@ -709,3 +709,35 @@ most, and it is set after the first synthesis to bring the total nearest
    * - placed
      - 83,000
      - 16
+
+The first synthesis replaced these estimates, and the first full pass gave the
+placed counts (run records first-placement and lane-signoff, top-signoff). Every
+depth came out above 83,000 cells, because the kit has no full-adder cell and
+the lane's fourteen multipliers map to many small gates. The lane's standard-cell
+area (about 260,000 um2) is still below the plan's 306,000 um2. Depth 2 comes
+nearest to 83,000, so ``MERGE_DEPTH`` is 2, and the throughput is recorded at
+both depths.
+
+.. list-table:: Size at the first synthesis
+   :header-rows: 1
+
+   * - ``MERGE_DEPTH``
+     - lane
+     - top
+     - block, four lanes and top
+   * - 2
+     - 19,329
+     - 10,484
+     - 87,800
+   * - 4
+     - 19,329
+     - 13,837
+     - 91,153
+   * - 8
+     - 19,329
+     - 21,570
+     - 98,886
+
+At depth 2 the sign-off runs count 18,779 logic cells in a lane and 9,860 in the
+top, 84,976 in all, and 21,239 and 16,685 placed cells with the clock trees,
+repair buffers and tie cells, 101,641 in all. The counts include the SRAMs.
