@@ -9,3 +9,4 @@ top-first-route,hib,detailed route (global-route figures),0.68,0.00,0.10,126 tra
 top-route-layers,hib,routed and signed off in part (electrical failed),0.61,0.00,0.061,212 tracks,0,4765736,16441,4fac4be and working tree
 lane-signoff,hib_lane,signed off (SIGNOFF PASS),0.61,0.00,0.072,0 tracks,0,468073,21239,46b52b2 and working tree
 top-signoff,hib,signed off (SIGNOFF PASS),0.86,0.00,0.041,50 tracks,0,4766395,16685,46b52b2 and working tree
+top-readout-room,hib,GDS (sign-off run in part),0.83,0.00,0.029,0 tracks,0,4762296,16348,d1107a8 and working tree

@@ -46,14 +46,24 @@ set bank_height [microns [$bank_master getHeight]]
 # and 1.2:1 the core is 2,694.72 x 2,245.32 um, in 5,614 sites and 594
 # rows. The columns of lanes and banks must fit it: the lanes with their
 # channels and the room for the west port buffers, the banks as four
-# facing pairs.
+# facing pairs with the readout between the middle two.
+#
+# The readout takes about 30,000 um2 with its multiplexers and the ro_*
+# port buffers. At the placement's density of 0.65 that is 67 um of rows
+# across the 687 um of the bank column, and the banks' halos add 20 um, so
+# the gap between the middle pairs must be at least 90 um. We take it
+# from the pair bands, whose outer two were less than a third full at
+# 100 um, and from the ends of the column and the gaps between the pairs
+# that sit back to back.
 set channel 20.0
 set west_room 20.0
-set pair_band 100.0
+set pair_band 90.0
+set back_to_back 2.0
+set readout_least 90.0
 set core_width 2694.72
 set core_height 2245.32
-set pair_height [expr {2 * $bank_height + $pair_band}]
-if {4 * $pair_height + 40.0 > $core_height || 4 * $lane_height + 3 * $channel > $core_height} {
+if {8 * $bank_height + 4 * $pair_band + 2 * $back_to_back + $readout_least > $core_height
+    || 4 * $lane_height + 3 * $channel > $core_height} {
   error "the columns of lanes or banks do not fit a core $core_height um high"
 }
 if {$west_room + $lane_width + $channel + 400.0 + $bank_width > $core_width} {
@@ -93,19 +103,40 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # Banks
 # One column against the east edge in four facing pairs: bank 2p in R0
 # above, bank 2p+1 mirrored below, both with their pins on the band
-# between them. The readout sits in the wider gap between the middle
-# pairs.
-set spare [expr {$core_height - 4 * $pair_height}]
-set gap [expr {$spare / 5.0}]
+# between them. Pairs 0 and 1 stack down from the north edge and pairs 3
+# and 2 up from the south edge, which leaves the readout the gap between
+# the middle pairs. Banks back to back keep 2 um apart, since both draw
+# Metal2 up to that edge.
+#
+# Each bank's row of pins lies 1.6 um inside a 7.2 um gcell of the global
+# router, which the bank otherwise leaves free. With the pins in a gcell
+# that the bank covered, the wires of its nine control pins within 7 um
+# overflowed.
+set gcell 7.2
+set pin_inset 1.6
 set bank_x [expr {$core_x1 - $bank_width - 2.0}]
-set y [expr {$core_y1 - $gap / 2.0}]
-for {set pair 0} {$pair < 4} {incr pair} {
-  set upper [expr {$y - $bank_height}]
-  set lower [expr {$upper - $pair_band - $bank_height}]
+set top $core_y1
+foreach pair {0 1} {
+  set upper [expr {floor(($top - $bank_height + $pin_inset) / $gcell) * $gcell - $pin_inset}]
+  set lower [expr {floor(($upper - $pair_band - $pin_inset) / $gcell) * $gcell + $pin_inset - $bank_height}]
   place_macro -macro_name [[dict get $banks [expr {2 * $pair}]] getName] -orientation R0 -location [list $bank_x $upper]
   place_macro -macro_name [[dict get $banks [expr {2 * $pair + 1}]] getName] -orientation MX -location [list $bank_x $lower]
-  set y [expr {$lower - ($pair == 1 ? 2.0 * $gap : $gap)}]
+  set top [expr {$lower - $back_to_back}]
 }
+set bottom $core_y0
+foreach pair {3 2} {
+  set lower [expr {ceil(($bottom + $bank_height - $pin_inset) / $gcell) * $gcell + $pin_inset - $bank_height}]
+  set upper [expr {ceil(($lower + $bank_height + $pair_band + $pin_inset) / $gcell) * $gcell - $pin_inset}]
+  place_macro -macro_name [[dict get $banks [expr {2 * $pair}]] getName] -orientation R0 -location [list $bank_x $upper]
+  place_macro -macro_name [[dict get $banks [expr {2 * $pair + 1}]] getName] -orientation MX -location [list $bank_x $lower]
+  set bottom [expr {$upper + $bank_height + $back_to_back}]
+}
+set readout_y0 [microns [[[dict get $banks 4] getBBox] yMax]]
+set readout_y1 [microns [[[dict get $banks 3] getBBox] yMin]]
+if {$readout_y1 - $readout_y0 < $readout_least} {
+  error "the readout's gap is [format %.1f [expr {$readout_y1 - $readout_y0}]] um"
+}
+puts "banks: readout gap [format %.2f [expr {$readout_y1 - $readout_y0}]] um"
 
 # Keep-outs
 # Banks keep 10 um clear on every side. Lanes keep 4 um at their west and
@@ -131,9 +162,8 @@ foreach lane {0 1 2 3} {
   set names [lmap port [get_ports evt${lane}_*] {get_full_name $port}]
   set_io_pin_constraint -pin_names $names -region left:[microns [$box yMin]]-[microns [$box yMax]]
 }
-set middle [expr {($core_y0 + $core_y1) / 2.0}]
 set_io_pin_constraint -pin_names [lmap port [get_ports ro_*] {get_full_name $port}] \
-  -region right:[expr {$middle - 150.0}]-[expr {$middle + 150.0}]
+  -region right:[expr {$readout_y0 + 10.0}]-[expr {$readout_y1 - 10.0}]
 place_pin -pin_name clk -layer Metal2 -location [list $lane_east [expr {$core_y1 + $margin_y}]] -pin_size {0.3 0.6}
 set north {}
 foreach port [get_ports *] {

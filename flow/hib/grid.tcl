@@ -133,11 +133,15 @@ foreach net {VDD VSS} {
 
 # Cell grid
 # Metal1 rails under TopMetal1 straps that lie along the TopMetal2 straps.
+# The stacked vias from the rails are three cuts wide. Across the strap's
+# full width they blocked about ten Metal2 and ten Metal4 tracks under
+# every strap, and the crossbar band overflowed there. Two cuts would need
+# Metal3 fill for its minimum area.
 define_pdn_grid -name core
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $lane_strap_width -pitch $::strap_pitch -starts_with POWER \
   -offset [expr {$vdd_phase - $lane_strap_width / 2.0}]
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 3
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Banks

@@ -48,15 +48,15 @@ detailed_placement
 check_placement
 
 # Capacity
-# Lighter than in the lanes. The top's cells have few pins for its area,
-# and the lanes' adjustment (0.65, 0.5 and 0.15) drove the wires from the
-# pair bands to the readout out of the crossbar band onto TopMetal1 over
-# the banks, the only layer that crosses them north to south, where 184
-# tracks overflowed. TopMetal1 runs over the crossbar band and the banks
-# only, since the lanes keep it for their straps.
-set_global_routing_layer_adjustment Metal2 0.4
+# Lighter than in the lanes, because the top's cells have few pins for
+# their area. Metal2 is cut by 0.3, since the lanes' register bus
+# overflowed at 0.4 where it runs along their east edge. TopMetal1 keeps
+# its full capacity. Its wires need 3.28 um, so a 7.2 um gcell holds two,
+# and a cut of 0.1 rounded that down to one and took 39% of the only
+# layer that crosses the banks from north to south.
+set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
 global_route -verbose -congestion_report_file $::build/8_groute_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 8_groute_before_repair
