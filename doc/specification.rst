@@ -535,6 +535,14 @@ bunched at the pins, to keep the clock current out of the densest corner. The
 SRAM read path is the tightest in the design, so the first register sits
 beside the DOUT pins and no other logic lies on that path.
 
+As built, both trees use clusters of at most eight sinks, because the kit's
+fan-out limit of 8 holds on clock nets too. Both tables of a lane and each of
+the banks' 32 clock pins get a leaf buffer of their own before the tree is
+built, and the banks' buffers stand in two rows of four along each pair band.
+At the slow corner the lane's registers see a mean latency of 1.22 ns with
+110 ps of skew, and the top's registers 2.05 ns, which the tree reaches
+because it counts each lane's latency from its timing view.
+
 Floorplan
 ---------
 
@@ -601,11 +609,24 @@ buffers. East of them a band of about 420 um holds the increment ingress, the
 crossbar and the merge queues, with the APB slave, TAP, MBIST controller and
 registers at its north end under their pins. The banks form one column against
 the east edge as four facing pairs, bank 2p in R0 above and bank 2p+1 in MX
-below, with their pins facing a band of about 100 um that holds the pair's read
-data registers, forwarding and write-back. The readout sits between the middle
-two pairs, beside the ``ro_*`` pins on the east edge. The column is 2,160 um of
-pairs plus the readout. The pair bands and the readout hold logic. Every gap
-between macros or partitions that holds none is a channel of at most 30 um.
+below, with their pins facing a band that holds the pair's read data
+registers, forwarding and write-back. The readout sits between the middle two
+pairs, beside the ``ro_*`` pins on the east edge. The pair bands and the
+readout hold logic. Every gap between macros or partitions that holds none is a
+channel of at most 30 um.
+
+As built (run records first-placement and top-readout-room), the first
+synthesis set the outlines. The lane's die is 1,562.88 x 529.20 um. The top's
+die is 2,713.92 x 2,358.72 um with a core of 2,694.72 x 2,245.32 um, and its
+own utilization is 50.2%. The lanes' channels are 18.9 to 22.7 um. The outer
+bank pairs sit within 6 um of the north and south core edges and the
+back-to-back pairs 2.9 um apart, so the pair bands are 90.4 um and the gap
+between banks 3 and 4 is 110.9 um. That gap holds the readout, about 27,000
+um2 of cells at a placement density of 0.65 plus its halos, and a region keeps
+the readout there during global placement. With the readout in the gap, the
+top's global route ends with no overflow. Each bank's row of pins sits 1.6 um
+inside a router cell of 7.2 um, which leaves the pins' cell free for their
+wires.
 
 .. list-table:: Top pins
    :header-rows: 1

@@ -172,30 +172,32 @@ supply straps are dotted. The ring marks the worst point.
      - At 1.25 times
      - Where
    * - ``ir_hib_lane_VDD.png``
-     - 0.32 mV
-     - 0.40 mV
-     - filler in the ingress channel between the tables
+     - 0.52 mV
+     - 0.65 mV
+     - arithmetic, mid-lane
    * - ``ir_hib_lane_VSS.png``
-     - 0.29 mV
-     - 0.36 mV
+     - 0.45 mV
+     - 0.56 mV
      - arithmetic, mid-lane
    * - ``ir_hib_VDD.png``
-     - 1.93 mV
-     - 2.41 mV
-     - ``u_lane2`` ingress (1.61 mV at its pins plus 0.32 mV inside)
+     - 4.66 mV
+     - 5.82 mV
+     - inside ``u_lane2`` (4.13 mV at its pins plus 0.52 mV inside)
    * - ``ir_hib_VSS.png``
-     - 3.69 mV
-     - 4.61 mV
+     - 8.59 mV
+     - 10.74 mV
      - port buffers west of ``u_lane0``, far from the taps
 
-The requirements ask that the maps show each hot spot before and after its
-added straps, vias and clock-buffer moves. The power-virus power came out
-at 54 mW for the top, 46.6 mW of it in the banks and lanes, and at 10.3 mW
-for each lane, against the plan's estimate of 190 mW. At that power the
-worst drop at 1.25 times is 4.6 mV against the limit of 24 mV, and 4.1 mV
-for a lane with the top's share. No hot spot needed a fix, so no strap,
-via or clock-buffer move was added and there is no before-and-after pair.
-The maps show the grid as it was built.
+These figures come from the sign-off runs ``build/signoff/hib_lane`` and
+``build/signoff/hib`` on commit f82f1a3's layout, at the power of the
+workload run's power-virus window: 26.5 mW for each lane and 133.7 mW for
+the block, against the plan's estimate of 190 mW. The drop is well inside
+the specification's 24 mV, so no strap was added for drop. The supply
+current density is another matter: one Metal4 supply pin of bank 0 carries
+73% of its DC limit at 1.25 times the power, over the limit of 70%. The
+run record current-density-banks describes it and the attempt to fix it,
+which did not land, so these maps show the grid as it was built and there
+is no before-and-after pair yet.
 
 Not checked
 -----------

@@ -10,3 +10,6 @@ top-route-layers,hib,routed and signed off in part (electrical failed),0.61,0.00
 lane-signoff,hib_lane,signed off (SIGNOFF PASS),0.61,0.00,0.072,0 tracks,0,468073,21239,46b52b2 and working tree
 top-signoff,hib,signed off (SIGNOFF PASS),0.86,0.00,0.041,50 tracks,0,4766395,16685,46b52b2 and working tree
 top-readout-room,hib,GDS (sign-off run in part),0.83,0.00,0.029,0 tracks,0,4762296,16348,d1107a8 and working tree
+lane-signoff-virus,hib_lane,signed off (SIGNOFF PASS) with the power of the virus window,0.61,0.00,0.072,0 tracks,0,468073,21239,a80f010
+top-signoff-readout,hib,signed off (SIGNOFF PASS) with the power of the virus window; current density open,0.83,0.00,0.029,0 tracks,0,4762296,16348,f82f1a3
+current-density-banks,hib,power and ir only on two grid variants (not kept),,,,0 tracks,,,,f82f1a3 and working tree

@@ -3,19 +3,19 @@ hib,bench_event_latency_cycles,18
 hib,bench_hotspot_events_per_cycle,3.87
 hib,bench_virus_end_ns,77073
 hib,bench_virus_start_ns,50985
-hib,cell_area_um2,252889
+hib,cell_area_um2,248791
 hib,core_area_um2,6.05051e+06
 hib,die_area_um2,6.40138e+06
 hib,excepted_endpoints,1506
 hib,exceptions,22
-hib,hold_slack_ns,0.041479
+hib,hold_slack_ns,0.028548
 hib,max_delays_ns,68.695
 hib,period_ns,8.695
-hib,power_mw,54.23
-hib,setup_slack_ns,0.858933
+hib,power_mw,133.749
+hib,setup_slack_ns,0.825337
 hib,synth_cells,10439
 hib,timed_endpoints,16166
-hib,wire_length_um,1.5334e+06
+hib,wire_length_um,1.50555e+06
 hib_lane,bench_event_latency_cycles,18
 hib_lane,bench_hotspot_events_per_cycle,3.87
 hib_lane,bench_virus_end_ns,77073
@@ -28,7 +28,7 @@ hib_lane,exceptions,8
 hib_lane,hold_slack_ns,0.072385
 hib_lane,max_delays_ns,48.695
 hib_lane,period_ns,8.695
-hib_lane,power_mw,10.3422
+hib_lane,power_mw,26.5461
 hib_lane,setup_slack_ns,0.607834
 hib_lane,synth_cells,19241
 hib_lane,timed_endpoints,13457

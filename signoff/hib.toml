@@ -81,9 +81,13 @@ from = ["scan_in"]
 modes = ["func", "mbist"]
 reason = "outside shift the scan inputs reach only the scan flops' scan inputs, which scan_en low deselects"
 
+# Power of the power-virus window of the workload run, the IR reference.
 # Taps on the TopMetal2 rails: VDD at a sixth, half and five sixths of the
 # die's width on the north and south edges, VSS one strap pitch east
 [power]
+workload = "test=workload"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
 sources.VDD = [["TopMetal2", 452.32, 2342.02], ["TopMetal2", 1356.96, 2342.02], ["TopMetal2", 2261.6, 2342.02], ["TopMetal2", 452.32, 16.7], ["TopMetal2", 1356.96, 16.7], ["TopMetal2", 2261.6, 16.7]]
 sources.VSS = [["TopMetal2", 527.92, 2316.02], ["TopMetal2", 1432.56, 2316.02], ["TopMetal2", 2337.2, 2316.02], ["TopMetal2", 527.92, 42.7], ["TopMetal2", 1432.56, 42.7], ["TopMetal2", 2337.2, 42.7]]
 

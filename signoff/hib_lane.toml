@@ -77,3 +77,9 @@ reason = "scan_mode bypasses the reset synchronizer, so the tester drives every 
 what = "unread_input"
 names = ["evt_data[45]", "evt_data[46]", "evt_data[47]"]
 reason = "bits 47 to 45 of the event word carry nothing, and the lane ignores them as the interface specification says"
+
+# Power of the power-virus window of the top's workload run, the IR reference
+[power]
+workload = "test=workload"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
