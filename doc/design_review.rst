@@ -5,8 +5,7 @@ Before design work, the plan was reviewed by reviewers who had no part in it.
 They worked concrete cases through it step by step and reported only faults
 that they could show with a failing case. A second review of the plan, made the
 same way, added S1 to S5. Every fault below is fixed in the design as built,
-and the last column names the run that covers it. Layout runs marked as not yet
-run belong to the first full layout pass.
+and the last column names the run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -62,8 +61,11 @@ run belong to the first full layout pass.
        top's tree brings its own registers to the lanes' internal arrival, and
        the lanes' ``evt_*`` budgets are 5.65 ns plus the top's path from port to
        lane pin.
-     - Sign-off clocks and sdc checks at both levels, and flat timing over all
-       four lanes. Not yet run.
+     - Sign-off clocks and sdc checks at both levels (run record
+       top-signoff-readout: port registers within 49 ps of their mean at the
+       top and 68 ps in the lane), and flat timing of the top with all four
+       routed lanes (``make flat-timing``: setup +0.631 ns, hold +0.057 ns in
+       every mode).
    * - R5
      - TopMetal1 runs north-south and the TopMetal2 straps did too, so only
        Metal5, about seven times as resistive, spread the three tap columns'
@@ -73,8 +75,9 @@ run belong to the first full layout pass.
      - TopMetal2 tap rails along the north and south core edges join every tap
        to every strap, with TopMetal1 jogs where a strap passes under the other
        net's rail.
-     - Combined IR drop over the top and the lanes, and the sign-off ir check at
-       both levels. Not yet run.
+     - Sign-off ir check at both levels (8.6 mV at the top, 0.5 mV in a lane)
+       and the combined drop (``make ir-share``: 10.7 mV at 1.25 times the
+       power-virus power against 24 mV).
    * - R6
      - ``evt_ready`` is registered and still high in the cycle after a marker is
        taken, so the next event enters behind the marker and is binned into the
@@ -105,8 +108,9 @@ run belong to the first full layout pass.
        each, over the limit of about 1,000.
      - moderate
      - Four chains per lane on ``scan_in[3:0]`` and ``scan_out[3:0]``.
-     - Scan target script and the shift simulation through every chain. Not yet
-       run.
+     - Floorplan and scan target script (four chains of at most 487 flops in
+       a lane) and the shift simulation through all 26 chains
+       (``make scan-shift``).
    * - R10
      - With 8 ns of input delay on the lane's ``rst_n``, about 1.2 ns remains to
        bring the reset to about 3,000 pins across 1,600 um, which takes about
@@ -115,7 +119,9 @@ run belong to the first full layout pass.
      - Each lane releases ``rst_n`` through a reset synchronizer of its own at
        its east end, bypassed while ``scan_mode`` is 1.
      - Sign-off crossings check (reset scheme) and the recovery and removal
-       slack at both levels. Not yet run.
+       slack at both levels, both passing in the runs of record
+       top-signoff-readout and lane-signoff-virus. The lanes now take the
+       top's synchronized reset, so that path starts at a register.
    * - R11
      - The core loads the read data register and raises the acknowledge. A core
        reset just before the APB side captures that register clears it

@@ -684,6 +684,13 @@ density must stay under 70% of the technology LEF's DC limit at 1.25 times the
 simulated power. The tap current is small against the TopMetal2 rails, so the
 limit matters mainly on Metal5 and the via stacks around the SRAMs.
 
+As built, the workload run's power-virus window gives 26.5 mW for each lane
+and 133.7 mW for the block, below the estimate. The static drop is 8.6 mV at the
+top and 0.5 mV in a lane, and 10.7 mV for both at 1.25 times the power. The
+current density is within 70% of the DC limit everywhere but on the banks'
+Metal4 supply pins, where one piece reaches 72.7% (run record
+current-density-banks).
+
 The bank cluster, where eight SRAMs, the crossbar and the queues draw current
 far from the taps, and the lanes' multiplier region are the expected hot spots.
 Their added straps and vias, and the moves of their clock buffers, are steps of
