@@ -71,8 +71,8 @@ $(LANE)/3_grid.odb: $(LANE)/2_floorplan.odb $(LANE_SETUP) flow/hib_lane/grid.tcl
 $(LANE)/4_global.odb: $(LANE)/3_grid.odb $(LANE_SETUP) flow/hib_lane/global.tcl
 	@$(unchanged) || { echo "$@"; $(call layout,flow/hib_lane/global.tcl,$(LANE)/4_global.log) && $(record_inputs); }
 
-$(LANE)/5_place.odb: $(LANE)/4_global.odb $(LANE_SETUP) flow/hib_lane/place.tcl
-	@$(unchanged) || { echo "$@"; $(call layout,flow/hib_lane/place.tcl,$(LANE)/5_place.log) && $(record_inputs); }
+$(LANE)/5_place.odb: $(LANE)/4_global.odb $(LANE_SETUP) flow/place.tcl
+	@$(unchanged) || { echo "$@"; LEVEL=hib_lane $(call layout,flow/place.tcl,$(LANE)/5_place.log) && $(record_inputs); }
 
 $(LANE)/6_clock.odb: $(LANE)/5_place.odb $(LANE_SETUP) flow/hib_lane/clock.tcl
 	@$(unchanged) || { echo "$@"; $(call layout,flow/hib_lane/clock.tcl,$(LANE)/6_clock.log) && $(record_inputs); }
@@ -83,14 +83,14 @@ $(LANE)/7_repair.odb: $(LANE)/6_clock.odb $(LANE_SETUP) flow/hib_lane/repair.tcl
 $(LANE)/8_groute.odb: $(LANE)/7_repair.odb $(LANE_SETUP) flow/hib_lane/groute.tcl
 	@$(unchanged) || { echo "$@"; $(call layout,flow/hib_lane/groute.tcl,$(LANE)/8_groute.log) && $(record_inputs); }
 
-$(LANE)/9_route.odb: $(LANE)/8_groute.odb $(LANE_SETUP) flow/hib_lane/route.tcl
-	@$(unchanged) || { echo "$@"; $(call layout,flow/hib_lane/route.tcl,$(LANE)/9_route.log) && $(record_inputs); }
+$(LANE)/9_route.odb: $(LANE)/8_groute.odb $(LANE_SETUP) flow/route.tcl
+	@$(unchanged) || { echo "$@"; LEVEL=hib_lane $(call layout,flow/route.tcl,$(LANE)/9_route.log) && $(record_inputs); }
 
-$(LANE)/10_fill.odb: $(LANE)/9_route.odb $(LANE_SETUP) flow/hib_lane/fill.tcl
-	@$(unchanged) || { echo "$@"; $(call layout,flow/hib_lane/fill.tcl,$(LANE)/10_fill.log) && $(record_inputs); }
+$(LANE)/10_fill.odb: $(LANE)/9_route.odb $(LANE_SETUP) flow/fill.tcl
+	@$(unchanged) || { echo "$@"; LEVEL=hib_lane $(call layout,flow/fill.tcl,$(LANE)/10_fill.log) && $(record_inputs); }
 
-$(LANE)/final.odb: $(LANE)/10_fill.odb $(LANE_SETUP) flow/hib_lane/final.tcl
-	@$(unchanged) || { echo "$@"; $(call layout,flow/hib_lane/final.tcl,$(LANE)/final.log) && $(record_inputs); }
+$(LANE)/final.odb: $(LANE)/10_fill.odb $(LANE_SETUP) flow/final.tcl
+	@$(unchanged) || { echo "$@"; LEVEL=hib_lane $(call layout,flow/final.tcl,$(LANE)/final.log) && $(record_inputs); }
 
 # GDS: the routed DEF over the kit's layer map, with the cells' own layouts
 CELL_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds
@@ -130,8 +130,8 @@ $(TOP)/3_grid.odb: $(TOP)/2_floorplan.odb $(TOP_SETUP) flow/hib/grid.tcl
 $(TOP)/4_global.odb: $(TOP)/3_grid.odb $(TOP_SETUP) flow/hib/global.tcl
 	@$(unchanged) || { echo "$@"; $(call layout,flow/hib/global.tcl,$(TOP)/4_global.log) && $(record_inputs); }
 
-$(TOP)/5_place.odb: $(TOP)/4_global.odb $(TOP_SETUP) flow/hib/place.tcl
-	@$(unchanged) || { echo "$@"; $(call layout,flow/hib/place.tcl,$(TOP)/5_place.log) && $(record_inputs); }
+$(TOP)/5_place.odb: $(TOP)/4_global.odb $(TOP_SETUP) flow/place.tcl
+	@$(unchanged) || { echo "$@"; LEVEL=hib $(call layout,flow/place.tcl,$(TOP)/5_place.log) && $(record_inputs); }
 
 $(TOP)/6_clock.odb: $(TOP)/5_place.odb $(TOP_SETUP) flow/hib/clock.tcl
 	@$(unchanged) || { echo "$@"; $(call layout,flow/hib/clock.tcl,$(TOP)/6_clock.log) && $(record_inputs); }
@@ -142,14 +142,14 @@ $(TOP)/7_repair.odb: $(TOP)/6_clock.odb $(TOP_SETUP) flow/hib/repair.tcl
 $(TOP)/8_groute.odb: $(TOP)/7_repair.odb $(TOP_SETUP) flow/hib/groute.tcl
 	@$(unchanged) || { echo "$@"; $(call layout,flow/hib/groute.tcl,$(TOP)/8_groute.log) && $(record_inputs); }
 
-$(TOP)/9_route.odb: $(TOP)/8_groute.odb $(TOP_SETUP) flow/hib/route.tcl
-	@$(unchanged) || { echo "$@"; $(call layout,flow/hib/route.tcl,$(TOP)/9_route.log) && $(record_inputs); }
+$(TOP)/9_route.odb: $(TOP)/8_groute.odb $(TOP_SETUP) flow/route.tcl
+	@$(unchanged) || { echo "$@"; LEVEL=hib $(call layout,flow/route.tcl,$(TOP)/9_route.log) && $(record_inputs); }
 
-$(TOP)/10_fill.odb: $(TOP)/9_route.odb $(TOP_SETUP) flow/hib/fill.tcl
-	@$(unchanged) || { echo "$@"; $(call layout,flow/hib/fill.tcl,$(TOP)/10_fill.log) && $(record_inputs); }
+$(TOP)/10_fill.odb: $(TOP)/9_route.odb $(TOP_SETUP) flow/fill.tcl
+	@$(unchanged) || { echo "$@"; LEVEL=hib $(call layout,flow/fill.tcl,$(TOP)/10_fill.log) && $(record_inputs); }
 
-$(TOP)/final.odb: $(TOP)/10_fill.odb $(TOP_SETUP) flow/hib/final.tcl
-	@$(unchanged) || { echo "$@"; $(call layout,flow/hib/final.tcl,$(TOP)/final.log) && $(record_inputs); }
+$(TOP)/final.odb: $(TOP)/10_fill.odb $(TOP_SETUP) flow/final.tcl
+	@$(unchanged) || { echo "$@"; LEVEL=hib $(call layout,flow/final.tcl,$(TOP)/final.log) && $(record_inputs); }
 
 $(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds flow/stream.py
 	@$(unchanged) || { echo "$@"; $(call stream,$(TOP)/final.def,$(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef $(LANE)/views/hib_lane.lef,$(KIT)/sg13g2_sram/gds/$(SRAM_2P).gds $(LANE)/final.gds,$@) && $(record_inputs); }

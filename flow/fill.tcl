@@ -1,6 +1,6 @@
-# Lane fill
+# Fill
 
-source flow/hib_lane/setup.tcl
+source flow/$::env(LEVEL)/setup.tcl
 read_db $::build/9_route.odb
 
 # Plain fill cells only: the kit's decap cells break rule M1.b

@@ -1,6 +1,6 @@
-# Top placement: buffers, repair and legal placement
+# Placement: buffers, repair and legal placement
 
-source flow/hib/setup.tcl
+source flow/$::env(LEVEL)/setup.tcl
 load_stage 4_global
 check_constraints $::asynchronous_inputs
 set_routing_layers -signal $::signal_layers -clock $::clock_layers

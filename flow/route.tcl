@@ -1,8 +1,8 @@
-# Lane detailed route
+# Detailed route
 
 set ::timing_corners {slow fast}
 set ::clock_tree_built 1
-source flow/hib_lane/setup.tcl
+source flow/$::env(LEVEL)/setup.tcl
 load_stage 8_groute
 set_routing_layers -signal $::signal_layers -clock $::clock_layers
 

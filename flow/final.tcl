@@ -1,8 +1,8 @@
-# Lane final database, netlist, parasitics and reports
+# Final database, netlist, parasitics and reports
 
 set ::timing_corners {slow fast}
 set ::clock_tree_built 1
-source flow/hib_lane/setup.tcl
+source flow/$::env(LEVEL)/setup.tcl
 load_stage 10_fill
 
 # The router's patches go with extraction, so the layout is written first
