@@ -77,8 +77,8 @@ $(LANE)/5_place.odb: $(LANE)/4_global.odb $(LANE_SETUP) flow/place.tcl
 $(LANE)/6_clock.odb: $(LANE)/5_place.odb $(LANE_SETUP) flow/hib_lane/clock.tcl
 	@$(unchanged) || { echo "$@"; $(call layout,flow/hib_lane/clock.tcl,$(LANE)/6_clock.log) && $(record_inputs); }
 
-$(LANE)/7_repair.odb: $(LANE)/6_clock.odb $(LANE_SETUP) flow/hib_lane/repair.tcl
-	@$(unchanged) || { echo "$@"; $(call layout,flow/hib_lane/repair.tcl,$(LANE)/7_repair.log) && $(record_inputs); }
+$(LANE)/7_repair.odb: $(LANE)/6_clock.odb $(LANE_SETUP) flow/repair.tcl
+	@$(unchanged) || { echo "$@"; LEVEL=hib_lane $(call layout,flow/repair.tcl,$(LANE)/7_repair.log) && $(record_inputs); }
 
 $(LANE)/8_groute.odb: $(LANE)/7_repair.odb $(LANE_SETUP) flow/hib_lane/groute.tcl
 	@$(unchanged) || { echo "$@"; $(call layout,flow/hib_lane/groute.tcl,$(LANE)/8_groute.log) && $(record_inputs); }
@@ -136,8 +136,8 @@ $(TOP)/5_place.odb: $(TOP)/4_global.odb $(TOP_SETUP) flow/place.tcl
 $(TOP)/6_clock.odb: $(TOP)/5_place.odb $(TOP_SETUP) flow/hib/clock.tcl
 	@$(unchanged) || { echo "$@"; $(call layout,flow/hib/clock.tcl,$(TOP)/6_clock.log) && $(record_inputs); }
 
-$(TOP)/7_repair.odb: $(TOP)/6_clock.odb $(TOP_SETUP) flow/hib/repair.tcl
-	@$(unchanged) || { echo "$@"; $(call layout,flow/hib/repair.tcl,$(TOP)/7_repair.log) && $(record_inputs); }
+$(TOP)/7_repair.odb: $(TOP)/6_clock.odb $(TOP_SETUP) flow/repair.tcl
+	@$(unchanged) || { echo "$@"; LEVEL=hib $(call layout,flow/repair.tcl,$(TOP)/7_repair.log) && $(record_inputs); }
 
 $(TOP)/8_groute.odb: $(TOP)/7_repair.odb $(TOP_SETUP) flow/hib/groute.tcl
 	@$(unchanged) || { echo "$@"; $(call layout,flow/hib/groute.tcl,$(TOP)/8_groute.log) && $(record_inputs); }
