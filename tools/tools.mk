@@ -18,7 +18,7 @@ layout = $(PNR) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) >/d
 # eqcheck refuses inputs in its working folder and paths through links, so
 # the job runs in the real folder with its inputs one level below. The
 # scan outputs leave both designs and scan_en is held low. scan_mode is
-# held low too: the reset bypass is built of gates that may pulse when
+# held low too: the reset bypass mux may pulse on the reset when
 # scan_mode changes, which the tester does only between tests.
 comma := ,
 equivalence = rm -rf $(3) && mkdir -p $(3)/ref $(3)/net && \
