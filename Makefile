@@ -29,7 +29,7 @@ TOP_VIEWS := $(foreach corner,$(CORNERS),$(TOP)/views/hib_$(corner).lib)
 
 export BUILD PDK_ROOT FLOW_HOME THREADS
 
-.PHONY: all synth cells lane top lane-gds top-gds layout handoff signoff flat-timing own-checks ir-share current-density eco equiv early check-floorplan function images clean
+.PHONY: all synth cells lane top lane-gds top-gds layout handoff handoff-power signoff flat-timing own-checks ir-share current-density eco equiv early check-floorplan function images clean
 
 all: lane top
 
@@ -274,7 +274,20 @@ signoff:
 	signoff run signoff/hib_lane.toml --out $(SIGNOFF_OUT)/hib_lane || status=1; \
 	signoff run signoff/hib.toml --out $(SIGNOFF_OUT)/hib || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) handoff-power || status=1; \
 	exit $$status
+
+# Power-virus activity, power and IR results of the last sign-off runs,
+# beside the other hand-off views
+handoff-power:
+	for level in hib_lane hib; do \
+	  mkdir -p $(HANDOFF)/$$level/power $(HANDOFF)/$$level/ir && \
+	  cp $(SIGNOFF_OUT)/$$level/activity/activity.tcl $(SIGNOFF_OUT)/$$level/power/instances.tsv $(HANDOFF)/$$level/power/ && \
+	  cp $(SIGNOFF_OUT)/$$level/ir/VDD.voltage.csv $(SIGNOFF_OUT)/$$level/ir/VSS.voltage.csv $(HANDOFF)/$$level/ir/ && \
+	  cp runs/ir_$${level}_VDD.png runs/ir_$${level}_VSS.png $(HANDOFF)/$$level/ir/ && \
+	  $(PYTHON) scripts/power_figures.py $(SIGNOFF_OUT)/$$level/report.json >$(HANDOFF)/$$level/power/figures.txt || exit 1; \
+	done
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum >SHA256SUMS
 
 early: $(LANE)/5_place.odb $(TOP)/5_place.odb
 	signoff run signoff/hib_lane.toml --early $(LANE)/5_place.def --out $(BUILD)/signoff/hib_lane.early
