@@ -15,12 +15,12 @@ def strip(text, name):
         sys.exit(f"no port {name} in the module header")
     kept = ",\n    ".join(port for port in ports if port != name)
     text = text[:header.start(1)] + kept + text[header.end(1):]
-    text, declarations = re.subn(rf"^\s*output\s+(\[[^\]]*\]\s*)?{name}\s*;\s*\n", "", text, flags=re.M)
+
+    # The port becomes an inner net, so the buffers or ties that drove it
+    # stay and drive nothing that the check compares.
+    text, declarations = re.subn(rf"^(\s*)output(\s+(\[[^\]]*\]\s*)?{name}\s*;)", r"\1wire\2", text, flags=re.M)
     if declarations != 1:
         sys.exit(f"expected one declaration of {name}, found {declarations}")
-    text = re.sub(rf"^\s*assign\s+{name}(\[\d+\])?\s*=.*;\s*\n", "", text, flags=re.M)
-    if re.search(rf"\b{name}\b", text):
-        sys.exit(f"{name} is still read or driven in the netlist")
     return text
 
 
