@@ -664,9 +664,12 @@ columns lie over the lane column and one over the banks.
   them by via arrays. The pitch is chosen so that every tap falls on a strap of
   its own net.
 - Inside a lane, Metal1 rails and Metal5 straps feed the cells, and Metal5
-  straps cross the tables' Metal4 supply pins. The top's own area uses Metal1,
-  Metal5 and TopMetal1 under the TopMetal2 straps in the same way, including
-  Metal5 over the banks' Metal4 pins.
+  straps cross the tables' Metal4 supply pins. The top's own area uses Metal1
+  and TopMetal1 under the TopMetal2 straps, and one pair of Metal5 straps
+  crosses each bank's Metal4 pins across its middle. A strap every 22.68 um,
+  as in the lanes, made the bank pins a north-south path beside the TopMetal
+  straps, and one of them went over the current-density limit (run record
+  current-density-banks).
 - Lanes route signals on Metal1 to Metal5. The top routes signals up to
   TopMetal1, none across a lane and none on TopMetal2.
 
@@ -685,11 +688,10 @@ simulated power. The tap current is small against the TopMetal2 rails, so the
 limit matters mainly on Metal5 and the via stacks around the SRAMs.
 
 As built, the workload run's power-virus window gives 26.5 mW for each lane
-and 133.7 mW for the block, below the estimate. The static drop is 8.6 mV at the
-top and 0.5 mV in a lane, and 10.7 mV for both at 1.25 times the power. The
-current density is within 70% of the DC limit everywhere but on the banks'
-Metal4 supply pins, where one piece reaches 72.7% (run record
-current-density-banks).
+and 133.7 mW for the block, below the estimate. The static drop is 8.7 mV at the
+top and 0.5 mV in a lane, and 10.9 mV for both at 1.25 times the power. The
+current density is at most 61% of the DC limit, on a bank's Metal4 supply pin
+under the north-east VSS tap.
 
 The bank cluster, where eight SRAMs, the crossbar and the queues draw current
 far from the taps, and the lanes' multiplier region are the expected hot spots.

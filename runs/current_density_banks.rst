@@ -31,7 +31,7 @@ moved to a pin of bank 7, at the south end of the column::
 
 At that pin the current rose tenfold, from 30 uA to 270 uA in the piece
 next to the pin's middle, which the simple picture of parallel paths does
-not explain. The change was taken back, and the layout stays as signed off.
+not explain. Both changes were taken back.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +49,53 @@ not explain. The change was taken back, and the layout stays as signed off.
      - 84.1%
      - bank 7, south end
 
-The miss stays open in ``signoff/pending`` under ``current-density``. The
-next step is to find why the current enters the pins at their middle before
-changing the grid again, for example by comparing the solved node voltages
-of the Metal5 straps over banks 0 and 7 in both runs.
+A closer look at the solved currents explained both runs. The analysis
+puts each bank's own current (about 1.6 mA) at the middle of its 40 supply
+pins, so the pieces next to the middle always carry some of it. What made
+bank 0's pin hot was not that current but the current passing through: a pin
+joined to a Metal5 strap every 22.68 um is a north-south conductor in
+parallel with the TopMetal straps, and wider straps over one part of the die
+only moved that flow to another bank. The cure is to join each pin to the
+grid in one row, so that no current can pass along it. The bank grid now
+draws one pair of Metal5 straps across the middle of each bank, VDD and VSS
+11.34 um apart, instead of a strap every 22.68 um. The bank's own current
+then reaches the grid through that row, and nothing else runs in the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Worst VSS Metal4
+     - Worst VDD Metal4
+     - Top's IR drop
+   * - a Metal5 strap every 22.68 um over the banks (as built before)
+     - 72.7%
+     - 26.6%
+     - 8.59 mV
+   * - one pair of Metal5 straps across each bank's middle
+     - 61.1%
+     - 30.0%
+     - 8.70 mV
+
+From the sign-off run ``build/signoff/hib`` on the new grid (SIGNOFF PASS,
+setup +0.853 ns, hold +0.063 ns) and ``make own-checks``::
+
+  PASS  VSS Metal4: 61.1% of the DC limit at (2321.2, 2177.2) um, 0.244 mA at 1.25 times the power
+  PASS  VDD Metal4: 30.0% of the DC limit at (2202.2, 145.8) um, 0.120 mA at 1.25 times the power
+  PASS  VSS top's own cells: 8.70 mV x 1.25 = 10.88 mV, limit 24.0 mV
+
+The drop rose by 0.11 mV, since the banks now reach the grid at fewer
+points. The global route still ends with no overflow, and the freed Metal5
+over the banks gives the router more room. The IR maps before the change are
+``ir_hib_VDD_before_bank_straps.png`` and ``ir_hib_VSS_before_bank_straps.png``
+beside the maps of the final layout.
+
+.. image:: ir_hib_VSS_before_bank_straps.png
+   :width: 480
+
+.. image:: ir_hib_VSS.png
+   :width: 480
+
+The worst piece is still at bank 0 under the north-east VSS tap, so some
+current does pass there. We did not find its path in this run; the margin
+to the limit is 9 points.

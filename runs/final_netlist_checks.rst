@@ -184,20 +184,19 @@ supply straps are dotted. The ring marks the worst point.
      - 5.82 mV
      - inside ``u_lane2`` (4.13 mV at its pins plus 0.52 mV inside)
    * - ``ir_hib_VSS.png``
-     - 8.59 mV
-     - 10.74 mV
+     - 8.70 mV
+     - 10.88 mV
      - port buffers west of ``u_lane0``, far from the taps
 
 These figures come from the sign-off runs ``build/signoff/hib_lane`` and
-``build/signoff/hib`` on commit f82f1a3's layout, at the power of the
-workload run's power-virus window: 26.5 mW for each lane and 133.7 mW for
-the block, against the plan's estimate of 190 mW. The drop is well inside
-the specification's 24 mV, so no strap was added for drop. The supply
-current density is another matter: one Metal4 supply pin of bank 0 carries
-73% of its DC limit at 1.25 times the power, over the limit of 70%. The
-run record current-density-banks describes it and the attempt to fix it,
-which did not land, so these maps show the grid as it was built and there
-is no before-and-after pair yet.
+``build/signoff/hib`` at the power of the workload run's power-virus window:
+26.5 mW for each lane and 133.7 mW for the block, against the plan's
+estimate of 190 mW. The drop is well inside the specification's 24 mV, so no
+strap was added for drop. The one hot spot was the current density on a
+bank's Metal4 supply pins, which the bank straps fixed (run record
+current-density-banks, with the maps before and after). The top's maps here
+are from the layout after that change, where the top's VSS drop is 8.70 mV
+(10.88 mV at 1.25 times).
 
 Not checked
 -----------

@@ -3,19 +3,19 @@ hib,bench_event_latency_cycles,18
 hib,bench_hotspot_events_per_cycle,3.87
 hib,bench_virus_end_ns,77073
 hib,bench_virus_start_ns,50985
-hib,cell_area_um2,248791
+hib,cell_area_um2,247499
 hib,core_area_um2,6.05051e+06
 hib,die_area_um2,6.40138e+06
 hib,excepted_endpoints,1506
 hib,exceptions,22
-hib,hold_slack_ns,0.028548
+hib,hold_slack_ns,0.063174
 hib,max_delays_ns,68.695
 hib,period_ns,8.695
-hib,power_mw,133.749
-hib,setup_slack_ns,0.825337
+hib,power_mw,133.656
+hib,setup_slack_ns,0.852796
 hib,synth_cells,10439
 hib,timed_endpoints,16166
-hib,wire_length_um,1.50555e+06
+hib,wire_length_um,1.53328e+06
 hib_lane,bench_event_latency_cycles,18
 hib_lane,bench_hotspot_events_per_cycle,3.87
 hib_lane,bench_virus_end_ns,77073

@@ -145,9 +145,14 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 3
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Banks
-# Metal5 straps cross their Metal4 supply pins, as in the lanes.
+# One pair of Metal5 straps crosses each bank's Metal4 supply pins across
+# its middle. With a strap every 22.68 um, as in the lanes, the pins
+# joined the grid in many rows and ran beside the TopMetal straps as a third
+# north-south path: at bank 0, under the north-east VSS tap, one pin carried
+# 73% of its DC limit at 1.25 times the power-virus power. Joined in one row
+# the pins carry far less of that current, and the worst piece fell to 61%.
 define_pdn_grid -name banks -macro -cells $::sram -grid_over_boundary
-add_pdn_stripe -grid banks -layer Metal5 -width 2.2 -pitch 22.68 -offset 5.67
+add_pdn_stripe -grid banks -layer Metal5 -width 2.2 -pitch 22.68 -offset 98.0 -number_of_straps 1
 add_pdn_connect -grid banks -layers {Metal4 Metal5}
 add_pdn_connect -grid banks -layers {Metal5 TopMetal1}
 
