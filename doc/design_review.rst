@@ -75,8 +75,8 @@ and the last column names the run that covers it.
      - TopMetal2 tap rails along the north and south core edges join every tap
        to every strap, with TopMetal1 jogs where a strap passes under the other
        net's rail.
-     - Sign-off ir check at both levels (8.6 mV at the top, 0.5 mV in a lane)
-       and the combined drop (``make ir-share``: 10.7 mV at 1.25 times the
+     - Sign-off ir check at both levels (8.7 mV at the top, 0.5 mV in a lane)
+       and the combined drop (``make ir-share``: 10.9 mV at 1.25 times the
        power-virus power against 24 mV).
    * - R6
      - ``evt_ready`` is registered and still high in the cycle after a marker is

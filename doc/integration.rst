@@ -164,10 +164,7 @@ Status
 ------
 
 Both levels pass the whole sign-off, and every check of the project's own
-passes but one: the current density on a bank's Metal4 supply pin is 72.7% of
-the DC limit against 70% at 1.25 times the power-virus power. The block is
-therefore not signed off yet. The README gives the measured figures and the
-runs they come from. The power-virus power is 26.5 mW for each lane and
+passes. The README gives the measured figures and the runs they come from. The power-virus power is 26.5 mW for each lane and
 133.7 mW for the block.
 
 ``make signoff`` ends with ``make handoff-power``, which adds to each level's

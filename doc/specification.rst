@@ -769,5 +769,5 @@ both depths.
      - 98,886
 
 At depth 2 the sign-off runs count 18,779 logic cells in a lane and 9,860 in the
-top, 84,976 in all, and 21,239 and 16,685 placed cells with the clock trees,
-repair buffers and tie cells, 101,641 in all. The counts include the SRAMs.
+top, 84,976 in all, and 21,239 and 16,100 placed cells with the clock trees,
+repair buffers and tie cells, 101,056 in all. The counts include the SRAMs.

@@ -12,9 +12,7 @@ From here on an RTL change needs a reason from a report, a review or a failing
 test, and its commit names that reason. Coverage now runs in CI with the
 mutants. ``MERGE_DEPTH`` is 2 (run record merge-depth).
 
-Two things stay open at the freeze, neither of them in the RTL:
-
-- the current density on the banks' Metal4 supply pins (run record
-  current-density-banks)
-- nine mutants that no port-level test can see, listed with their reasons in
-  the verification notes
+Nine mutants that no port-level test can see stay listed, with their reasons,
+in the verification notes. The current density on the banks' supply pins,
+open at the freeze, was later cleared in the grid (run record
+current-density-banks).
