@@ -13,4 +13,5 @@ top-readout-room,hib,GDS (sign-off run in part),0.83,0.00,0.029,0 tracks,0,47622
 lane-signoff-virus,hib_lane,signed off (SIGNOFF PASS) with the power of the virus window,0.61,0.00,0.072,0 tracks,0,468073,21239,a80f010
 top-signoff-readout,hib,signed off (SIGNOFF PASS) with the power of the virus window; current density open,0.83,0.00,0.029,0 tracks,0,4762296,16348,f82f1a3
 current-density-banks,hib,power and ir only on two grid variants (not kept),,,,0 tracks,,,,f82f1a3 and working tree
-bank-straps,hib,signed off (SIGNOFF PASS); every own check passes,0.85,0.00,0.063,0 tracks,0,4762296,16100,working tree after d68925b
+bank-straps,hib,signed off (SIGNOFF PASS); every own check passes,0.85,0.00,0.063,0 tracks,0,4762296,16100,d6777a1
+clean-make-signoff,hib_lane and hib,make signoff from a clean checkout: SIGNOFF PASS at both levels and every own check,0.85,0.00,0.063,0 tracks,0,4762296,16100,d6777a1
