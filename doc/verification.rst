@@ -106,6 +106,10 @@ Known weaknesses
   as the reset lands, which the ports cannot show; it did for every seed tried.
 - The table-write check bounds the counts before and after the access rather
   than the order of each event.
+- A core reset in the middle of a table access can corrupt an SRAM word in
+  silicon, which the SRAM models never do. The bench reloads the tables after
+  every core reset, as the specification requires, but cannot show the
+  corruption itself.
 
 Model checking
 --------------
