@@ -88,3 +88,9 @@ min = 3.5
 [[goal]]
 figure = "bench_event_latency_cycles"
 max = 30
+
+# outline at RTL freeze: 52% starting utilization of the core less the lanes,
+# with the tap-rail margins, at most 2% over
+[[goal]]
+figure = "die_area_um2"
+max = 6530000

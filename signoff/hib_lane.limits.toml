@@ -27,3 +27,8 @@ uncertainty_ns = [0.05, 0.26]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.05, 0.26]
+
+# outline at RTL freeze: 52% starting utilization, at most 2% over
+[[goal]]
+figure = "die_area_um2"
+max = 845000
