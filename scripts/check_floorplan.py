@@ -11,7 +11,11 @@ import tomllib
 UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 2.0
 MAX_CHAIN = 1000
+MAX_BUFFER_DEPTH = 40
 MAX_CHANNEL_UM = 30.0
+# The top is 1.2:1 within 1%, and a lane about 3:1
+TOP_RATIO_TOLERANCE = 0.01
+LANE_RATIO_TOLERANCE = 0.02
 BUFFERS = re.compile(r"sg13g2_(buf|dlygate)")
 INVERTERS = re.compile(r"sg13g2_inv")
 SCAN_FLOP = re.compile(r"sg13g2_sdf")
@@ -211,7 +215,7 @@ def trace_chain(design, masters, start_net):
             return flops
         following = None
         frontier = [(net, 0)]
-        for _ in range(8):
+        for _ in range(MAX_BUFFER_DEPTH):
             buffered = []
             for candidate, inverted in frontier:
                 for instance, pin in loads.get(candidate, []):
@@ -246,7 +250,7 @@ def scan_nets(design):
     return starts
 
 
-def check_common(report, outline, placed, sizes, aspect, lane_footprint=0.0):
+def check_common(report, outline, placed, sizes, aspect, tolerance, lane_footprint=0.0):
     x0, y0, x1, _ = core_of(outline)
     rows_y = sorted({row[2] for row in outline.rows})
     row_height = rows_y[1] - rows_y[0] if len(rows_y) > 1 else 0
@@ -257,8 +261,11 @@ def check_common(report, outline, placed, sizes, aspect, lane_footprint=0.0):
     utilization = 100.0 * used / (core_area - lane_footprint)
     report.target("utilization at the floorplan", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                   f"{utilization:.1f}% (cells and SRAMs {used:.0f} um2 over {core_area - lane_footprint:.0f} um2)")
-    ratio = core_width / core_height
-    report.target("aspect ratio, width to height", abs(ratio - aspect) <= 0.05 * aspect, f"{ratio:.2f} (plan {aspect})")
+    die_width = outline.die[2] - outline.die[0]
+    die_height = outline.die[3] - outline.die[1]
+    ratio = die_width / die_height
+    report.target("die aspect ratio, width to height", abs(ratio - aspect) <= tolerance * aspect,
+                  f"{ratio:.4f} ({die_width:.2f} x {die_height:.2f} um; plan {aspect} within {100 * tolerance:.0f}%)")
     unplaced = [name for name, component in placed.components.items() if not component["placed"]]
     report.target("every instance placed", not unplaced, f"{len(unplaced)} unplaced")
     return core_width, core_height
@@ -295,7 +302,7 @@ def check_layers(report, design, signal_layers, supply_layers, settings):
 def check_lane(report, args, sizes):
     outline = Def(args.outline)
     placed = Def(args.placed)
-    width, height = check_common(report, outline, placed, sizes, 3.0)
+    width, height = check_common(report, outline, placed, sizes, 3.0, LANE_RATIO_TOLERANCE)
     check_halos(report, placed, sizes, r"u_table_[ab]")
     x0, y0, x1, _ = core_of(placed)
     y1 = y0 + height
@@ -347,7 +354,7 @@ def check_top(report, args, sizes):
     if len(lanes) != 4:
         raise Unreadable(f"{len(lanes)} lanes found")
     footprint = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in lanes.values())
-    check_common(report, outline, placed, sizes, 1.2, footprint)
+    check_common(report, outline, placed, sizes, 1.2, TOP_RATIO_TOLERANCE, footprint)
     check_halos(report, placed, sizes, r"u_bank|u_lane")
     x0, y0, x1, _ = core_of(placed)
 

@@ -88,8 +88,8 @@ reason = "outside shift the scan inputs reach only the scan flops' scan inputs, 
 workload = "test=workload"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
-sources.VDD = [["TopMetal2", 452.32, 2342.02], ["TopMetal2", 1356.96, 2342.02], ["TopMetal2", 2261.6, 2342.02], ["TopMetal2", 452.32, 16.7], ["TopMetal2", 1356.96, 16.7], ["TopMetal2", 2261.6, 16.7]]
-sources.VSS = [["TopMetal2", 527.92, 2316.02], ["TopMetal2", 1432.56, 2316.02], ["TopMetal2", 2337.2, 2316.02], ["TopMetal2", 527.92, 42.7], ["TopMetal2", 1432.56, 42.7], ["TopMetal2", 2337.2, 42.7]]
+sources.VDD = [["TopMetal2", 460.4, 2288.82], ["TopMetal2", 1381.2, 2288.82], ["TopMetal2", 2302.0, 2288.82], ["TopMetal2", 460.4, 13.2], ["TopMetal2", 1381.2, 13.2], ["TopMetal2", 2302.0, 13.2]]
+sources.VSS = [["TopMetal2", 536.0, 2266.82], ["TopMetal2", 1456.8, 2266.82], ["TopMetal2", 2377.6, 2266.82], ["TopMetal2", 536.0, 35.2], ["TopMetal2", 1456.8, 35.2], ["TopMetal2", 2377.6, 35.2]]
 
 [[allow]]
 what = "unread_input"

@@ -41,29 +41,34 @@ set bank_width [microns [$bank_master getWidth]]
 set bank_height [microns [$bank_master getHeight]]
 
 # Outline
-# The first synthesis gave 1,422,837 um2 of the top's own cells and banks
-# and 3,305,256 um2 of lanes. At 52% of the core less the lanes' footprints
-# and 1.2:1 the core is 2,694.72 x 2,245.32 um, in 5,614 sites and 594
-# rows. The columns of lanes and banks must fit it: the lanes with their
-# channels and the room for the west port buffers, the banks as four
-# facing pairs with the readout between the middle two.
+# The first synthesis gave 1,377,408 um2 of the top's own cells and banks
+# at the floorplan, and the lanes' footprints are 3,308,306 um2. The die
+# is 1.2:1 and its margins hold the tap rails, 56.7 um north and south and
+# 9.6 um east and west. The core is 2,743.20 x 2,188.62 um (5,715 sites,
+# 579 rows), which gives a die of 2,762.40 x 2,302.02 um and 51.1% of the
+# core less the lanes. A die at 52% would be too short for the lanes.
 #
-# The readout takes about 30,000 um2 with its multiplexers and the ro_*
-# port buffers. At the placement's density of 0.65 that is 67 um of rows
-# across the 687 um of the bank column, and the banks' halos add 20 um, so
-# the gap between the middle pairs must be at least 90 um. We take it
-# from the pair bands, whose outer two were less than a third full at
-# 100 um, and from the ends of the column and the gaps between the pairs
-# that sit back to back.
-set channel 20.0
+# The columns of lanes and banks must fit the core's height: the lanes
+# with 10 um at each end and three equal channels, the banks as four
+# facing pairs with the readout between the middle two. The readout takes
+# about 30,000 um2 with its multiplexers and the ro_* port buffers. At the
+# placement's density of 0.65 that is 67 um of rows across the 687 um of
+# the bank column, and the banks' halos add 20 um, so the gap between the
+# middle pairs must be at least 90 um. The outer pair bands give up the
+# rest, since at 90 um they were less than a third full, while the inner
+# two carry the read data of the far pairs past them. Each band snaps to
+# the router's cells, so 64 and 88 um become 68.8 and 90.4 um.
+set channel_least 8.0
+set lane_end 10.0
 set west_room 20.0
-set pair_band 90.0
+set pair_band [dict create 0 64.0 1 88.0 2 88.0 3 64.0]
 set back_to_back 2.0
 set readout_least 90.0
-set core_width 2694.72
-set core_height 2245.32
-if {8 * $bank_height + 4 * $pair_band + 2 * $back_to_back + $readout_least > $core_height
-    || 4 * $lane_height + 3 * $channel > $core_height} {
+set core_width 2743.20
+set core_height 2188.62
+set channel [expr {($core_height - 4 * $lane_height - 2 * $lane_end) / 3.0}]
+if {8 * $bank_height + [tcl::mathop::+ {*}[dict values $pair_band]] + 2 * $back_to_back + $readout_least > $core_height
+    || $channel < $channel_least} {
   error "the columns of lanes or banks do not fit a core $core_height um high"
 }
 if {$west_room + $lane_width + $channel + 400.0 + $bank_width > $core_width} {
@@ -95,8 +100,8 @@ set core_x1 [expr {$margin_x + $core_width}]
 set core_y1 [expr {$margin_y + $core_height}]
 set lane_x [expr {ceil(($core_x0 + $west_room) / 0.48) * 0.48}]
 for {set lane 0} {$lane < 4} {incr lane} {
-  set top [expr {$core_y1 - 10.0 - $lane * ($lane_height + $channel)}]
-  set y [expr {floor(($top - $lane_height) / $row_height) * $row_height}]
+  set top [expr {$core_y1 - $lane_end - $lane * ($lane_height + $channel)}]
+  set y [expr {round(($top - $lane_height) / $row_height) * $row_height}]
   place_macro -macro_name u_lane$lane -orientation R0 -location [list $lane_x $y] -exact
 }
 
@@ -118,7 +123,7 @@ set bank_x [expr {$core_x1 - $bank_width - 2.0}]
 set top $core_y1
 foreach pair {0 1} {
   set upper [expr {floor(($top - $bank_height + $pin_inset) / $gcell) * $gcell - $pin_inset}]
-  set lower [expr {floor(($upper - $pair_band - $pin_inset) / $gcell) * $gcell + $pin_inset - $bank_height}]
+  set lower [expr {floor(($upper - [dict get $pair_band $pair] - $pin_inset) / $gcell) * $gcell + $pin_inset - $bank_height}]
   place_macro -macro_name [[dict get $banks [expr {2 * $pair}]] getName] -orientation R0 -location [list $bank_x $upper]
   place_macro -macro_name [[dict get $banks [expr {2 * $pair + 1}]] getName] -orientation MX -location [list $bank_x $lower]
   set top [expr {$lower - $back_to_back}]
@@ -126,7 +131,7 @@ foreach pair {0 1} {
 set bottom $core_y0
 foreach pair {3 2} {
   set lower [expr {ceil(($bottom + $bank_height - $pin_inset) / $gcell) * $gcell + $pin_inset - $bank_height}]
-  set upper [expr {ceil(($lower + $bank_height + $pair_band + $pin_inset) / $gcell) * $gcell - $pin_inset}]
+  set upper [expr {ceil(($lower + $bank_height + [dict get $pair_band $pair] + $pin_inset) / $gcell) * $gcell - $pin_inset}]
   place_macro -macro_name [[dict get $banks [expr {2 * $pair}]] getName] -orientation R0 -location [list $bank_x $upper]
   place_macro -macro_name [[dict get $banks [expr {2 * $pair + 1}]] getName] -orientation MX -location [list $bank_x $lower]
   set bottom [expr {$upper + $bank_height + $back_to_back}]

@@ -61,12 +61,33 @@ if {[lindex $vss_straps end] > $core_x1 - $::strap_width} {
   set vss_straps [lrange $vss_straps 0 end-1]
 }
 
+# West strip
+# The rows west of the lanes lie under the first VDD strap, and the first
+# VSS strap is over u_lane0. A narrower VSS strap beside that VDD strap
+# feeds their VSS rails, which the grid would otherwise drop.
+set west_width 6.0
+set west_vss [expr {[lindex $vdd_straps 0] + $::strap_width / 2.0 + 2.0 + $west_width / 2.0}]
+if {[lindex $vdd_straps 0] > $lane_x || $west_vss + $west_width / 2.0 > $lane_x} {
+  error "the first VDD strap at [lindex $vdd_straps 0] um does not leave the west strip a VSS strap"
+}
+set strap_widths [dict create]
+foreach x $vdd_straps {
+  dict set strap_widths VDD $x $::strap_width
+}
+dict set strap_widths VSS $west_vss $west_width
+foreach x $vss_straps {
+  dict set strap_widths VSS $x $::strap_width
+}
+
 # Tap rails
-# TopMetal2 rails in the margins north and south of the core, VDD outside
-# and VSS inside, tie every strap to the taps.
-set rail_width 20.0
-set rail_gap 6.0
-set inner_gap 4.0
+# TopMetal2 rails in the margins north and south of the core, VSS inside
+# and VDD outside, tie every strap to the taps. The straps reach 6.5 um
+# past the core's edges, and the VSS rails keep 6 um from their ends.
+set jog_gap 2.5
+set reach [expr {$jog_gap + 4.0}]
+set rail_width 18.0
+set rail_gap 4.0
+set inner_gap [expr {$reach + 6.0}]
 set rails [dict create \
   VSS_north [list [expr {$core_y1 + $inner_gap}] [expr {$core_y1 + $inner_gap + $rail_width}]] \
   VDD_north [list [expr {$core_y1 + $inner_gap + $rail_width + $rail_gap}] [expr {$core_y1 + $inner_gap + 2 * $rail_width + $rail_gap}]] \
@@ -86,30 +107,24 @@ dict for {name span} $rails {
 }
 
 # Straps
-# TopMetal2 runs north-south across the whole die. A VSS strap ends on the
-# VSS rails. A VDD strap passes under each VSS rail on a TopMetal1 jog
-# and ends on the VDD rails beyond.
-set half [expr {$::strap_width / 2.0}]
-foreach x $vss_straps {
-  draw VSS $top2 [expr {$x - $half}] [lindex [dict get $rails VSS_south] 0] [expr {$x + $half}] [lindex [dict get $rails VSS_north] 1]
-}
-set clearance 6.0
-# The jogs overlap the straps by 4 um, enough for a via array. A full
-# strap width put the north jog 1.3 um from u_lane0's edge, which the
-# lane's abstract blocks on TopMetal1.
-set overlap 4.0
-foreach x $vdd_straps {
-  set x0 [expr {$x - $half}]
-  set x1 [expr {$x + $half}]
-  set inside_south [expr {[lindex [dict get $rails VSS_south] 1] + $clearance}]
-  set inside_north [expr {[lindex [dict get $rails VSS_north] 0] - $clearance}]
-  set outside_south [expr {[lindex [dict get $rails VSS_south] 0] - $clearance}]
-  set outside_north [expr {[lindex [dict get $rails VSS_north] 1] + $clearance}]
-  draw VDD $top2 $x0 $inside_south $x1 $inside_north
-  draw VDD $top2 $x0 [lindex [dict get $rails VDD_south] 0] $x1 $outside_south
-  draw VDD $top2 $x0 $outside_north $x1 [lindex [dict get $rails VDD_north] 1]
-  draw VDD $top1 $x0 [expr {$outside_south - $overlap}] $x1 [expr {$inside_south + $overlap}]
-  draw VDD $top1 $x0 [expr {$inside_north - $overlap}] $x1 [expr {$outside_north + $overlap}]
+# TopMetal2 runs north-south across the core, and each strap meets its
+# own rails through TopMetal1 jogs, with via arrays on the strap's end and
+# across the rail. A VDD jog passes under the VSS rail. The jogs end at
+# the core's edge, where they cover the edge row's vias and clear the
+# next row's.
+#
+# A VSS strap that ran on TopMetal2 into its rails, with no via there,
+# was joined to the south rail by only one resistor in the sign-off's IR
+# solver, which then took 91% of the VSS current through the north taps
+# (run record vss-rail-join).
+dict for {net places} $strap_widths {
+  foreach {x width} $places {
+    set x0 [expr {$x - $width / 2.0}]
+    set x1 [expr {$x + $width / 2.0}]
+    draw $net $top2 $x0 [expr {$core_y0 - $reach}] $x1 [expr {$core_y1 + $reach}]
+    draw $net $top1 $x0 [lindex [dict get $rails ${net}_south] 0] $x1 [expr {$core_y0 - $jog_gap}]
+    draw $net $top1 $x0 [expr {$core_y1 + $jog_gap}] $x1 [lindex [dict get $rails ${net}_north] 1]
+  }
 }
 
 # Taps
@@ -141,6 +156,8 @@ define_pdn_grid -name core
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $lane_strap_width -pitch $::strap_pitch -starts_with POWER \
   -offset [expr {$vdd_phase - $lane_strap_width / 2.0}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $lane_strap_width -nets VSS -pitch $::strap_pitch \
+  -offset [expr {$west_vss - $core_x0 - $lane_strap_width / 2.0}] -number_of_straps 1
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 3
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -151,7 +168,9 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # north-south path: at bank 0, under the north-east VSS tap, one pin carried
 # 73% of its DC limit at 1.25 times the power-virus power. Joined in one row
 # the pins carry far less of that current, and the worst piece fell to 61%.
-define_pdn_grid -name banks -macro -cells $::sram -grid_over_boundary
+# The core's rails reach to 10 um of a bank, and a grid halo of that width
+# refused the vias of a rail 10.1 um away
+define_pdn_grid -name banks -macro -cells $::sram -grid_over_boundary -halo 8.0
 add_pdn_stripe -grid banks -layer Metal5 -width 2.2 -pitch 22.68 -offset 98.0 -number_of_straps 1
 add_pdn_connect -grid banks -layers {Metal4 Metal5}
 add_pdn_connect -grid banks -layers {Metal5 TopMetal1}
