@@ -9,7 +9,26 @@ set_routing_layers -signal $::signal_layers -clock $::clock_layers
 # Timing weights the nets, but the buffers of its trial repairs are not
 # kept: made while the cells still crowd, they added a fifth to the top's
 # area for no slack. The placement stage repairs on the final places.
-global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.65
+#
+# The density target is the rows' utilization and a little more, so that
+# the cells fill the lane out to its east pins instead of packing into
+# its middle.
+set block [ord::get_db_block]
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set density [expr {$cell_area / $row_area + 0.05}]
+puts "placement: cells fill [format %.1f [expr {100.0 * $cell_area / $row_area}]]% of the rows, density target [format %.2f $density]"
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $density
 
 # Scan chains
 # Four chains on the lane's own scan ports, all of clk, stitched by the
