@@ -29,7 +29,7 @@ TOP_VIEWS := $(foreach corner,$(CORNERS),$(TOP)/views/hib_$(corner).lib)
 
 export BUILD PDK_ROOT FLOW_HOME THREADS
 
-.PHONY: all synth cells lane top lane-gds top-gds layout handoff handoff-power signoff flat-timing own-checks ir-share current-density eco equiv early check-floorplan function images clean
+.PHONY: all synth cells lane top lane-gds top-gds layout hotspot-before handoff handoff-power signoff flat-timing own-checks ir-share current-density eco equiv early check-floorplan function images clean
 
 all: lane top
 
@@ -216,7 +216,7 @@ $(BUILD)/flat/%/summary.txt: $(LANE)/final.odb $(TOP)/final.odb scripts/flat_tim
 SIGNOFF_OUT := $(BUILD)/signoff
 
 # The project's own checks beside the sign-off command
-own-checks: check-floorplan flat-timing ir-share current-density scan-shift reset-x ir-maps
+own-checks: check-floorplan flat-timing ir-share current-density scan-shift reset-x ir-maps tap-currents
 
 # Both read the supply drops and currents of the last sign-off runs
 ir-share:
@@ -229,7 +229,7 @@ current-density:
 # Shift through every chain, and the outputs after each reset, on the final
 # netlists in four states from X. A copy of a netlist can be given instead:
 #   make scan-shift LANE_NETLIST=FILE
-.PHONY: scan-shift reset-x ir-maps
+.PHONY: scan-shift reset-x ir-maps tap-currents hotspots
 CHECKS := $(BUILD)/checks
 LANE_NETLIST ?= $(LANE)/final.v
 TOP_NETLIST ?= $(TOP)/final.v
@@ -262,7 +262,20 @@ IR_MAPS ?= runs
 ir-maps:
 	$(PYTHON) scripts/ir_maps.py --top $(SIGNOFF_OUT)/hib --lane $(SIGNOFF_OUT)/hib_lane \
 	  --top-def $(TOP)/final.def --lane-def $(LANE)/final.def --lef $(LANE)/views/hib_lane.lef \
-	  --lef $(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef --lef $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef --out $(IR_MAPS)
+	  --lef $(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef --lef $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef --tech-lef $(TECH_LEF) --out $(IR_MAPS)
+
+# Current into each supply tap, from the last sign-off runs
+tap-currents:
+	$(PYTHON) scripts/tap_currents.py --signoff $(SIGNOFF_OUT)/hib --def $(TOP)/final.def
+	$(PYTHON) scripts/tap_currents.py --signoff $(SIGNOFF_OUT)/hib_lane --def $(LANE)/final.def
+
+# Drop and current density in the hot spots of both levels
+HOTSPOTS ?= $(BUILD)/hotspots
+hotspots:
+	$(PYTHON) scripts/hotspots.py --top $(SIGNOFF_OUT)/hib --lane $(SIGNOFF_OUT)/hib_lane \
+	  --top-def $(TOP)/final.def --lane-def $(LANE)/final.def --lef $(LANE)/views/hib_lane.lef \
+	  --lef $(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef --lef $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef \
+	  --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --tech-lef $(TECH_LEF) --out $(HOTSPOTS) --rst $(HOTSPOTS)/hotspots.rst
 
 # Sign-off: both levels from a clean build to GDS, the sign-off command on
 # each, and the project's own checks. Every step runs, and the target
@@ -288,6 +301,16 @@ handoff-power:
 	  $(PYTHON) scripts/power_figures.py $(SIGNOFF_OUT)/$$level/report.json >$(HANDOFF)/$$level/power/figures.txt || exit 1; \
 	done
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum >SHA256SUMS
+
+# Supply hot spots of the pair bands with the tree builder's own leaf
+# buffers in place of the spread ones: the same top from the clock tree on
+TREE_LEAVES := $(BUILD)/tree_leaves
+hotspot-before: $(TOP)/5_place.odb $(LANE)/final.gds $(LANE_VIEWS)
+	rm -rf $(TREE_LEAVES) && mkdir -p $(TREE_LEAVES)
+	cp -a $(LANE) $(TOP) $(TREE_LEAVES)/
+	rm -f $(TREE_LEAVES)/hib/[6-9]_* $(TREE_LEAVES)/hib/10_* $(TREE_LEAVES)/hib/final*
+	LEAF_BUFFERS=tree $(MAKE) BUILD=$(TREE_LEAVES) $(TREE_LEAVES)/hib/final.gds
+	signoff run signoff/hib.toml -D build=$(TREE_LEAVES) --only power,ir --out $(SIGNOFF_OUT)/hib.tree_leaves
 
 early: $(LANE)/5_place.odb $(TOP)/5_place.odb
 	signoff run signoff/hib_lane.toml --early $(LANE)/5_place.def --out $(BUILD)/signoff/hib_lane.early

@@ -615,18 +615,47 @@ pairs, beside the ``ro_*`` pins on the east edge. The pair bands and the
 readout hold logic. Every gap between macros or partitions that holds none is a
 channel of at most 30 um.
 
-As built (run records first-placement and top-readout-room), the first
-synthesis set the outlines. The lane's die is 1,562.88 x 529.20 um. The top's
-die is 2,713.92 x 2,358.72 um with a core of 2,694.72 x 2,245.32 um, and its
-own utilization is 50.2%. The lanes' channels are 18.9 to 22.7 um. The outer
-bank pairs sit within 6 um of the north and south core edges and the
-back-to-back pairs 2.9 um apart, so the pair bands are 90.4 um and the gap
-between banks 3 and 4 is 110.9 um. That gap holds the readout, about 27,000
-um2 of cells at a placement density of 0.65 plus its halos, and a region keeps
-the readout there during global placement. With the readout in the gap, the
-top's global route ends with no overflow. Each bank's row of pins sits 1.6 um
-inside a router cell of 7.2 um, which leaves the pins' cell free for their
-wires.
+As built (run records first-placement, top-readout-room and top-outline),
+the first synthesis set the outlines. The lane's die is 1,562.88 x 529.20 um
+(2.95:1). The top's own cells and banks take 1,377,408 um2 at the floorplan
+and the lane footprints 3,308,306 um2, so at 52% a 1.2:1 die needs a core of
+about 2,180 um in height. That is 60 um less than the lane column above
+allows for, so the channels, the pair bands and the readout gap shrink to
+their least workable sizes. We keep the rail margins of 56.7 um, since a
+thinner margin gains almost no core height and costs IR drop, and make the
+core wider instead.
+
+.. list-table:: Top outline as built
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - die
+     - 2,762.40 x 2,302.02 um (1.200:1)
+   * - core
+     - 2,743.20 x 2,188.62 um, 5,715 sites by 579 rows
+   * - margins
+     - 56.7 um north and south (tap rails), 9.6 um east and west
+   * - utilization at the floorplan
+     - 51.1%
+   * - lanes
+     - 11.3 um from the north and south core edges, channels of 15.1 to
+       18.9 um, 20 um from the west core edge
+   * - pair bands
+     - 68.8 um for pairs 0 and 3, 90.4 um for pairs 1 and 2
+   * - readout gap between banks 3 and 4
+     - 96.5 um
+
+The outer pair bands were less than a third full at 90 um, so they give up
+the height. The inner two carry the read data of the outer pairs on its way to
+the readout and keep 90.4 um: with all four at about 80 um, global routing
+ended with four gcell edges over capacity beside bank 4. The readout, about
+27,000 um2 of cells at a placement density of 0.65 plus its halos, needs at
+least 90 um, and a region keeps it in the gap during global placement. The
+top's global route ends with no overflow. The banks sit 1.8 um from the east
+core edge and the back-to-back pairs 2.9 um apart. Each bank's row of pins
+sits 1.6 um inside a router cell of 7.2 um, which leaves the pins' cell free
+for their wires.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -648,17 +677,23 @@ Power grid
 ----------
 
 Supply enters only at six taps per rail on TopMetal2, three on the north edge
-and three on the south edge. VDD taps are at x = W/6, W/2 and 5W/6 (about 475,
-1,425 and 2,375 um) and VSS taps one strap pitch east of each. Two of those
-columns lie over the lane column and one over the banks.
+and three on the south edge. VDD taps are at x = W/6, W/2 and 5W/6 (460.4,
+1,381.2 and 2,302.0 um as built) and VSS taps one strap pitch east of each.
+Two of those columns lie over the lane column and one over the banks.
 
-- The top's TopMetal2 straps run north-south across the whole die, so current
-  can flow over the lanes.
-- Wide TopMetal2 tap rails along the north and south core edges tie each tap to
-  every strap, VDD outside and VSS inside. Where a strap passes under the other
-  net's rail it drops to TopMetal1 for the crossing. TopMetal1 runs vertically
-  and Metal5 is about seven times as resistive as TopMetal2, so without these
-  rails nothing thick would spread tap current east-west.
+- The top's TopMetal2 straps run north-south across the core and 6.5 um past
+  its north and south edges, so current can flow over the lanes.
+- TopMetal2 tap rails, 18 um wide, along the north and south core edges tie
+  each tap to every strap, VSS inside (12.5 um from the core) and VDD outside
+  it. Every strap meets its rails through a TopMetal1 jog with a via array on
+  the strap's end and another across each rail, and a VDD jog passes under
+  the VSS rail. TopMetal1 runs vertically and Metal5 is about seven times as
+  resistive as TopMetal2, so without these rails nothing thick would spread
+  tap current east-west. A VSS strap that ran into its rails on TopMetal2
+  alone, with no via there, was joined to the south rail by one resistor in
+  the sign-off's IR solver (run record vss-rail-join).
+- The rows west of the lanes lie under the first VDD strap, and a narrower
+  VSS strap runs beside it there.
 - Each lane draws its TopMetal1 straps, which are its supply pins, at the same
   pitch and offset as the top's TopMetal2 straps, which lie along them and join
   them by via arrays. The pitch is chosen so that every tap falls on a strap of

@@ -93,7 +93,7 @@ beside the maps of the final layout.
 .. image:: ir_hib_VSS_before_bank_straps.png
    :width: 480
 
-.. image:: ir_hib_VSS.png
+.. image:: ir_hib_VSS_d6777a1.png
    :width: 480
 
 The worst piece is still at bank 0 under the north-east VSS tap, so some

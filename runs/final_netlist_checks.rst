@@ -158,7 +158,7 @@ pins, because the drops of the two levels add. Macros and lanes are
 outlined, the top's taps are black squares and the lane's TopMetal1
 supply straps are dotted. The ring marks the worst point.
 
-.. image:: ir_hib_VSS.png
+.. image:: ir_hib_VSS_d6777a1.png
    :width: 640
 
 .. image:: ir_hib_lane_VDD.png
@@ -179,11 +179,11 @@ supply straps are dotted. The ring marks the worst point.
      - 0.45 mV
      - 0.56 mV
      - arithmetic, mid-lane
-   * - ``ir_hib_VDD.png``
+   * - ``ir_hib_VDD_d6777a1.png``
      - 4.66 mV
      - 5.82 mV
      - inside ``u_lane2`` (4.13 mV at its pins plus 0.52 mV inside)
-   * - ``ir_hib_VSS.png``
+   * - ``ir_hib_VSS_d6777a1.png``
      - 8.70 mV
      - 10.88 mV
      - port buffers west of ``u_lane0``, far from the taps

@@ -2,14 +2,16 @@ include = "signoff/hib.limits.toml"
 design = "design.json"
 
 # The layout to judge: final once routed, 5_place for the crossings and
-# early checks of a placed database (-D stage=5_place)
+# early checks of a placed database (-D stage=5_place). A variant of the
+# layout is judged with -D build=FOLDER.
 [vars]
 stage = "final"
+build = "build"
 
 [files]
-synth = "build/hib/synth.v"
-def = "build/hib/$stage.def"
-gds = "build/hib/final.gds"
+synth = "$build/hib/synth.v"
+def = "$build/hib/$stage.def"
+gds = "$build/hib/final.gds"
 
 [[mode]]
 name = "func"
@@ -31,9 +33,9 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "hib_lane"
-lef = "build/hib_lane/views/hib_lane.lef"
-gds = "build/hib_lane/final.gds"
-lib = { slow = "build/hib_lane/views/hib_lane_slow_1p08V_125C.lib", typical = "build/hib_lane/views/hib_lane_typ_1p20V_25C.lib", fast = "build/hib_lane/views/hib_lane_fast_1p32V_m40C.lib" }
+lef = "$build/hib_lane/views/hib_lane.lef"
+gds = "$build/hib_lane/final.gds"
+lib = { slow = "$build/hib_lane/views/hib_lane_slow_1p08V_125C.lib", typical = "$build/hib_lane/views/hib_lane_typ_1p20V_25C.lib", fast = "$build/hib_lane/views/hib_lane_fast_1p32V_m40C.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -15,6 +15,9 @@ proc microns {value} {
 # the densest corner of the die. Each pin gets a buffer of its own, and
 # the buffers of a pair stand in two rows of four spread along the band,
 # to keep their current apart. The tree then takes each buffer as a sink.
+# LEAF_BUFFERS=tree leaves them to the tree builder, for the comparison of
+# supply hot spots.
+set spread [expr {![info exists ::env(LEAF_BUFFERS)] || $::env(LEAF_BUFFERS) ne "tree"}]
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::sram && [regexp {gen_bank\\?\[(\d+)} [$inst getName] -> bank]} {
@@ -22,7 +25,7 @@ foreach inst [$block getInsts] {
   }
 }
 set clock_pins {A_CLK A_BIST_CLK B_CLK B_BIST_CLK}
-for {set pair 0} {$pair < 4} {incr pair} {
+for {set pair 0} {$spread && $pair < 4} {incr pair} {
   set upper [dict get $banks [expr {2 * $pair}]]
   set lower [dict get $banks [expr {2 * $pair + 1}]]
   set band_bottom [microns [[$lower getBBox] yMax]]
