@@ -298,6 +298,7 @@ handoff-power:
 	  cp $(SIGNOFF_OUT)/$$level/activity/activity.tcl $(SIGNOFF_OUT)/$$level/power/instances.tsv $(HANDOFF)/$$level/power/ && \
 	  cp $(SIGNOFF_OUT)/$$level/ir/VDD.voltage.csv $(SIGNOFF_OUT)/$$level/ir/VSS.voltage.csv $(HANDOFF)/$$level/ir/ && \
 	  cp runs/ir_$${level}_VDD.png runs/ir_$${level}_VSS.png $(HANDOFF)/$$level/ir/ && \
+	  { [ $$level = hib_lane ] || cp runs/ir_u_lane?_VDD.png runs/ir_u_lane?_VSS.png $(HANDOFF)/hib/ir/; } && \
 	  $(PYTHON) scripts/power_figures.py $(SIGNOFF_OUT)/$$level/report.json >$(HANDOFF)/$$level/power/figures.txt || exit 1; \
 	done
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum >SHA256SUMS

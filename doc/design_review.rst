@@ -177,3 +177,41 @@ and the last column names the run that covers it.
        complete with ``apb_pslverr`` and touch no SRAM.
      - Bench run ``+test=mbist`` (a table access in each phase, expecting the
        error and a passing result).
+
+Faults found in the signed-off design
+-------------------------------------
+
+Reading the layout, maps and records of the first signed-off design (commit
+d6777a1) showed three faults that the sign-off does not judge. They are fixed
+as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The die was 2,713.92 x 2,358.72 um, 1.15:1. The tap-rail margins lie
+       inside the outline that the chip reserves, and the floorplan check held
+       only the core's ratio, which was 1.20:1.
+     - moderate
+     - A die of 2,762.40 x 2,302.02 um (1.200:1) at 51.1%, with narrower outer
+       pair bands and a wider crossbar band. The check holds the die's ratio,
+       1.2:1 within 1% at the top and 3:1 within 2% at a lane.
+     - ``make check-floorplan``, which fails on the outline of d6777a1. Run
+       record top-outline.
+   * - F2
+     - The VSS map was not symmetric north to south although the grid was. The
+       south VSS taps delivered 9.5 mA of 111.4 mA, because the IR solver
+       joined the VSS straps to the south rail, which they overlapped on
+       TopMetal2 with no via, by one resistor.
+     - moderate
+     - Every strap meets its rails through a TopMetal1 jog with via arrays at
+       both ends, and the strip west of the lanes gets a VSS strap of its own.
+       The worst VSS drop fell from 8.70 to 3.63 mV.
+     - ``make tap-currents`` (current into every tap against the rail's
+       total). Run records vss-rail-join and hotspots.

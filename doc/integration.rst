@@ -2,56 +2,107 @@ Nashira-HIB integration notes
 =============================
 
 Nashira-HIB is delivered as one hard block, ``hib``, with its four lane
-partitions inside. Its outline is about 2,850 x 2,380 um (an estimate until the
-first placement), with the event links on the west edge, the readout on the
-east edge, and APB, TAP, scan, ``clk`` and ``rst_n`` on the north edge. Ports,
-registers and behavior are defined in the interface specification, and the
-design in the design specification.
+partitions inside. Ports, registers and behavior are defined in the interface
+specification, and the design in the design specification. Unless a figure is
+marked as an estimate, it comes from the layout of release 1.0 and from the
+run named beside it. The sign-off runs are those of the record release-1.0.
 
-Hand-off views
---------------
+Outline and pins
+----------------
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff/``. Nothing in that folder is committed.
+The block is a rectangle of 2,762.40 x 2,302.02 um (1.2:1), with its origin
+at the lower left corner. The core is inset by 56.7 um at the north and south
+edges, where the supply rails run, and by 9.6 um at the east and west edges.
+The lanes sit at the west edge and the eight banks at the east edge.
 
-.. list-table::
+.. list-table:: Pins (floorplan of release 1.0, ``build/hib/final.def``)
    :header-rows: 1
 
-   * - View
-     - Contents
-   * - GDS
-     - ``hib`` merged with the lane and SRAM layouts
-   * - LEF
-     - abstract of ``hib`` with its pins, obstructions and supply taps
-   * - Liberty
-     - timing model of ``hib``, one file per corner: slow (1.08 V, 125 C),
-       typical (1.2 V, 25 C) and fast (1.32 V)
-   * - netlist
-     - final Verilog netlist, with the lanes as instances of ``hib_lane``
-   * - SPEF
-     - parasitics per corner, slow with maximum RC and fast with minimum RC
-   * - SDC
-     - one file per mode: ``func``, ``shift`` and ``mbist``
-   * - power
-     - power-virus activity and the final netlist's power on it
-   * - IR maps
-     - static drop of the top and of every lane instance, with each hot spot
-       before and after its added straps, vias and clock-buffer moves
+   * - Ports
+     - Edge and layer
+     - Span (um)
+   * - ``evt0_*`` (50)
+     - west, Metal3
+     - y = 1,911.8 to 2,020.2
+   * - ``evt1_*`` (50)
+     - west, Metal3
+     - y = 1,367.5 to 1,475.9
+   * - ``evt2_*`` (50)
+     - west, Metal3
+     - y = 819.8 to 928.2
+   * - ``evt3_*`` (50)
+     - west, Metal3
+     - y = 275.5 to 383.9
+   * - ``ro_*`` (67)
+     - east, Metal3
+     - y = 1,117.2 to 1,184.4
+   * - ``clk``
+     - north, Metal2
+     - x = 1,592.6
+   * - ``apb_*`` (90), ``rst_n``, ``tap_*`` (6), ``scan_*`` (46)
+     - north, Metal2
+     - x = 1,093.4 to 2,082.2
+
+The chip routes nothing across the block, which uses every layer up to
+TopMetal2 inside its outline. The LEF abstract gives the pins and obstructions.
 
 Supply
 ------
 
-The block takes supply only at six taps per rail on TopMetal2, three on the
-north edge and three on the south edge. VDD taps lie at x = W/6, W/2 and 5W/6
-of the block's width and VSS taps one strap pitch east of each, matching the
-chip's straps, which must land on them. The block uses every layer up to
-TopMetal2 inside its outline, and the chip routes nothing across it.
-
-The first power estimate under the power virus is about 190 mW, which at 1.25
-times gives about 200 mA per rail. The chip's straps must deliver about 33 mA
-at each tap at the nominal 1.2 V. The block's IR limit of 2% (24 mV) at that
-load counts from the taps inward, and the drop of the chip's own grid up to
+The block takes supply only at six taps per rail, on TopMetal2 pins of 20 x
+18 um over its tap rails. VDD taps are centred at x = 460.4, 1,381.2 and
+2,302.0 um, VSS taps at x = 536.0, 1,456.8 and 2,377.6 um. On the north edge
+the VDD taps are at y = 2,288.8 um and the VSS taps at y = 2,266.8 um, and on
+the south edge at y = 13.2 um and 35.2 um. The chip's straps must land on
+these pins. The block's IR limit of 2% (24 mV) at 1.25 times the power-virus
+power counts from the taps inward, and the drop of the chip's own grid up to
 the taps is outside it.
+
+.. list-table:: Current into each tap at the power-virus power (``make tap-currents``)
+   :header-rows: 1
+
+   * - Tap
+     - VDD (mA)
+     - VSS (mA)
+   * - north, west
+     - 24.7
+     - 25.7
+   * - north, middle
+     - 21.3
+     - 21.4
+   * - north, east
+     - 10.2
+     - 9.4
+   * - south, west
+     - 24.3
+     - 25.0
+   * - south, middle
+     - 20.8
+     - 20.5
+   * - south, east
+     - 10.1
+     - 9.3
+
+Each rail carries 111.4 mA at 1.2 V, so at 1.25 times the power the west taps
+must each deliver about 32 mA. The west and middle taps carry more because the
+lanes, which draw four fifths of the power, lie under them.
+
+Power
+-----
+
+The power-virus window of the workload run (50,985 to 77,073 ns) drives every
+lane at one event per cycle with random crystal pairs spread over all banks.
+On the final netlists, at the typical corner, it draws 26.7 mW in each lane and
+134.4 mW for the block. The hand-off holds the activity (``power/activity.tcl``),
+the power of every instance and the summary (``power/figures.txt``).
+
+Static drop at that power is at most 3.7 mV at the top and 0.5 mV in a lane.
+With both levels added, the worst drop over a lane instance is 4.2 mV (VDD,
+``u_lane1`` and ``u_lane2``) and 4.1 mV (VSS, ``u_lane2``), or 5.2 mV at 1.25
+times the power. The worst current density is 36.7% of the DC limit, on a VDD
+Metal4 supply pin of bank 7. The maps of both rails for the top and for each
+lane instance are in ``ir/``, and run record hotspots lists every hot spot
+before and after its fix.
 
 Clocks and resets
 -----------------
@@ -62,24 +113,30 @@ Clocks and resets
    * - Clock
      - Operation and MBIST
      - Scan shift
+     - Insertion at the port registers, slow / fast corner
    * - ``clk``
      - 115 MHz
      - 25 MHz from the tester
+     - 2.19 / 0.94 ns (1.35 / 0.59 ns inside a lane, to its event registers)
    * - ``apb_pclk``
      - 50 MHz
      - 25 MHz from the tester
+     - 0.54 / 0.23 ns
    * - ``tap_tck``
      - 25 MHz
      - 25 MHz
+     - 0.52 / 0.22 ns
 
-The three clocks are asynchronous to each other. The Liberty views carry the
-block's clock insertion, so the chip's tree can balance ``clk`` at the block's
-pin against them.
+The insertion delays are the clock's arrival at each clock's reference
+register, from the router's extraction of the final layout. The three clocks
+are asynchronous to each other. The Liberty views carry the block's clock
+insertion, so the chip's tree can balance ``clk`` at the block's pin against
+them.
 
 Each clock has its own active-low reset (``rst_n``, ``apb_presetn``,
-``tap_trst_n``), which may be asserted asynchronously and must be held for the
-minimum length given in the interface specification, section Clocks and
-resets.
+``tap_trst_n``), which may be asserted asynchronously and must be held low for
+at least 100 ns. Each is released through a two-stage synchronizer in its own
+domain.
 
 The DMA neighbor shares ``rst_n``. A drain cut short by a core reset ends
 without ``ro_last``, and the neighbor must discard any frame whose ``ro_last``
@@ -95,8 +152,8 @@ Port budgets
 ------------
 
 Each budget is the part of the period that the chip's path may take outside
-the block. It counts from the block's mean clock arrival at its registers on
-that port, which the Liberty views give.
+the block. It counts from the block's clock arrival at the reference register
+of that port's clock (table above), which the Liberty views give.
 
 .. list-table::
    :header-rows: 1
@@ -133,15 +190,23 @@ Test
 For scan, ``scan_mode`` is held at 1 and ``scan_en`` at 1 while the 22 chains
 shift at 25 MHz on ``clk`` and ``apb_pclk``. With ``scan_mode`` at 1 the reset
 synchronizers are bypassed and the tester drives the resets directly. The TAP
-is outside the chains. The chains are listed in the interface specification,
-section Scan.
+is outside the chains. Chains 0 to 15 are the four chains of each lane (at most
+487 flops), chains 16 to 20 hold the top's ``clk`` registers and chain 21 its
+``apb_pclk`` registers (at most 343 flops). The scan-shift check shifts a
+pattern through all 26 chains of the final netlists.
 
 MBIST is started from the TAP's ``MBIST`` instruction or by a write to
 ``MBIST_CTRL.START``, and its status and result can be read from either. It
-tests all 16 SRAMs at ``clk`` speed, leaves every memory at zero and clears
-``CTRL.RUN``. The counts of a frame in progress are lost with the banks, so
-MBIST is best run after a reset and before ``RUN`` is first set. Otherwise the
-frame during which it ran should be discarded.
+runs March C- over all 16 SRAMs at ``clk`` speed, leaves every memory at zero
+and clears ``CTRL.RUN``. ``MBIST_RESULT`` names each failing memory: bits 7:0
+the banks, bit 8 + 2n table A of lane n and bit 9 + 2n its table B. The TAP's
+``MBIST`` register captures ``{fail, refused, done, busy}``. The counts of a
+frame in progress are lost with the banks, so MBIST is best run after a reset
+and before ``RUN`` is first set. Otherwise the frame during which it ran
+should be discarded. The testbench injects a stuck-at bit, an address fault and
+a coupling fault into one memory at a time and sees MBIST name that memory
+alone, on the RTL and on the final netlists (verification notes, section
+Memory BIST).
 
 Software bring-up
 -----------------
@@ -160,13 +225,35 @@ After any later core reset, the sequence starts again at step 2. After MBIST
 the tables are zero, so steps 4 and 7 are repeated. The configuration
 registers are not memories and keep their values.
 
-Status
-------
+Hand-off views
+--------------
 
-Both levels pass the whole sign-off, and every check of the project's own
-passes. The README gives the measured figures and the runs they come from. The power-virus power is 26.5 mW for each lane and
-133.7 mW for the block.
+``make handoff`` builds every view from a clean checkout into
+``build/handoff/``, and ``make signoff`` adds the power and IR results. Nothing
+in that folder is committed. ``make handoff-check`` compares the views with
+the signed-off design (run record handoff-views).
 
-``make signoff`` ends with ``make handoff-power``, which adds to each level's
-folder the power-virus activity (``power/activity.tcl``), the power of every
-instance and the power figures, and the IR results and maps (``ir/``).
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``hib.gds``, ``hib_lane.gds``
+     - the block merged with the lanes' and SRAMs' layouts, and the lane alone
+   * - ``hib.lef``, ``hib_lane.lef``
+     - abstracts with pins, obstructions and supply pins
+   * - ``hib_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.lib``
+     - timing models, one per corner, each written in a session of its own
+   * - ``hib.v``, ``hib_lane.v``
+     - final netlists, with the lanes as instances of ``hib_lane``
+   * - ``hib.spef``, ``hib_lane.spef``
+     - parasitics from the router's extraction
+   * - ``hib.{func,shift,mbist}.sdc``
+     - constraints of each mode as the routed block resolves them
+   * - ``power/``
+     - power-virus activity, power of every instance, power figures
+   * - ``ir/``
+     - solved drops of both rails, and their maps for the top and each lane
+       instance
+   * - ``SHA256SUMS``
+     - checksums of every file above
