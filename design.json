@@ -72,6 +72,7 @@
   "bench": {
     "top": "hib_tb",
     "files": [
+      "tb/hib_sram_fault_pkg.sv",
       "tb/hib_reference_pkg.sv",
       "tb/hib_tb.sv"
     ],
@@ -93,6 +94,7 @@
       "+test=tables",
       "+test=registers",
       "+test=mbist",
+      "+test=mbist_faults",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
       "+test=apb_resets +verilator+rand+reset+2 +verilator+seed+12"
     ]

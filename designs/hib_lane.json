@@ -50,6 +50,7 @@
       "rtl/hib_mbist.sv",
       "rtl/hib_tap.sv",
       "rtl/hib.sv",
+      "tb/hib_sram_fault_pkg.sv",
       "tb/hib_reference_pkg.sv",
       "tb/hib_tb.sv"
     ],
@@ -71,6 +72,7 @@
       "+test=tables",
       "+test=registers",
       "+test=mbist",
+      "+test=mbist_faults",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
       "+test=apb_resets +verilator+rand+reset+2 +verilator+seed+12"
     ],

@@ -27,9 +27,11 @@ sdc = ["constraints/hib.mbist.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v", "tb/models/hib_sram_fault.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v", "tb/models/hib_sram_fault.sv"]
 
 [[macro]]
 name = "hib_lane"

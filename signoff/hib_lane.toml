@@ -49,11 +49,13 @@ load_ff = 20.0
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v", "tb/models/hib_sram_fault.sv"]
 
 # The banks are not in the lane, but the testbench runs the lane inside the
 # top's RTL and needs their model
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v", "tb/models/hib_sram_fault.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -163,6 +163,7 @@ module hib_tb;
   endfunction
 
   function automatic void finish_bench();
+    errors += hib_sram_fault_pkg::rule_errors;
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -940,6 +941,7 @@ module hib_tb;
   task automatic power_on();
     #30ns;
     checks_on = 1'b1;
+    hib_sram_fault_pkg::rule_armed = 1'b1;
     #70ns;
     rst_n = 1'b1;
     apb_presetn = 1'b1;
@@ -2562,6 +2564,90 @@ module hib_tb;
     check_counters("after the starts beside a marker", 1'b0);
   endtask
 
+  // One faulty memory in each MBIST run: the result must name that memory
+  // alone, so the fifteen good ones pass beside it
+  task automatic mbist_fault_run(input hib_sram_fault_pkg::fault_kind_t kind, input string target,
+                                 input int word, input int other, input int bit_index,
+                                 input bit value, input bit rising, input int result_bit,
+                                 input string what);
+    logic [31:0] status;
+    logic [31:0] result;
+    logic [31:0] expected;
+    hib_sram_fault_pkg::set_fault(kind, target, word, other, bit_index, value, rising);
+    apb_write(REG_MBIST_CTRL, 32'h1);
+    wait_mbist_done(20000, status);
+    expected = (result_bit < 0) ? 32'h0 : 32'h1 << result_bit;
+    apb_read(REG_MBIST_RESULT, result);
+    $display("MBIST with %s: MBIST_RESULT %h", what, result);
+    if (result !== expected)
+      fail($sformatf("MBIST with %s: MBIST_RESULT %h, expected %h", what, result, expected));
+    hib_sram_fault_pkg::clear_fault();
+  endtask
+
+  task automatic test_mbist_faults();
+    logic [3:0] mbist_status;
+    int crystal;
+    watchdog_ns = 1.5e6;
+    wait_clear_done();
+    write_config(grid_config());
+
+    // Every lane floods one bank with new voxels, so that the merge queues
+    // are full when the first start stops admission
+    feed_list.delete();
+    for (int column = 0; column < 16; column++) begin
+      crystal = 16 * (1 + 2 * (column / 4)) + 1 + 2 * (column % 4);
+      table_write(crystal, grid_word(crystal));
+      for (int z = 1; z < 16; z += 2)
+        feed_list.push_back(voxel_event(crystal % 16, crystal / 16, z, 0, 1'b1));
+    end
+    set_run(1'b1);
+    ro_policy = RO_ALWAYS;
+    feed_all(FEED_LIST);
+    wait_cycles(200);
+
+    // Stuck-at bits
+    mbist_fault_run(hib_sram_fault_pkg::FAULT_STUCK, "u_lane0. u_table_a.",
+                    133, 0, 7, 1'b1, 1'b1, 8,
+                    "bit 7 of word 133 stuck at 1 in lane 0 table A");
+    stop_feed();
+    run_shadow = 1'b0;
+    mbist_wiped_tables();
+    tap_idle(2);
+    tap_mbist_status(1'b0, mbist_status);
+    if (mbist_status !== 4'b1010)
+      fail($sformatf("TAP MBIST register captured %b after a failing MBIST, expected 1010",
+                     mbist_status));
+    mbist_fault_run(hib_sram_fault_pkg::FAULT_STUCK, "gen_bank[5].u_bank.",
+                    0, 0, 30, 1'b0, 1'b1, 5,
+                    "bit 30 of word 0 stuck at 0 in bank 5");
+
+    // Address faults
+    mbist_fault_run(hib_sram_fault_pkg::FAULT_ADDRESS, "u_lane1. u_table_b.",
+                    402, 37, 0, 1'b0, 1'b1, 11,
+                    "address 37 reaching word 402 in lane 1 table B");
+    mbist_fault_run(hib_sram_fault_pkg::FAULT_ADDRESS, "gen_bank[2].u_bank.",
+                    12, 449, 0, 1'b0, 1'b1, 2,
+                    "address 449 reaching word 12 in bank 2");
+
+    // Coupling faults. A rise above the victim shows only in the descending
+    // elements, and a fall below word 511 only in the last read of the test.
+    mbist_fault_run(hib_sram_fault_pkg::FAULT_COUPLING, "u_lane2. u_table_a.",
+                    100, 300, 19, 1'b1, 1'b1, 12,
+                    "bit 19 of word 300 rising and setting word 100 in lane 2 table A");
+    mbist_fault_run(hib_sram_fault_pkg::FAULT_COUPLING, "gen_bank[6].u_bank.",
+                    100, 300, 19, 1'b1, 1'b1, 6,
+                    "bit 19 of word 300 rising and setting word 100 in bank 6");
+    mbist_fault_run(hib_sram_fault_pkg::FAULT_COUPLING, "u_lane3. u_table_b.",
+                    511, 200, 0, 1'b1, 1'b0, 15,
+                    "bit 0 of word 200 falling and setting word 511 in lane 3 table B");
+    mbist_fault_run(hib_sram_fault_pkg::FAULT_COUPLING, "gen_bank[1].u_bank.",
+                    511, 200, 0, 1'b1, 1'b0, 1,
+                    "bit 0 of word 200 falling and setting word 511 in bank 1");
+
+    // Good memories again
+    mbist_fault_run(hib_sram_fault_pkg::FAULT_NONE, "", 0, 0, 0, 1'b0, 1'b1, -1, "no fault");
+  endtask
+
   // Each reset alone in mid-traffic, and the clear after a core reset
   task automatic test_resets();
     logic [31:0] data;
@@ -2817,6 +2903,8 @@ module hib_tb;
       table_loaded[crystal] = 1'b0;
     end
     core_reset_bookkeeping();
+    hib_sram_fault_pkg::clear_fault();
+    hib_sram_fault_pkg::rule_errors = 0;
     power_on();
     case (test_name)
       "workload": test_workload();
@@ -2828,6 +2916,7 @@ module hib_tb;
       "tables": test_tables();
       "registers": test_registers();
       "mbist": test_mbist();
+      "mbist_faults": test_mbist_faults();
       "resets": test_resets();
       "apb_resets": test_apb_resets();
       default: fail($sformatf("unknown test '%s'", test_name));

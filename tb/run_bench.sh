@@ -13,12 +13,16 @@ rtl_dir=${RTL_DIR:-$root/rtl}
 mapfile -t rtl < <(cd "$root" && python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 rtl=("${rtl[@]/#rtl/$rtl_dir}")
 
+# The SRAM macros are the kit's behavioral cores inside the bench's own
+# models, which add fault injection and the BIST_EN rule check
 models=(
+  "$root/tb/hib_sram_fault_pkg.sv"
   "$root/tb/models/sg13g2_slgcp_1.v"
   "$root/tb/models/sg13g2_mux2_2.v"
-  "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
+  "$root/tb/models/hib_sram_fault.sv"
+  "$root/tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
+  "$root/tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 )
 
