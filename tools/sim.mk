@@ -11,12 +11,14 @@ SIM_THREADS ?= 2
 
 SIM_SRAM_MODELS := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SIM_RTL := $(shell $(SIM_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SIM_FILES := $(SIM_RTL) \
+SIM_FILES := tb/hib_sram_fault_pkg.sv \
+  $(SIM_RTL) \
   tb/models/sg13g2_slgcp_1.v \
   tb/models/sg13g2_mux2_2.v \
-  $(SIM_SRAM_MODELS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+  tb/models/hib_sram_fault.sv \
+  tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+  tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   $(SIM_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $(SIM_SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   $(SIM_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   tb/hib_reference_pkg.sv \
   tb/hib_tb.sv
