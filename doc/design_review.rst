@@ -50,7 +50,8 @@ and the last column names the run that covers it.
        admission stops, the pipelines empty, one idle cycle passes and the BIST
        enables rise. The exit takes the same steps in reverse.
      - Bench run ``+test=mbist`` (start under full traffic, during a drain, and
-       with ``evtN_valid`` held high at the end).
+       with ``evtN_valid`` held high at the end). The BIST_EN rule check of the
+       testbench's SRAM models, in every run (finding F3).
    * - R4
      - The event links leave 2.8 ns inside the block after 5.65 ns and the
        uncertainty. Counted from the clock port, the insertion of about 2 ns to
@@ -181,9 +182,9 @@ and the last column names the run that covers it.
 Faults found in the signed-off design
 -------------------------------------
 
-Reading the layout, maps and records of the first signed-off design (commit
-d6777a1) showed three faults that the sign-off does not judge. They are fixed
-as below.
+Reading the layout, maps, testbench and records of the first signed-off design
+(commit d6777a1) showed three faults that the sign-off does not judge. They are
+fixed as below.
 
 .. list-table::
    :header-rows: 1
@@ -215,3 +216,15 @@ as below.
        The worst VSS drop fell from 8.70 to 3.63 mV.
      - ``make tap-currents`` (current into every tap against the rail's
        total). Run records vss-rail-join and hotspots.
+   * - F3
+     - MBIST was verified on good memories only, so an engine that reports a
+       pass early or skips part of March C- went unseen (mutants top 101, lane
+       106), and nothing checked the macros' rule that no functional port is
+       enabled in the cycle before or after BIST_EN changes (mutants top 26,
+       109).
+     - moderate
+     - The testbench's SRAM models inject one fault into one memory at a time
+       and check the BIST_EN rule at every macro in every run.
+     - Bench run ``+test=mbist_faults`` on the RTL and the final netlists
+       (stuck-at, address and coupling faults in a lane table and a bank).
+       Verification notes, sections Memory faults and Mutants.
