@@ -3,33 +3,33 @@ hib,bench_event_latency_cycles,18
 hib,bench_hotspot_events_per_cycle,3.87
 hib,bench_virus_end_ns,77073
 hib,bench_virus_start_ns,50985
-hib,cell_area_um2,247499
-hib,core_area_um2,6.05051e+06
-hib,die_area_um2,6.40138e+06
+hib,cell_area_um2,245858
+hib,core_area_um2,6.00382e+06
+hib,die_area_um2,6.3591e+06
 hib,excepted_endpoints,1506
 hib,exceptions,22
-hib,hold_slack_ns,0.063174
+hib,hold_slack_ns,0.047198
 hib,max_delays_ns,68.695
 hib,period_ns,8.695
-hib,power_mw,133.656
-hib,setup_slack_ns,0.852796
-hib,synth_cells,10439
+hib,power_mw,134.355
+hib,setup_slack_ns,0.909891
+hib,synth_cells,10403
 hib,timed_endpoints,16166
-hib,wire_length_um,1.53328e+06
+hib,wire_length_um,1.49439e+06
 hib_lane,bench_event_latency_cycles,18
 hib_lane,bench_hotspot_events_per_cycle,3.87
 hib_lane,bench_virus_end_ns,77073
 hib_lane,bench_virus_start_ns,50985
-hib_lane,cell_area_um2,308633
+hib_lane,cell_area_um2,311623
 hib_lane,core_area_um2,810253
 hib_lane,die_area_um2,827076
 hib_lane,excepted_endpoints,680
 hib_lane,exceptions,8
-hib_lane,hold_slack_ns,0.072385
+hib_lane,hold_slack_ns,0.076579
 hib_lane,max_delays_ns,48.695
 hib_lane,period_ns,8.695
-hib_lane,power_mw,26.5461
-hib_lane,setup_slack_ns,0.607834
+hib_lane,power_mw,26.7451
+hib_lane,setup_slack_ns,0.7517
 hib_lane,synth_cells,19241
 hib_lane,timed_endpoints,13457
-hib_lane,wire_length_um,864923
+hib_lane,wire_length_um,951320
