@@ -169,7 +169,9 @@ foreach lane {0 1 2 3} {
 }
 set_io_pin_constraint -pin_names [lmap port [get_ports ro_*] {get_full_name $port}] \
   -region right:[expr {$readout_y0 + 10.0}]-[expr {$readout_y1 - 10.0}]
-place_pin -pin_name clk -layer Metal2 -location [list $lane_east [expr {$core_y1 + $margin_y}]] -pin_size {0.3 0.6}
+# The location is the pin's centre, so clk stands half its length inside
+# the die's edge
+place_pin -pin_name clk -layer Metal2 -location [list $lane_east [expr {$core_y1 + $margin_y - 0.3}]] -pin_size {0.3 0.6}
 set north {}
 foreach port [get_ports *] {
   set name [get_full_name $port]
