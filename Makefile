@@ -278,8 +278,8 @@ hotspots:
 	  --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --tech-lef $(TECH_LEF) --out $(HOTSPOTS) --rst $(HOTSPOTS)/hotspots.rst
 
 # Sign-off: both levels from a clean build to GDS, the sign-off command on
-# each, and the project's own checks. Every step runs, and the target
-# fails at the end if any did.
+# each, the project's own checks and the check of the hand-off views. Every
+# step runs, and the target fails at the end if any did.
 signoff:
 	rm -rf $(LANE) $(TOP) $(BUILD)/flat
 	$(MAKE) layout handoff
@@ -288,15 +288,19 @@ signoff:
 	signoff run signoff/hib.toml --out $(SIGNOFF_OUT)/hib || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) handoff-power || status=1; \
+	$(MAKE) handoff-check || status=1; \
 	exit $$status
 
-# Power-virus activity, power and IR results of the last sign-off runs,
-# beside the other hand-off views
+# Power-virus activity, power, IR results and the parasitics of each
+# corner of the last sign-off runs, beside the other hand-off views
 handoff-power:
 	for level in hib_lane hib; do \
 	  mkdir -p $(HANDOFF)/$$level/power $(HANDOFF)/$$level/ir && \
 	  cp $(SIGNOFF_OUT)/$$level/activity/activity.tcl $(SIGNOFF_OUT)/$$level/power/instances.tsv $(HANDOFF)/$$level/power/ && \
 	  cp $(SIGNOFF_OUT)/$$level/ir/VDD.voltage.csv $(SIGNOFF_OUT)/$$level/ir/VSS.voltage.csv $(HANDOFF)/$$level/ir/ && \
+	  for corner in $(CORNERS); do \
+	    cp $(SIGNOFF_OUT)/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$$level.$$corner.spef || exit 1; \
+	  done && \
 	  cp runs/ir_$${level}_VDD.png runs/ir_$${level}_VSS.png $(HANDOFF)/$$level/ir/ && \
 	  { [ $$level = hib_lane ] || cp runs/ir_u_lane?_VDD.png runs/ir_u_lane?_VSS.png $(HANDOFF)/hib/ir/; } && \
 	  $(PYTHON) scripts/power_figures.py $(SIGNOFF_OUT)/$$level/report.json >$(HANDOFF)/$$level/power/figures.txt || exit 1; \
@@ -312,6 +316,52 @@ hotspot-before: $(TOP)/5_place.odb $(LANE)/final.gds $(LANE_VIEWS)
 	rm -f $(TREE_LEAVES)/hib/[6-9]_* $(TREE_LEAVES)/hib/10_* $(TREE_LEAVES)/hib/final*
 	LEAF_BUFFERS=tree $(MAKE) BUILD=$(TREE_LEAVES) $(TREE_LEAVES)/hib/final.gds
 	signoff run signoff/hib.toml -D build=$(TREE_LEAVES) --only power,ir --out $(SIGNOFF_OUT)/hib.tree_leaves
+
+# Hand-off views against the last sign-off runs: the slack of every mode
+# and corner from the views alone, the Liberty's port arcs against the
+# routed levels, and the abstracts against the GDS
+HANDOFF_CHECK := $(BUILD)/handoff-check
+HANDOFF_LEVELS := hib_lane hib
+HANDOFF_SIGNOFF := $(foreach level,$(HANDOFF_LEVELS),$(SIGNOFF_OUT)/$(level)/report.json)
+HANDOFF_SLACKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS), \
+  $(foreach variant,aligned signoff handoff,$(HANDOFF_CHECK)/timing/$(level)/$(mode)/$(corner)/$(variant)/slack.tsv))))
+HANDOFF_PORTS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(CORNERS), \
+  $(foreach side,layout model,$(HANDOFF_CHECK)/ports/$(level)/$(corner)/$(side).tsv)))
+HANDOFF_LAYOUTS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CHECK)/layout/$(level).txt)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+handoff_word = $(word $(1),$(subst /, ,$*))
+
+.PHONY: handoff-check
+handoff-check: $(HANDOFF_SLACKS) $(HANDOFF_PORTS) $(HANDOFF_LAYOUTS) scripts/handoff_compare.py
+	$(PYTHON) scripts/handoff_compare.py --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) --results $(HANDOFF_CHECK) \
+	  --summary $(HANDOFF_CHECK)/summary.txt
+
+# One session for each level, mode, corner and variant: the hand-off SDC
+# with sign-off's SPEF of the corner (signoff), the same with the port
+# budgets counted from the registers that sign-off chose (aligned), and
+# the hand-off SDC with the hand-off SPEF (handoff). The views are timed
+# with the timer that sign-off runs: the router's own timer read the top's
+# shift path to tap_tdo, launched on the falling edge, up to 33 ps tighter.
+handoff_spef = $(if $(filter handoff,$(call handoff_word,4)),handoff,$(SIGNOFF_OUT)/$(call handoff_word,1)/parasitics/$(call handoff_word,3).spef)
+handoff_references = $(if $(filter aligned,$(call handoff_word,4)),$(SIGNOFF_OUT)/$(call handoff_word,1)/timing/$(call handoff_word,2)/$(call handoff_word,3)/effective.sdc,none)
+$(HANDOFF_CHECK)/timing/%/slack.tsv: $(HANDOFF)/SHA256SUMS $(HANDOFF_SIGNOFF) scripts/handoff_timing.tcl
+	rm -f $@ && mkdir -p $(@D)
+	HANDOFF_LEVEL=$(call handoff_word,1) HANDOFF_MODE=$(call handoff_word,2) HANDOFF_CORNER=$(call handoff_word,3) \
+	  HANDOFF_PARASITICS=$(handoff_spef) HANDOFF_REFERENCES=$(handoff_references) HANDOFF_DIR=$(HANDOFF) HANDOFF_OUT=$(@D) \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) -log $(@D)/timing.log scripts/handoff_timing.tcl >/dev/null || \
+	  { tail -n 20 $(@D)/timing.log; exit 1; }
+
+$(HANDOFF_CHECK)/ports/%.tsv: $(HANDOFF)/SHA256SUMS scripts/handoff_ports.tcl
+	rm -f $@ && mkdir -p $(@D)
+	HANDOFF_LEVEL=$(call handoff_word,1) HANDOFF_CORNER=$(call handoff_word,2) HANDOFF_SIDE=$(call handoff_word,3) \
+	  HANDOFF_DIR=$(HANDOFF) HANDOFF_OUT=$(@D) $(call layout,scripts/handoff_ports.tcl,$(@D)/$(call handoff_word,3).log)
+
+# The verdict line in the result decides, so that one run shows every check
+$(HANDOFF_CHECK)/layout/%.txt: $(HANDOFF)/SHA256SUMS scripts/handoff_layout.py
+	rm -f $@ && mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) scripts/handoff_layout.py --cell $* --lef $(HANDOFF)/$*/$*.lef --gds $(HANDOFF)/$*/$*.gds \
+	  --map $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map --tech-lef $(TECH_LEF) --threads $(THREADS) >$@.log 2>&1; \
+	  cat $@.log; mv $@.log $@
 
 early: $(LANE)/5_place.odb $(TOP)/5_place.odb
 	signoff run signoff/hib_lane.toml --early $(LANE)/5_place.def --out $(BUILD)/signoff/hib_lane.early
@@ -342,4 +392,4 @@ images: $(LANE)/5_place.odb $(TOP)/5_place.odb $(LANE)/final.odb $(TOP)/final.od
 	$(call picture,$(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef $(LANE)/views/hib_lane.lef,$(TOP)/final.def,$(BUILD)/images/hib_route.png,4)
 
 clean:
-	rm -rf $(LANE) $(TOP) $(BUILD)/flat $(BUILD)/handoff
+	rm -rf $(LANE) $(TOP) $(BUILD)/flat $(BUILD)/handoff $(BUILD)/handoff-check

@@ -3,19 +3,19 @@ hib,bench_event_latency_cycles,18
 hib,bench_hotspot_events_per_cycle,3.87
 hib,bench_virus_end_ns,77073
 hib,bench_virus_start_ns,50985
-hib,cell_area_um2,245858
+hib,cell_area_um2,244587
 hib,core_area_um2,6.00382e+06
 hib,die_area_um2,6.3591e+06
 hib,excepted_endpoints,1506
 hib,exceptions,22
-hib,hold_slack_ns,0.047198
+hib,hold_slack_ns,0.067749
 hib,max_delays_ns,68.695
 hib,period_ns,8.695
-hib,power_mw,134.355
-hib,setup_slack_ns,0.909891
+hib,power_mw,134.292
+hib,setup_slack_ns,0.870828
 hib,synth_cells,10403
 hib,timed_endpoints,16166
-hib,wire_length_um,1.49439e+06
+hib,wire_length_um,1.50696e+06
 hib_lane,bench_event_latency_cycles,18
 hib_lane,bench_hotspot_events_per_cycle,3.87
 hib_lane,bench_virus_end_ns,77073
