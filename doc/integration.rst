@@ -65,25 +65,25 @@ the taps is outside it.
      - VDD (mA)
      - VSS (mA)
    * - north, west
-     - 24.7
-     - 25.7
+     - 24.9
+     - 25.9
    * - north, middle
-     - 21.3
      - 21.4
+     - 21.5
    * - north, east
      - 10.2
-     - 9.4
+     - 9.5
    * - south, west
-     - 24.3
-     - 25.0
+     - 24.4
+     - 25.2
    * - south, middle
-     - 20.8
-     - 20.5
+     - 20.9
+     - 20.6
    * - south, east
      - 10.1
      - 9.3
 
-Each rail carries 111.4 mA at 1.2 V, so at 1.25 times the power the west taps
+Each rail carries 111.9 mA at 1.2 V, so at 1.25 times the power the west taps
 must each deliver about 32 mA. The west and middle taps carry more because the
 lanes, which draw four fifths of the power, lie under them.
 
@@ -93,13 +93,14 @@ Power
 The power-virus window of the workload run (50,985 to 77,073 ns) drives every
 lane at one event per cycle with random crystal pairs spread over all banks.
 On the final netlists, at the typical corner, it draws 26.7 mW in each lane and
-134.4 mW for the block. The hand-off holds the activity (``power/activity.tcl``),
+134.3 mW for the block. The hand-off holds the activity (``power/activity.tcl``),
 the power of every instance and the summary (``power/figures.txt``).
 
 Static drop at that power is at most 3.7 mV at the top and 0.5 mV in a lane.
 With both levels added, the worst drop over a lane instance is 4.2 mV (VDD,
 ``u_lane1`` and ``u_lane2``) and 4.1 mV (VSS, ``u_lane2``), or 5.2 mV at 1.25
-times the power. The worst current density is 36.7% of the DC limit, on a VDD
+times the power (5.3 mV when the lane's worst point is added to the top's
+worst point at the lane's pins). The worst current density is 36.5% of the DC limit, on a VDD
 Metal4 supply pin of bank 7. The maps of both rails for the top and for each
 lane instance are in ``ir/``, and run record hotspots lists every hot spot
 before and after its fix.
@@ -117,15 +118,15 @@ Clocks and resets
    * - ``clk``
      - 115 MHz
      - 25 MHz from the tester
-     - 2.19 / 0.94 ns (1.35 / 0.59 ns inside a lane, to its event registers)
+     - 2.16 / 0.94 ns (1.35 / 0.59 ns from a lane's own clock pin)
    * - ``apb_pclk``
      - 50 MHz
      - 25 MHz from the tester
-     - 0.54 / 0.23 ns
+     - 0.55 / 0.23 ns
    * - ``tap_tck``
      - 25 MHz
      - 25 MHz
-     - 0.52 / 0.22 ns
+     - 0.53 / 0.22 ns
 
 The insertion delays are the clock's arrival at each clock's reference
 register, from the router's extraction of the final layout. The three clocks
@@ -246,8 +247,11 @@ the signed-off design (run record handoff-views).
      - timing models, one per corner, each written in a session of its own
    * - ``hib.v``, ``hib_lane.v``
      - final netlists, with the lanes as instances of ``hib_lane``
+   * - ``hib.CORNER.spef``, ``hib_lane.CORNER.spef``
+     - sign-off's parasitics of each corner, which sign-off timed
    * - ``hib.spef``, ``hib_lane.spef``
-     - parasitics from the router's extraction
+     - the router's nominal extraction, from which the Liberty models were
+       written
    * - ``hib.{func,shift,mbist}.sdc``
      - constraints of each mode as the routed block resolves them
    * - ``power/``

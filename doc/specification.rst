@@ -722,17 +722,20 @@ density must stay under 70% of the technology LEF's DC limit at 1.25 times the
 simulated power. The tap current is small against the TopMetal2 rails, so the
 limit matters mainly on Metal5 and the via stacks around the SRAMs.
 
-As built, the workload run's power-virus window gives 26.5 mW for each lane
-and 133.7 mW for the block, below the estimate. The static drop is 8.7 mV at the
-top and 0.5 mV in a lane, and 10.9 mV for both at 1.25 times the power. The
-current density is at most 61% of the DC limit, on a bank's Metal4 supply pin
-under the north-east VSS tap.
+As built (release 1.0), the workload run's power-virus window gives 26.7 mW
+for each lane and 134.3 mW for the block, below the estimate. The static drop
+is 3.7 mV at the top and 0.5 mV in a lane, and at most 5.3 mV for both at 1.25
+times the power. The six taps of each rail carry between 9.3 and 25.9 mA, the
+north and south taps of a column within 1 mA of each other. The current
+density is at most 36.5% of the DC limit, on a bank's Metal4 supply pin.
 
 The bank cluster, where eight SRAMs, the crossbar and the queues draw current
 far from the taps, and the lanes' multiplier region are the expected hot spots.
 Their added straps and vias, and the moves of their clock buffers, are steps of
 their own in the grid and clock scripts, so that the IR maps can show each hot
-spot before and after.
+spot before and after (run record hotspots). As built, none comes near a
+limit: at 1.25 times the power the pair bands drop at most 3.1 mV, the strip
+west of the lanes 2.8 mV and a lane instance with both levels 5.2 mV.
 
 Test
 ----

@@ -15,3 +15,9 @@ top-signoff-readout,hib,signed off (SIGNOFF PASS) with the power of the virus wi
 current-density-banks,hib,power and ir only on two grid variants (not kept),,,,0 tracks,,,,f82f1a3 and working tree
 bank-straps,hib,signed off (SIGNOFF PASS); every own check passes,0.85,0.00,0.063,0 tracks,0,4762296,16100,d6777a1
 clean-make-signoff,hib_lane and hib,make signoff from a clean checkout: SIGNOFF PASS at both levels and every own check,0.85,0.00,0.063,0 tracks,0,4762296,16100,d6777a1
+vss-rail-join,hib,power and ir on the routed top with the new outline and grid,,,,0 tracks,0,,,412f81a
+lane-density,hib_lane,routed; power and ir,0.83,0.00,0.09,0 tracks,0,471063,21514,97b3913 (flow's own final report)
+top-outline,hib,signed off but record (figures moved),0.91,0.00,0.047,0 tracks,0,not taken,15716,195cfa9
+clk-pin-inside,hib_lane and hib,signed off (SIGNOFF PASS) with --record,0.87,0.00,0.068,0 tracks,0,4758092,15710,9f62b02
+release-1.0,hib_lane and hib,make signoff from a clean checkout: SIGNOFF PASS at both levels; every own check and the hand-off check pass,0.87,0.00,0.068,0 tracks,0,4758092,15710,d8c64c0
+tree-leaves,hib,power and ir only (the tree builder's own leaf buffers at the banks),,,,0 tracks,0,,,d8c64c0
