@@ -9,7 +9,7 @@ from pathlib import Path
 
 from current_density import read_limits, read_supplies
 from ir_maps import (LIMIT, ROW_MICRONS, SCALE, check_drops, contains, draw, lane_instance_drops, node_drops, place,
-                     read_def, read_drops, read_lef_pins, read_sizes)
+                     read_def, read_drops, read_lef_pins, read_sizes, read_solver_pairs)
 from tap_currents import Unreadable, database_units, read_resistors, read_sources
 
 SHARE = 0.7
@@ -18,15 +18,8 @@ BUCKET = 10.0
 
 def read_watts(folder, net):
     """Power of every instance in watts, as the solver was given it."""
-    path = Path(folder) / "ir" / f"{net}.tcl"
-    try:
-        line = re.search(r"^set ::so::watts \[list (.*)\]$", path.read_text(), re.M)
-    except OSError as error:
-        raise Unreadable(str(error))
-    words = re.findall(r'"((?:[^"\\]|\\.)*)"', line.group(1)) if line else []
-    if not words or len(words) % 2:
-        raise Unreadable(f"{path}: no instance power")
-    return {name.replace("\\", ""): float(value) for name, value in zip(words[::2], words[1::2])}
+    return {name.replace("\\", ""): float(value)
+            for name, value in read_solver_pairs(folder, net, "watts", "instance power")}
 
 
 def read_core(def_file):

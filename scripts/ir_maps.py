@@ -190,17 +190,22 @@ def place(point, origin, orient, size):
 
 # Solved grid of a level
 
-def read_ohms(folder, net):
-    """Resistance per square or per cut of each layer, as the solver was given it."""
+def read_solver_pairs(folder, net, variable, what):
+    """Name and value pairs of one list in the solver's script."""
     path = Path(folder) / "ir" / f"{net}.tcl"
     try:
-        line = re.search(r"^set ::so::ohms \[list (.*)\]$", path.read_text(), re.M)
+        line = re.search(rf"^set ::so::{variable} \[list (.*)\]$", path.read_text(), re.M)
     except OSError as error:
         raise Unreadable(str(error))
-    words = re.findall(r'"([^"]*)"', line.group(1)) if line else []
+    words = re.findall(r'"((?:[^"\\]|\\.)*)"', line.group(1)) if line else []
     if not words or len(words) % 2:
-        raise Unreadable(f"{path}: no resistances")
-    return {layer: float(value) for layer, value in zip(words[::2], words[1::2])}
+        raise Unreadable(f"{path}: no {what}")
+    return list(zip(words[::2], words[1::2]))
+
+
+def read_ohms(folder, net):
+    """Resistance per square or per cut of each layer, as the solver was given it."""
+    return {layer: float(value) for layer, value in read_solver_pairs(folder, net, "ohms", "resistances")}
 
 
 def read_layers(tech_lef):
