@@ -303,7 +303,8 @@ handoff-power:
 	  done && \
 	  cp runs/ir_$${level}_VDD.png runs/ir_$${level}_VSS.png $(HANDOFF)/$$level/ir/ && \
 	  { [ $$level = hib_lane ] || cp runs/ir_u_lane?_VDD.png runs/ir_u_lane?_VSS.png $(HANDOFF)/hib/ir/; } && \
-	  $(PYTHON) scripts/power_figures.py $(SIGNOFF_OUT)/$$level/report.json >$(HANDOFF)/$$level/power/figures.txt || exit 1; \
+	  $(PYTHON) scripts/power_figures.py $(SIGNOFF_OUT)/$$level/report.json --config signoff/$$level.toml \
+	    --commit "$$(git rev-parse --short HEAD)" >$(HANDOFF)/$$level/power/figures.txt || exit 1; \
 	done
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum >SHA256SUMS
 

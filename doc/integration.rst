@@ -94,7 +94,8 @@ The power-virus window of the workload run (50,985 to 77,073 ns) drives every
 lane at one event per cycle with random crystal pairs spread over all banks.
 On the final netlists, at the typical corner, it draws 26.7 mW in each lane and
 134.3 mW for the block. The hand-off holds the activity (``power/activity.tcl``),
-the power of every instance and the summary (``power/figures.txt``).
+the power of every instance and the summary (``power/figures.txt``, which
+names the window, the workload run and the commit that was built).
 
 Static drop at that power is at most 3.7 mV at the top and 0.5 mV in a lane.
 With both levels added, the worst drop over a lane instance is 4.2 mV (VDD,
