@@ -470,6 +470,34 @@ A frame is 2,048 beats. Beat ``k`` (0 to 2047) holds the voxels with
 ``ro_valid`` stays 1 until a beat is taken, and ``ro_data`` and ``ro_last`` do
 not change meanwhile. ``ro_ready`` may be held low for any time.
 
+Saturation status
+~~~~~~~~~~~~~~~~~
+
+From release 1.1 each bank keeps one flag per view that tells whether a count
+of that view clipped in the current frame. An increment clips when the view's
+count plus the increment exceeds 65535, so that 65535 is written. A count that
+reaches 65535 exactly sets nothing, but every later increment of at least 1 to
+that count clips. The flags are set by clipped increments alone. The clear
+after a core reset, the drain's clear and MBIST writes never set them.
+
+At the edge at which a frame's last beat is taken, which is the edge at which
+``FRAMES`` counts, the sixteen flags are copied into ``SATURATED`` and cleared.
+``SATURATED[7:0]`` holds view 0 of banks 0 to 7 and ``SATURATED[15:8]`` view 1.
+``SATURATED[31:16]`` holds ``FRAMES[15:0]`` as it stands after that edge, so
+one read tells which frame the flags belong to. It always equals the low half
+of a ``FRAMES`` read in the same state. A frame that clips nothing reads 0 in
+``[15:0]``. An increment that clips belongs to the frame whose image holds
+it, because no increment is written between the drain's start and the frame's
+last beat.
+
+As an example, a voxel of bank 5 whose view 0 count stands at 65530 takes an
+increment of 8. The word's view 0 count becomes 65535 and bit 5 is set. If its
+view 1 count reached 65535 exactly in the same frame, bit 13 stays 0.
+
+A core reset clears the flags and ``SATURATED``. A drain that a core reset
+cuts short updates neither. In release 1.0 the offset 0x01C is outside the
+map, and an access completes with ``apb_pslverr``.
+
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -560,6 +588,12 @@ A read that completes with ``apb_pslverr`` returns 0.
      - RO
      - 0
      - count of frames whose last beat was taken, wrapping at 2^32
+   * - 0x01C
+     - ``SATURATED``
+     - RO
+     - 0
+     - [7:0] view 0 of banks 0 to 7 clipped, [15:8] view 1 clipped, in the
+       frame that ended last, [31:16] ``FRAMES[15:0]`` (from release 1.1)
    * - 0x100
      - ``RING_PITCH``
      - RW
