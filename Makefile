@@ -22,6 +22,14 @@ LANE_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("de
 
 LANE := $(BUILD)/hib_lane
 TOP := $(BUILD)/hib
+SATURATION := $(BUILD)/hib_saturation
+SATURATION_SRC := $(SATURATION)/src
+
+# The top that the release hands off and the own checks judge, and its
+# sign-off name: the ECO's for release 1.1. Release 1.0's top alone is
+# RELEASE_TOP=$(TOP) RELEASE_TOP_NAME=hib.
+RELEASE_TOP ?= $(SATURATION)
+RELEASE_TOP_NAME ?= hib_saturation
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 MODES := func shift mbist
 LANE_VIEWS := $(foreach corner,$(CORNERS),$(LANE)/views/hib_lane_$(corner).lib)
@@ -160,6 +168,13 @@ $(TOP)/views/hib_%.lib: $(TOP)/final.odb constraints/hib.sdc flow/hib/views.tcl
 
 $(TOP)/views/hib.lef: $(TOP)/views/hib_typ_1p20V_25C.lib
 
+# The ECO's top, for the hand-off of release 1.1
+$(SATURATION)/views/hib_%.lib: $(SATURATION)/final.odb constraints/hib.sdc flow/hib/views.tcl
+	mkdir -p $(@D)
+	@$(unchanged) || { echo "$@"; VIEW_TOP=$(SATURATION) VIEW_CORNER=$* $(call layout,flow/hib/views.tcl,$(SATURATION)/views/$*.log) && $(record_inputs); }
+
+$(SATURATION)/views/hib.lef: $(SATURATION)/views/hib_typ_1p20V_25C.lib
+
 # ECO on a routed level, from a script of edits in eco/:
 #   make eco ECO_LEVEL=hib ECO_EDITS=eco/NAME.tcl
 eco:
@@ -172,6 +187,40 @@ ECO_GDS_hib_lane := $(KIT)/sg13g2_sram/gds/$(SRAM_1P).gds
 ECO_LEFS_hib := $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef $(LANE)/views/hib_lane.lef
 ECO_GDS_hib := $(KIT)/sg13g2_sram/gds/$(SRAM_2P).gds $(LANE)/final.gds
 
+# ECO 1, saturation status (release 1.1). Its RTL, testbench and model
+# changes are patches in eco/saturation, applied to a copy of the sources,
+# so that the targets above still build release 1.0.
+SATURATION_PATCHES := $(sort $(wildcard eco/saturation/*.patch))
+SATURATION_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(SATURATION_SRC)/design.json"))["files"]))')
+
+.PHONY: saturation-sources saturation-synth
+saturation-sources: $(SATURATION_SRC)/design.json
+saturation-synth: $(SATURATION)/synth.v
+
+$(SATURATION_SRC)/design.json: $(SATURATION_PATCHES) design.json $(RTL) $(wildcard tb/*.sv tb/*.txt tb/*.sh tb/models/* model/*.py) scripts/eco_sources.py
+	@$(unchanged) || { echo "$@"; $(PYTHON) scripts/eco_sources.py --out $(SATURATION_SRC) $(SATURATION_PATCHES) && $(record_inputs); }
+
+$(SATURATION)/synth.v: $(SATURATION_SRC)/design.json constraints/hib.sdc constraints/hib.func.sdc tools/synth.tcl $(LANE)/views/hib_lane_slow_1p08V_125C.lib
+	mkdir -p $(@D)
+	@$(unchanged) || { echo "$@"; $(call synthesize,hib,$(SATURATION_RTL),constraints/hib.func.sdc,$(@D),$(CELL_LIB_SLOW) $(call sram_lib,$(SRAM_2P),slow_1p08V_125C) $(LANE)/views/hib_lane_slow_1p08V_125C.lib,hib_lane) && \
+	  $(PYTHON) scripts/cell_count.py --top $(@D)/synth_cells.txt | tee $(@D)/cell_count.txt && $(record_inputs); }
+
+# The ECO's layout: release 1.0's routed top with the new logic, cut at
+# nets that release 1.0 has, which are found by their function
+$(SATURATION)/cut_nets.tcl: $(TOP)/final.odb scripts/eco_saturation_nets.py scripts/netlist_function.py
+	mkdir -p $(@D)
+	@$(unchanged) || { echo "$@"; $(PYTHON) scripts/eco_saturation_nets.py --netlist $(TOP)/final.v --lib $(CELL_LIB_SLOW) \
+	  --out $@ | tee $(@D)/cut_nets.txt && $(record_inputs); }
+
+$(SATURATION)/final.odb: $(TOP)/final.odb $(SATURATION)/cut_nets.tcl $(TOP_SETUP) flow/hib/eco_saturation.tcl
+	@$(unchanged) || { echo "$@"; $(call layout,flow/hib/eco_saturation.tcl,$(SATURATION)/eco.log) && $(record_inputs); }
+
+$(SATURATION)/final.gds: $(SATURATION)/final.odb $(LANE)/final.gds flow/stream.py
+	@$(unchanged) || { echo "$@"; $(call stream,$(SATURATION)/final.def,$(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef $(LANE)/views/hib_lane.lef,$(KIT)/sg13g2_sram/gds/$(SRAM_2P).gds $(LANE)/final.gds,$@) && $(record_inputs); }
+
+.PHONY: saturation
+saturation: $(SATURATION)/final.gds $(SATURATION)/synth.v
+
 # Constraints of each mode as the routed level resolves them
 $(LANE)/final_%.sdc: $(LANE)/final.odb constraints/hib_lane.sdc flow/sdc.tcl
 	SDC_LEVEL=hib_lane SDC_MODE=$* $(call layout,flow/sdc.tcl,$(LANE)/final_$*_sdc.log)
@@ -179,38 +228,52 @@ $(LANE)/final_%.sdc: $(LANE)/final.odb constraints/hib_lane.sdc flow/sdc.tcl
 $(TOP)/final_%.sdc: $(TOP)/final.odb constraints/hib.sdc flow/sdc.tcl
 	SDC_LEVEL=hib SDC_MODE=$* $(call layout,flow/sdc.tcl,$(TOP)/final_$*_sdc.log)
 
+$(SATURATION)/final_%.sdc: $(SATURATION)/final.odb constraints/hib.sdc flow/sdc.tcl
+	SDC_LEVEL=hib SDC_TOP=$(SATURATION) SDC_MODE=$* $(call layout,flow/sdc.tcl,$(SATURATION)/final_$*_sdc.log)
+
 # Hand-off views: GDS, abstract, Liberty of each corner, netlist,
-# parasitics and the constraints of each mode, at both levels
+# parasitics and the constraints of each mode, at both levels, with the
+# release's top
 HANDOFF := $(BUILD)/handoff
-handoff: $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds $(TOP_VIEWS) \
-  $(foreach mode,$(MODES),$(LANE)/final_$(mode).sdc $(TOP)/final_$(mode).sdc)
+HANDOFF_TOP ?= $(RELEASE_TOP)
+HANDOFF_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/$(RELEASE_TOP_NAME)
+HANDOFF_TOP_CONFIG ?= signoff/$(RELEASE_TOP_NAME).toml
+HANDOFF_TOP_VIEWS = $(foreach corner,$(CORNERS),$(HANDOFF_TOP)/views/hib_$(corner).lib)
+handoff: $(LANE)/final.gds $(LANE_VIEWS) $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP_VIEWS) \
+  $(foreach mode,$(MODES),$(LANE)/final_$(mode).sdc $(HANDOFF_TOP)/final_$(mode).sdc)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/hib_lane $(HANDOFF)/hib
 	cp $(LANE)/final.gds $(HANDOFF)/hib_lane/hib_lane.gds
 	cp $(LANE)/views/hib_lane.lef $(LANE_VIEWS) $(HANDOFF)/hib_lane/
 	cp $(LANE)/final.v $(HANDOFF)/hib_lane/hib_lane.v
 	cp $(LANE)/final.spef $(HANDOFF)/hib_lane/hib_lane.spef
-	cp $(TOP)/final.gds $(HANDOFF)/hib/hib.gds
-	cp $(TOP)/views/hib.lef $(TOP_VIEWS) $(HANDOFF)/hib/
-	cp $(TOP)/final.v $(HANDOFF)/hib/hib.v
-	cp $(TOP)/final.spef $(HANDOFF)/hib/hib.spef
+	cp $(HANDOFF_TOP)/final.gds $(HANDOFF)/hib/hib.gds
+	cp $(HANDOFF_TOP)/views/hib.lef $(HANDOFF_TOP_VIEWS) $(HANDOFF)/hib/
+	cp $(HANDOFF_TOP)/final.v $(HANDOFF)/hib/hib.v
+	cp $(HANDOFF_TOP)/final.spef $(HANDOFF)/hib/hib.spef
 	for mode in $(MODES); do \
 	  cp $(LANE)/final_$$mode.sdc $(HANDOFF)/hib_lane/hib_lane.$$mode.sdc; \
-	  cp $(TOP)/final_$$mode.sdc $(HANDOFF)/hib/hib.$$mode.sdc; \
+	  cp $(HANDOFF_TOP)/final_$$mode.sdc $(HANDOFF)/hib/hib.$$mode.sdc; \
 	done
 	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum >SHA256SUMS
 
 # Checks
 equiv: $(LANE)/equiv/passed
 
+# The routed top that the own checks judge, with its sign-off run and the
+# log that reports its scan chains
+CHECK_TOP ?= $(RELEASE_TOP)
+CHECK_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/$(RELEASE_TOP_NAME)
+CHECK_SCAN_REPORT ?= $(if $(filter $(TOP),$(CHECK_TOP)),$(TOP)/4_global.log,$(CHECK_TOP)/eco.log)
+
 # Flat timing of the routed top with its routed lanes, every mode at the
 # slow and fast corners
 TIMING_CORNERS := slow_1p08V_125C fast_1p32V_m40C
-FLAT_RESULTS := $(foreach mode,$(MODES),$(foreach corner,$(TIMING_CORNERS),$(BUILD)/flat/$(mode)/$(corner)/summary.txt))
+FLAT_RESULTS := $(foreach mode,$(MODES),$(foreach corner,$(TIMING_CORNERS),$(CHECK_TOP)/flat/$(mode)/$(corner)/summary.txt))
 flat-timing: $(FLAT_RESULTS)
 
-$(BUILD)/flat/%/summary.txt: $(LANE)/final.odb $(TOP)/final.odb scripts/flat_timing.tcl constraints/hib.sdc
+$(CHECK_TOP)/flat/%/summary.txt: $(LANE)/final.odb $(CHECK_TOP)/final.odb scripts/flat_timing.tcl constraints/hib.sdc
 	mkdir -p $(@D)
-	FLAT_MODE=$(word 1,$(subst /, ,$*)) FLAT_CORNER=$(word 2,$(subst /, ,$*)) \
+	FLAT_TOP=$(CHECK_TOP) FLAT_MODE=$(word 1,$(subst /, ,$*)) FLAT_CORNER=$(word 2,$(subst /, ,$*)) \
 	  $(call layout,scripts/flat_timing.tcl,$(@D)/flat.log)
 
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -220,11 +283,11 @@ own-checks: check-floorplan flat-timing ir-share current-density scan-shift rese
 
 # Both read the supply drops and currents of the last sign-off runs
 ir-share:
-	$(PYTHON) scripts/ir_share.py --top $(SIGNOFF_OUT)/hib --lane $(SIGNOFF_OUT)/hib_lane
+	$(PYTHON) scripts/ir_share.py --top $(CHECK_TOP_SIGNOFF) --lane $(SIGNOFF_OUT)/hib_lane
 
 current-density:
 	$(PYTHON) scripts/current_density.py --signoff $(SIGNOFF_OUT)/hib_lane --def $(LANE)/final.def --lef $(TECH_LEF)
-	$(PYTHON) scripts/current_density.py --signoff $(SIGNOFF_OUT)/hib --def $(TOP)/final.def --lef $(TECH_LEF)
+	$(PYTHON) scripts/current_density.py --signoff $(CHECK_TOP_SIGNOFF) --def $(CHECK_TOP)/final.def --lef $(TECH_LEF)
 
 # Shift through every chain, and the outputs after each reset, on the final
 # netlists in four states from X. A copy of a netlist can be given instead:
@@ -232,7 +295,7 @@ current-density:
 .PHONY: scan-shift reset-x ir-maps tap-currents hotspots
 CHECKS := $(BUILD)/checks
 LANE_NETLIST ?= $(LANE)/final.v
-TOP_NETLIST ?= $(TOP)/final.v
+TOP_NETLIST ?= $(CHECK_TOP)/final.v
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 LANE_SIM := $(CELL_MODELS) $(KIT)/sg13g2_sram/verilog/$(SRAM_1P).v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(LANE_NETLIST)
@@ -240,10 +303,10 @@ TOP_SIM := $(LANE_SIM) $(KIT)/sg13g2_sram/verilog/$(SRAM_2P).v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(TOP_NETLIST)
 simulator = $(if $(value netlist_sim),$(call netlist_sim,$(1),$(2),$(3)),$(error no netlist simulation in tools/sim.mk))
 
-scan-shift: $(LANE_NETLIST) $(TOP_NETLIST) $(LANE)/4_global.log $(TOP)/4_global.log scripts/scan_shift.py scripts/scan_shift_tb.sv
+scan-shift: $(LANE_NETLIST) $(TOP_NETLIST) $(LANE)/4_global.log $(CHECK_SCAN_REPORT) scripts/scan_shift.py scripts/scan_shift_tb.sv
 	rm -rf $(CHECKS)/scan_shift && mkdir -p $(CHECKS)/scan_shift
 	$(PYTHON) scripts/scan_shift.py expect --lane $(LANE_NETLIST) --top $(TOP_NETLIST) \
-	  --lane-report $(LANE)/4_global.log --top-report $(TOP)/4_global.log --out $(CHECKS)/scan_shift/chains.json \
+	  --lane-report $(LANE)/4_global.log --top-report $(CHECK_SCAN_REPORT) --out $(CHECKS)/scan_shift/chains.json \
 	  >$(CHECKS)/scan_shift/chains.txt
 	$(call simulator,$(LANE_SIM) scripts/scan_shift_tb.sv,scan_shift_lane,$(CHECKS)/scan_shift/hib_lane.log)
 	$(call simulator,$(TOP_SIM) scripts/scan_shift_tb.sv,scan_shift_top,$(CHECKS)/scan_shift/hib.log)
@@ -260,32 +323,34 @@ reset-x: $(LANE_NETLIST) $(TOP_NETLIST) scripts/reset_x_tb.sv
 # Static IR drop of both levels, drawn from the last sign-off runs
 IR_MAPS ?= runs
 ir-maps:
-	$(PYTHON) scripts/ir_maps.py --top $(SIGNOFF_OUT)/hib --lane $(SIGNOFF_OUT)/hib_lane \
-	  --top-def $(TOP)/final.def --lane-def $(LANE)/final.def --lef $(LANE)/views/hib_lane.lef \
+	$(PYTHON) scripts/ir_maps.py --top $(CHECK_TOP_SIGNOFF) --lane $(SIGNOFF_OUT)/hib_lane \
+	  --top-def $(CHECK_TOP)/final.def --lane-def $(LANE)/final.def --lef $(LANE)/views/hib_lane.lef \
 	  --lef $(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef --lef $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef --tech-lef $(TECH_LEF) --out $(IR_MAPS)
 
 # Current into each supply tap, from the last sign-off runs
 tap-currents:
-	$(PYTHON) scripts/tap_currents.py --signoff $(SIGNOFF_OUT)/hib --def $(TOP)/final.def
+	$(PYTHON) scripts/tap_currents.py --signoff $(CHECK_TOP_SIGNOFF) --def $(CHECK_TOP)/final.def
 	$(PYTHON) scripts/tap_currents.py --signoff $(SIGNOFF_OUT)/hib_lane --def $(LANE)/final.def
 
 # Drop and current density in the hot spots of both levels
 HOTSPOTS ?= $(BUILD)/hotspots
 hotspots:
-	$(PYTHON) scripts/hotspots.py --top $(SIGNOFF_OUT)/hib --lane $(SIGNOFF_OUT)/hib_lane \
-	  --top-def $(TOP)/final.def --lane-def $(LANE)/final.def --lef $(LANE)/views/hib_lane.lef \
+	$(PYTHON) scripts/hotspots.py --top $(CHECK_TOP_SIGNOFF) --lane $(SIGNOFF_OUT)/hib_lane \
+	  --top-def $(CHECK_TOP)/final.def --lane-def $(LANE)/final.def --lef $(LANE)/views/hib_lane.lef \
 	  --lef $(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef --lef $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef \
 	  --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --tech-lef $(TECH_LEF) --out $(HOTSPOTS) --rst $(HOTSPOTS)/hotspots.rst
 
-# Sign-off: both levels from a clean build to GDS, the sign-off command on
-# each, the project's own checks and the check of the hand-off views. Every
+# Sign-off: release 1.0's levels from a clean build to GDS, then the ECO on
+# its top, the sign-off command on all three, the project's own checks on
+# the lane and the ECO's top, and the check of the hand-off views. Every
 # step runs, and the target fails at the end if any did.
 signoff:
-	rm -rf $(LANE) $(TOP) $(BUILD)/flat
-	$(MAKE) layout handoff
+	rm -rf $(LANE) $(TOP) $(SATURATION)
+	$(MAKE) layout saturation handoff
 	status=0; \
 	signoff run signoff/hib_lane.toml --out $(SIGNOFF_OUT)/hib_lane || status=1; \
 	signoff run signoff/hib.toml --out $(SIGNOFF_OUT)/hib || status=1; \
+	signoff run signoff/hib_saturation.toml --out $(SIGNOFF_OUT)/hib_saturation || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) handoff-power || status=1; \
 	$(MAKE) handoff-check || status=1; \
@@ -294,16 +359,17 @@ signoff:
 # Power-virus activity, power, IR results and the parasitics of each
 # corner of the last sign-off runs, beside the other hand-off views
 handoff-power:
-	for level in hib_lane hib; do \
+	for entry in hib_lane:$(SIGNOFF_OUT)/hib_lane:signoff/hib_lane.toml hib:$(HANDOFF_TOP_SIGNOFF):$(HANDOFF_TOP_CONFIG); do \
+	  level=$${entry%%:*}; run=$$(echo $$entry | cut -d: -f2); config=$${entry##*:}; \
 	  mkdir -p $(HANDOFF)/$$level/power $(HANDOFF)/$$level/ir && \
-	  cp $(SIGNOFF_OUT)/$$level/activity/activity.tcl $(SIGNOFF_OUT)/$$level/power/instances.tsv $(HANDOFF)/$$level/power/ && \
-	  cp $(SIGNOFF_OUT)/$$level/ir/VDD.voltage.csv $(SIGNOFF_OUT)/$$level/ir/VSS.voltage.csv $(HANDOFF)/$$level/ir/ && \
+	  cp $$run/activity/activity.tcl $$run/power/instances.tsv $(HANDOFF)/$$level/power/ && \
+	  cp $$run/ir/VDD.voltage.csv $$run/ir/VSS.voltage.csv $(HANDOFF)/$$level/ir/ && \
 	  for corner in $(CORNERS); do \
-	    cp $(SIGNOFF_OUT)/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$$level.$$corner.spef || exit 1; \
+	    cp $$run/parasitics/$$corner.spef $(HANDOFF)/$$level/$$level.$$corner.spef || exit 1; \
 	  done && \
 	  cp runs/ir_$${level}_VDD.png runs/ir_$${level}_VSS.png $(HANDOFF)/$$level/ir/ && \
 	  { [ $$level = hib_lane ] || cp runs/ir_u_lane?_VDD.png runs/ir_u_lane?_VSS.png $(HANDOFF)/hib/ir/; } && \
-	  $(PYTHON) scripts/power_figures.py $(SIGNOFF_OUT)/$$level/report.json --config signoff/$$level.toml \
+	  $(PYTHON) scripts/power_figures.py $$run/report.json --config $$config \
 	    --commit "$$(git rev-parse --short HEAD)" >$(HANDOFF)/$$level/power/figures.txt || exit 1; \
 	done
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum >SHA256SUMS
@@ -323,7 +389,8 @@ hotspot-before: $(TOP)/5_place.odb $(LANE)/final.gds $(LANE_VIEWS)
 # routed levels, and the abstracts against the GDS
 HANDOFF_CHECK := $(BUILD)/handoff-check
 HANDOFF_LEVELS := hib_lane hib
-HANDOFF_SIGNOFF := $(foreach level,$(HANDOFF_LEVELS),$(SIGNOFF_OUT)/$(level)/report.json)
+level_signoff = $(if $(filter hib,$(1)),$(HANDOFF_TOP_SIGNOFF),$(SIGNOFF_OUT)/$(1))
+HANDOFF_SIGNOFF = $(foreach level,$(HANDOFF_LEVELS),$(call level_signoff,$(level))/report.json)
 HANDOFF_SLACKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS), \
   $(foreach variant,aligned signoff handoff,$(HANDOFF_CHECK)/timing/$(level)/$(mode)/$(corner)/$(variant)/slack.tsv))))
 HANDOFF_PORTS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(CORNERS), \
@@ -334,7 +401,7 @@ handoff_word = $(word $(1),$(subst /, ,$*))
 
 .PHONY: handoff-check
 handoff-check: $(HANDOFF_SLACKS) $(HANDOFF_PORTS) $(HANDOFF_LAYOUTS) scripts/handoff_compare.py
-	$(PYTHON) scripts/handoff_compare.py --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) --results $(HANDOFF_CHECK) \
+	$(PYTHON) scripts/handoff_compare.py --handoff $(HANDOFF) $(foreach level,$(HANDOFF_LEVELS),--signoff $(level)=$(call level_signoff,$(level))) --results $(HANDOFF_CHECK) \
 	  --summary $(HANDOFF_CHECK)/summary.txt
 
 # One session for each level, mode, corner and variant: the hand-off SDC
@@ -343,8 +410,8 @@ handoff-check: $(HANDOFF_SLACKS) $(HANDOFF_PORTS) $(HANDOFF_LAYOUTS) scripts/han
 # the hand-off SDC with the hand-off SPEF (handoff). The views are timed
 # with the timer that sign-off runs: the router's own timer read the top's
 # shift path to tap_tdo, launched on the falling edge, up to 33 ps tighter.
-handoff_spef = $(if $(filter handoff,$(call handoff_word,4)),handoff,$(SIGNOFF_OUT)/$(call handoff_word,1)/parasitics/$(call handoff_word,3).spef)
-handoff_references = $(if $(filter aligned,$(call handoff_word,4)),$(SIGNOFF_OUT)/$(call handoff_word,1)/timing/$(call handoff_word,2)/$(call handoff_word,3)/effective.sdc,none)
+handoff_spef = $(if $(filter handoff,$(call handoff_word,4)),handoff,$(call level_signoff,$(call handoff_word,1))/parasitics/$(call handoff_word,3).spef)
+handoff_references = $(if $(filter aligned,$(call handoff_word,4)),$(call level_signoff,$(call handoff_word,1))/timing/$(call handoff_word,2)/$(call handoff_word,3)/effective.sdc,none)
 $(HANDOFF_CHECK)/timing/%/slack.tsv: $(HANDOFF)/SHA256SUMS $(HANDOFF_SIGNOFF) scripts/handoff_timing.tcl
 	rm -f $@ && mkdir -p $(@D)
 	HANDOFF_LEVEL=$(call handoff_word,1) HANDOFF_MODE=$(call handoff_word,2) HANDOFF_CORNER=$(call handoff_word,3) \
@@ -393,4 +460,4 @@ images: $(LANE)/5_place.odb $(TOP)/5_place.odb $(LANE)/final.odb $(TOP)/final.od
 	$(call picture,$(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef $(LANE)/views/hib_lane.lef,$(TOP)/final.def,$(BUILD)/images/hib_route.png,4)
 
 clean:
-	rm -rf $(LANE) $(TOP) $(BUILD)/flat $(BUILD)/handoff $(BUILD)/handoff-check
+	rm -rf $(LANE) $(TOP) $(SATURATION) $(BUILD)/handoff $(BUILD)/handoff-check

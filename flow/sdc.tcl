@@ -4,7 +4,7 @@ source flow/common.tcl
 
 set level $::env(SDC_LEVEL)
 set mode $::env(SDC_MODE)
-set ::build $::env(BUILD)/$level
+set ::build [expr {[info exists ::env(SDC_TOP)] ? $::env(SDC_TOP) : "$::env(BUILD)/$level"}]
 
 read_lef $::tech_lef
 read_lef $::cell_lef

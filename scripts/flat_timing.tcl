@@ -5,7 +5,8 @@ source flow/common.tcl
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set build $::env(BUILD)
-set out $build/flat/$mode/$corner
+set top $::env(FLAT_TOP)
+set out $top/flat/$mode/$corner
 file mkdir $out
 
 # Netlists and views
@@ -15,11 +16,11 @@ read_liberty [cell_lib $corner]
 read_liberty [sram_view RM_IHPSG13_1P_512x32_c2_bm_bist lib $corner]
 read_liberty [sram_view RM_IHPSG13_2P_512x32_c2_bm_bist lib $corner]
 read_verilog $build/hib_lane/final.v
-read_verilog $build/hib/final.v
+read_verilog $top/final.v
 link_design hib
 
 # Parasitics
-read_spef $build/hib/final.spef
+read_spef $top/final.spef
 foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
   read_spef -path $lane $build/hib_lane/final.spef
 }

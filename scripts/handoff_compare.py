@@ -190,7 +190,8 @@ def check_layouts(record, results):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", required=True)
-    parser.add_argument("--signoff", required=True, help="folder of the sign-off runs of both levels")
+    parser.add_argument("--signoff", required=True, action="append",
+                        help="LEVEL=FOLDER, the sign-off run of each level")
     parser.add_argument("--results", required=True, help="folder of the timing, port and abstract results")
     parser.add_argument("--summary", required=True)
     parser.add_argument("--margin-ps", type=float, default=5.0)
@@ -201,8 +202,9 @@ def main():
     record = Record()
     reports = {}
     try:
+        runs = dict(entry.split("=", 1) for entry in args.signoff)
         for level in LEVELS:
-            reports[level] = json.load(open(os.path.join(args.signoff, level, "report.json")))
+            reports[level] = json.load(open(os.path.join(runs[level], "report.json")))
             record.say(f"{level} sign-off: {reports[level]['verdict']}")
         check_files(record, args.handoff, reports)
         check_timing(record, args.results, reports, args.margin_ps, args.extraction_margin_ps)

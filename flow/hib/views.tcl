@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 
-set ::build $::env(BUILD)/hib
+set ::build [expr {[info exists ::env(VIEW_TOP)] ? $::env(VIEW_TOP) : "$::env(BUILD)/hib"}]
 set corner $::env(VIEW_CORNER)
 set sram RM_IHPSG13_2P_512x32_c2_bm_bist
 
