@@ -37,7 +37,7 @@ TOP_VIEWS := $(foreach corner,$(CORNERS),$(TOP)/views/hib_$(corner).lib)
 
 export BUILD PDK_ROOT FLOW_HOME THREADS
 
-.PHONY: all synth cells lane top lane-gds top-gds layout hotspot-before handoff handoff-power signoff flat-timing own-checks ir-share current-density eco equiv early check-floorplan function images clean
+.PHONY: eco-picture all synth cells lane top lane-gds top-gds layout hotspot-before handoff handoff-power signoff flat-timing own-checks ir-share current-density eco equiv early check-floorplan function images clean
 
 all: lane top
 
@@ -279,7 +279,7 @@ $(CHECK_TOP)/flat/%/summary.txt: $(LANE)/final.odb $(CHECK_TOP)/final.odb script
 SIGNOFF_OUT := $(BUILD)/signoff
 
 # The project's own checks beside the sign-off command
-own-checks: check-floorplan flat-timing ir-share current-density scan-shift reset-x ir-maps tap-currents
+own-checks: check-floorplan check-floorplan-top flat-timing ir-share current-density scan-shift reset-x ir-maps tap-currents
 
 # Both read the supply drops and currents of the last sign-off runs
 ir-share:
@@ -446,6 +446,13 @@ check-floorplan: $(LANE)/5_place.odb $(TOP)/5_place.odb
 	$(PYTHON) scripts/check_floorplan.py hib --outline $(TOP)/2_outline.def --placed $(TOP)/5_place.def \
 	  $(CELL_LEFS) --lef $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef --lef $(LANE)/views/hib_lane.lef --settings flow/hib/setup.tcl --signoff signoff/hib.toml
 
+# The same targets on the release's routed top, which an ECO must keep
+.PHONY: check-floorplan-top
+check-floorplan-top: $(CHECK_TOP)/final.odb
+	$(PYTHON) scripts/check_floorplan.py hib --outline $(TOP)/2_outline.def --placed $(CHECK_TOP)/final.def \
+	  $(CELL_LEFS) --lef $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef --lef $(LANE)/views/hib_lane.lef --settings flow/hib/setup.tcl \
+	  --signoff signoff/$(RELEASE_TOP_NAME).toml
+
 cells: $(LANE)/synth.v $(TOP)/synth.v
 	$(PYTHON) scripts/cell_count.py --lane $(LANE)/synth_cells.txt --top $(TOP)/synth_cells.txt
 
@@ -458,6 +465,13 @@ images: $(LANE)/5_place.odb $(TOP)/5_place.odb $(LANE)/final.odb $(TOP)/final.od
 	$(call picture,$(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef $(LANE)/views/hib_lane.lef,$(TOP)/5_place.def,$(BUILD)/images/hib_place.png,3)
 	$(call picture,$(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef,$(LANE)/final.def,$(BUILD)/images/hib_lane_route.png,2.5)
 	$(call picture,$(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef $(LANE)/views/hib_lane.lef,$(TOP)/final.def,$(BUILD)/images/hib_route.png,4)
+
+# The ECO's routed top with its new cells marked, for its run record
+ECO_PICTURE ?= runs/eco_saturation.png
+eco-picture: $(SATURATION)/final.odb scripts/eco_picture.py
+	$(PYTHON) scripts/eco_picture.py --before $(TOP)/final.def --after $(SATURATION)/final.def $(CELL_LEFS) \
+	  --lef $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef --lef $(LANE)/views/hib_lane.lef \
+	  --title "hib_saturation: ECO 1 on release 1.0's routed top" --out $(ECO_PICTURE)
 
 clean:
 	rm -rf $(LANE) $(TOP) $(SATURATION) $(BUILD)/handoff $(BUILD)/handoff-check

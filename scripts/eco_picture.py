@@ -1,0 +1,79 @@
+#!/usr/bin/env python3
+"""Picture of an ECO's routed top with the cells that it added marked."""
+
+import argparse
+import sys
+
+from ir_maps import BLACK, Picture, Unreadable, read_def, read_sizes
+
+GREY = (150, 150, 150)
+SHADE = (215, 215, 215)
+NEW = (220, 30, 30)
+CLOCK = (30, 60, 220)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--before", required=True, help="DEF of the start layout")
+    parser.add_argument("--after", required=True, help="DEF of the ECO's layout")
+    parser.add_argument("--lef", action="append", required=True, help="abstracts of the macros and cells")
+    parser.add_argument("--clock", default="clkbuf_", help="name prefix of new clock buffers")
+    parser.add_argument("--width", type=int, default=1000, help="pixels across the die")
+    parser.add_argument("--title", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    try:
+        _, before, _ = read_def(args.before)
+        die, after, _ = read_def(args.after)
+        sizes = read_sizes(args.lef)
+    except Unreadable as error:
+        sys.exit(f"eco picture: {error}")
+
+    x0, y0, x1, y1 = die
+    scale = args.width / (x1 - x0)
+    height = int((y1 - y0) * scale)
+    margin = 40
+    picture = Picture(args.width + 2 * margin, height + 2 * margin)
+
+    def pixel(x, y):
+        return margin + int((x - x0) * scale), margin + height - int((y - y0) * scale)
+
+    # Standing cells as a shade, macros as outlines
+    added = [name for name in after if name not in before and not name.startswith("FILLER")]
+    for name, (master, x, y, _) in after.items():
+        if name.startswith("FILLER") or master not in sizes:
+            continue
+        width, tall = sizes[master]
+        if width > 50:
+            left, top = pixel(x, y + tall)
+            right, bottom = pixel(x + width, y)
+            picture.frame(left, top, right, bottom, GREY, 2)
+        else:
+            px, py = pixel(x, y)
+            picture.dot(px, py, SHADE)
+
+    # New cells, clock buffers apart
+    clocks = [name for name in added if name.startswith(args.clock)]
+    for name in added:
+        if name not in clocks:
+            px, py = pixel(*after[name][1:3])
+            picture.fill(px - 3, py - 3, px + 4, py + 4, NEW)
+    for name in clocks:
+        px, py = pixel(*after[name][1:3])
+        picture.fill(px - 5, py - 5, px + 6, py + 6, CLOCK)
+    clock = len(clocks)
+    left, top = pixel(x0, y1)
+    right, bottom = pixel(x1, y0)
+    picture.frame(left, top, right, bottom, BLACK, 2)
+
+    removed = [name for name in before if name not in after and not name.startswith("FILLER")]
+    picture.text(margin, 10, args.title)
+    picture.text(margin, height + margin + 10,
+                 f"red: {len(added) - clock} new cells, blue: {clock} new clock buffers, removed: {len(removed)}", NEW)
+    picture.save(args.out, args.title)
+    print(f"{args.out}: {len(added)} cells added ({clock} clock buffers), {len(removed)} removed")
+
+
+if __name__ == "__main__":
+    main()
