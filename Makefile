@@ -193,11 +193,13 @@ ECO_GDS_hib := $(KIT)/sg13g2_sram/gds/$(SRAM_2P).gds $(LANE)/final.gds
 SATURATION_PATCHES := $(sort $(wildcard eco/saturation/*.patch))
 SATURATION_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(SATURATION_SRC)/design.json"))["files"]))')
 
-.PHONY: saturation-sources saturation-synth
+.PHONY: saturation-sources saturation-synth saturation-model-test
 saturation-sources: $(SATURATION_SRC)/design.json
+saturation-model-test: $(SATURATION_SRC)/design.json
+	$(PYTHON) $(SATURATION_SRC)/model/test_model.py
 saturation-synth: $(SATURATION)/synth.v
 
-$(SATURATION_SRC)/design.json: $(SATURATION_PATCHES) design.json $(RTL) $(wildcard tb/*.sv tb/*.txt tb/*.sh tb/models/* model/*.py) scripts/eco_sources.py
+$(SATURATION_SRC)/design.json: $(SATURATION_PATCHES) design.json $(RTL) $(wildcard tb/*.sv tb/*.txt tb/*.sh tb/models/* model/*.py tests/cases/*.hex) scripts/eco_sources.py
 	@$(unchanged) || { echo "$@"; $(PYTHON) scripts/eco_sources.py --out $(SATURATION_SRC) $(SATURATION_PATCHES) && $(record_inputs); }
 
 $(SATURATION)/synth.v: $(SATURATION_SRC)/design.json constraints/hib.sdc constraints/hib.func.sdc tools/synth.tcl $(LANE)/views/hib_lane_slow_1p08V_125C.lib

@@ -27,6 +27,9 @@ def main():
         else:
             shutil.copy2(source, args.out / name)
 
+    # The model's tests read the committed vectors beside it
+    shutil.copytree("tests/cases", args.out / "tests" / "cases")
+
     # A patch that does not apply exactly stops the build
     for patch in args.patches:
         result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-F", "0",

@@ -130,3 +130,44 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 800
+
+# Faults planted in the patched sources, each of which a bench run must catch
+[[fault]]
+name = "saturation_flags_kept"
+build = "patch -d $build/hib_saturation/src -p1 -F0 -i tests/cases/faults/saturation_flags_kept.patch"
+fails = "bench:run/test=fold"
+
+[[fault]]
+name = "saturation_one_flag"
+build = "patch -d $build/hib_saturation/src -p1 -F0 -i tests/cases/faults/saturation_one_flag.patch"
+fails = "bench:run/test=fold"
+
+[[fault]]
+name = "saturation_exact"
+build = "patch -d $build/hib_saturation/src -p1 -F0 -i tests/cases/faults/saturation_exact.patch"
+fails = "bench:run/test=fold"
+
+[[fault]]
+name = "saturation_sweep_sets"
+build = "patch -d $build/hib_saturation/src -p1 -F0 -i tests/cases/faults/saturation_sweep_sets.patch"
+fails = "bench:run/test=fold"
+
+[[fault]]
+name = "saturation_idle_sets"
+build = "patch -d $build/hib_saturation/src -p1 -F0 -i tests/cases/faults/saturation_idle_sets.patch"
+fails = "bench:run/test=mbist"
+
+[[fault]]
+name = "saturation_late_read"
+build = "patch -d $build/hib_saturation/src -p1 -F0 -i tests/cases/faults/saturation_late_read.patch"
+fails = "bench:run/test=fold"
+
+[[fault]]
+name = "saturation_not_reset"
+build = "patch -d $build/hib_saturation/src -p1 -F0 -i tests/cases/faults/saturation_not_reset.patch"
+fails = "bench:run/test=resets,verilator+rand+reset+2,verilator+seed+11"
+
+[[fault]]
+name = "saturation_write_accepted"
+build = "patch -d $build/hib_saturation/src -p1 -F0 -i tests/cases/faults/saturation_write_accepted.patch"
+fails = "bench:run/test=registers"
