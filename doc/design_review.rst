@@ -228,3 +228,74 @@ fixed as below.
      - Bench run ``+test=mbist_faults`` on the RTL and the final netlists
        (stuck-at, address and coupling faults in a lane table and a bank).
        Verification notes, sections Memory faults and Mutants.
+
+Review of ECO 1
+---------------
+
+The plan's ECO 1 (saturation status, release 1.1) had the same review before
+its patch was written. The five faults below are fixed in the ECO as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The leaf buffer nearest the flags lies behind the write-back clock gate,
+       which is on only in cycles with a port-B write. The drain's last clear
+       runs ahead of the last beat when ``ro_ready`` is low, so at the
+       last-beat edge the gate is off, ``SATURATED`` loads the flags but they
+       are not cleared, and the next clean frame still reads a clip.
+     - serious
+     - Every new flop is clocked from a ``clk`` leaf that has no clock gate
+       above it and only flops below it, found by query, or from a new leaf
+       buffer on such a branch. Enables are hold multiplexers on D.
+     - Bench run ``+test=fold``: a frame that clips, then a clean frame, both
+       with ``ro_ready`` stalls over the last eight beats. The equivalence
+       check of ``hib_saturation`` (ECO netlist against the patched RTL's
+       synthesis). Run record eco-saturation.
+   * - E2
+     - Release 1.0's database is filled, so the new cells find no free site
+       near the banks, and legalization moves standing cells or fails.
+     - serious
+     - The ECO removes the fillers only, places the new cells with every
+       standing cell locked, and fills again after routing. Fillers are left
+       out of the frozen comparison by the sign-off command itself.
+     - The frozen check of ``hib_saturation`` (0 standing cells moved or
+       resized). Run record eco-saturation.
+   * - E3
+     - The read data and error registers change, and their whole cone is the
+       register read multiplexer, so a second copy is added and the first is
+       left without loads. The flags' cones would also copy each view's adder
+       carry.
+     - moderate
+     - The new logic is cut at nets of release 1.0 (each view's carry out of
+       the add stage, the last-beat term, the accept term of the APB slave and
+       the read multiplexer's outputs), each proved equal to its function in
+       the patched synthesis before it is used. No standing cell loses its
+       loads, so none is removed.
+     - Run record eco-saturation (cells added and removed against the patch's
+       synthesized size, the proofs of the cut nets). The goals of
+       ``hib_saturation`` on cells added and removed.
+   * - E4
+     - Software reads ``FRAMES`` = 41, frame 42 ends, and ``SATURATED`` then
+       holds frame 42's flags but is booked against frame 41.
+     - moderate
+     - ``SATURATED[31:16]`` holds ``FRAMES[15:0]`` after the same edge.
+     - Bench run ``+test=fold``: ``SATURATED`` read with the last beat taken
+       from three cycles before the read's setup phase to four reads past the
+       edge, each read checked as the whole state before or after the edge.
+   * - E5
+     - The central voxel's word holds both views. View 0 clips at 70,000 hits
+       and view 1 reaches 65,535 exactly, both read 65535, and one bank bit
+       cannot say which view clipped.
+     - moderate
+     - One flag per bank and view, view 0 in bits 7:0 and view 1 in bits
+       15:8.
+     - Bench run ``+test=fold``: banks 5 and 2 with view 0 clipped and view 1
+       at exactly 65,535 in one word, and the reverse, from repeat hits that
+       four lanes fold. The model's unit tests.

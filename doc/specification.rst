@@ -809,3 +809,86 @@ both depths.
 At depth 2 the sign-off runs count 18,779 logic cells in a lane and 9,860 in the
 top, 84,976 in all, and 21,239 and 16,100 placed cells with the clock trees,
 repair buffers and tie cells, 101,056 in all. The counts include the SRAMs.
+
+ECO 1: saturation status
+------------------------
+
+Release 1.1 adds one function to release 1.0: a flag per bank and view that a
+clipped increment sets, and the read-only register ``SATURATED`` that takes the
+flags at each frame's last beat (interface specification, section Saturation
+status). It is made as an ECO on release 1.0's routed top, so the lanes, their
+views and every standing cell of the top stay as they are.
+
+Logic
+~~~~~
+
+In each bank the add stage already forms ``sum[view]``, the 17-bit sum of a
+view's count and its increment, and writes 65535 when bit 16 is set. A clipped
+increment is ``adding_valid & ~adding_zero & sum[view][16]``, so a drain or a
+clear, which write zero, never sets a flag. The two flags sit beside the add
+stage on the free ``clk`` and are cleared by ``frame_done``, the term at which
+``FRAMES`` counts. The drain's last clear can come several cycles before the
+last beat is taken (``ro_ready`` low), and in that cycle none of the bank's
+clock gates need be open. This is why the flags must not sit on a gated leaf
+(design review E1).
+
+The register block keeps ``saturated[15:0]``, loaded from the sixteen flags by
+``frame_done``, and reads word 7 as ``{frames[15:0], saturated}``. Both
+halves change at the same edge, so a read sees either the state before the
+last beat or the state after it (E4). Offset 0x01C joins the read-only words,
+so a write to it ends with ``apb_pslverr`` as it did before.
+
+The change is kept as patches (``eco/saturation/rtl.patch``, ``tb.patch`` and
+``model.patch``). ``make saturation-sources`` copies ``rtl/``, ``tb/``,
+``model/`` and ``design.json`` into ``build/hib_saturation/src`` and applies
+them with no fuzz, so ``make layout`` still builds release 1.0 from the
+unpatched files.
+
+Method
+~~~~~~
+
+The patched RTL is synthesized exactly as the top is. Its synthesis has 10,632
+cells against release 1.0's 10,411. Without buffers and tie cells the patch
+adds 197 cells: 32 flops and 165 gates, the rest being buffers that synthesis
+spreads differently. The synthesis is only the reference. The ECO does not copy
+its cells but builds the same function from release 1.0's own nets:
+
+1. ``scripts/eco_saturation_nets.py`` finds the nets of release 1.0 that the
+   new logic must read: each view's carry out of each bank's adder, the
+   last-beat term and the APB slave's accept term. For each candidate net it
+   evaluates the cone of the final netlist over every input value and keeps
+   the one equal to the function (or its complement) that the patched
+   synthesis gives. A carry cone has 21 inputs, so each proof covers 2,097,152
+   values.
+2. ``flow/hib/eco_saturation.tcl`` reads ``build/hib/final.odb`` and its
+   parasitics, removes the filler cells, and adds per bank and view a NOR for
+   the clipped term, an AOI and a NOR for the hold and clear, and a scan flop.
+   The register block gets sixteen hold multiplexers and flops, a decode of
+   word 7, an AND-OR in front of each ``response_rdata`` flop and a gate in
+   front of ``response_error``. The read multiplexer of release 1.0 answers 0
+   for word 7, so the new value is ORed into its output, which keeps every
+   standing load. Reset and scan enable come from a standing flop of the same
+   reset.
+3. Each new flop is clocked from the nearest leaf of ``clk`` that passes no
+   clock gate and drives flops alone, found by tracing every clock net back
+   through buffers to the port. Release 1.0 has 38 such leaves. Where the
+   nearest one already drives eight sinks (the library's fanout limit), a new
+   leaf buffer of the same cell is added on its parent, so the new flops are
+   clocked at the depth of their neighbours. Six new leaves were needed.
+4. The 32 new flops are appended to the shortest ``clk`` chain of the top,
+   found by tracing each chain back from its ``scan_out`` port. Chain 16 grows
+   from 343 to 375 flops.
+5. Every standing cell is locked while the new cells are legalized in the
+   freed sites, and kept as it is (``set_dont_touch``) while repair buffers
+   the long flag nets (bank 7 to the register block is about 2,600 um) and
+   fixes hold. Only the nets that gained or lost a pin are routed again,
+   incrementally. The top is then filled and extracted again.
+
+The ECO's configuration, ``signoff/hib_saturation.toml``, includes the top's
+locked limits, times every mode at every corner, and adds a frozen comparison
+with release 1.0's routed top (outline, pins, pin order, placement and clock
+tree). Its own goals are derived in the run record eco-saturation from the
+patch's size at synthesis: at most 296 cells added (1.5 times 197, which leaves
+room for repair buffers on the long flag nets), none removed, resized or moved,
+and at most 800 nets rerouted. The sign-off command's equivalence check proves
+the ECO's netlist equal to the patched synthesis.

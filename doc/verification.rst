@@ -169,6 +169,85 @@ the bench rules can catch it:
      - ``mbist_en`` is 0 after every reset and sends the state to idle on the
        first edge
 
+Saturation status (release 1.1)
+-------------------------------
+
+ECO 1 adds its tests as a patch to the testbench (``eco/saturation/tb.patch``),
+written from the interface specification, section Saturation status, and run
+on the patched copy of the sources. The reference keeps the flags as the
+specification defines them: a view's flag is set when the frame's increments
+of one of its counts add up to more than 65535, whatever their folding. Every
+status check of the release bench also reads ``SATURATED`` and compares it
+with ``{FRAMES[15:0], flags}`` of the last drained frame. The new tests are
+folded into existing runs, so the run list is unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Saturation tests
+   * - ``fold``
+     - view 0 of bank 7 clipped by 65,600 repeat hits; ``SATURATED`` read with
+       the frame's last beat taken from 3 cycles before the read's setup phase
+       to four reads in a row before the edge, each read checked as the whole
+       state before or after the edge (design review E4); banks 5 and 2 with
+       view 0 clipped and view 1 at exactly 65535 in one word and the reverse,
+       from hits that four lanes send in the same cycles and the crossbar folds
+       (E5); two refused writes to 0x01C; a clean frame after the clipping
+       one, both with ``ro_ready`` stalls over the last eight beats (E1)
+   * - ``registers``
+     - ``SATURATED`` after reset, at a byte offset, after refused writes and
+       after a core reset
+   * - ``mbist``
+     - MBIST between frames, which leaves ``SATURATED`` at 0, then a frame
+   * - ``resets``
+     - a core reset in mid-frame while a count clips and the first frame after
+       it, which reports its own clip alone; a core reset in mid-drain of a
+       frame that clipped, after which ``SATURATED`` and ``FRAMES`` read 0, and
+       a clean frame after it
+
+The sweep of reads across the last beat printed, as clock offsets of the beat
+from the read's setup phase, ``-4: after -3: after -1: after 0: after 1: after
+2: after 2: before 4: before 4: before 5: before``, so both sides of the edge
+and the cycle between them were read. The model patch adds the flags to the
+Python model and six unit tests (``make saturation-model-test``).
+
+The bench takes 50 s in Verilator with these tests, against about 35 s for
+release 1.0, because clipping a count needs 65,536 hits, which at four events a
+cycle is about 16,400 cycles a count.
+
+Eight faults planted in the patched RTL (``tests/cases/faults``) are listed
+in the ECO's sign-off configuration, and its faults check requires each to
+fail a bench run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+   * - the last beat does not clear the flags (E1)
+     - ``fold``, the first read across the last beat
+   * - one flag for both views (E5)
+     - ``fold`` and ``resets``
+   * - a count that reaches 65535 exactly sets its flag
+     - ``fold``, the clipping frame
+   * - a drain's zero write can set a flag
+     - ``fold`` and ``resets``
+   * - a flag set while the add stage holds no increment
+     - ``mbist`` and ``resets``
+   * - the flags read one cycle after the frame number (E4)
+     - ``fold``, the read across the last beat of the clean frame
+   * - ``SATURATED`` kept through a core reset
+     - ``resets``, the reset in mid-drain
+   * - a write to ``SATURATED`` accepted
+     - ``fold`` and ``registers``
+
+The sign-off mutation runs on the patched RTL catch 93% of all and 90% of
+control mutants. The four survivors are release 1.0's top survivors 7, 13,
+101 and 109, with the reasons given under Mutants. Only one of the drawn mutants fell on the
+new logic (bank 3's view 1 clipped term inverted), and it was caught, so the
+planted faults above are the evidence for the new tests.
+
 Known weaknesses
 ----------------
 
@@ -181,6 +260,8 @@ Known weaknesses
   as the reset lands, which the ports cannot show; it did for every seed tried.
 - The table-write check bounds the counts before and after the access rather
   than the order of each event.
+- The upper half of ``SATURATED`` wraps after 65,536 frames, which no bench
+  run reaches. Only the model's unit test covers the wrap.
 - A core reset in the middle of a table access can corrupt an SRAM word in
   silicon, which the SRAM models never do. The bench reloads the tables after
   every core reset, as the specification requires, but cannot show the
