@@ -7,6 +7,7 @@ include tools/tools.mk
 
 BUILD ?= build
 PYTHON ?= python3
+PYTHON_EXE ?= $(PYTHON)
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -281,7 +282,7 @@ $(CHECK_TOP)/flat/%/summary.txt: $(LANE)/final.odb $(CHECK_TOP)/final.odb script
 SIGNOFF_OUT := $(BUILD)/signoff
 
 # The project's own checks beside the sign-off command
-own-checks: check-floorplan check-floorplan-top flat-timing ir-share current-density scan-shift reset-x ir-maps tap-currents
+own-checks: check-floorplan check-floorplan-top flat-timing ir-share current-density scan-shift reset-x ir-maps tap-currents offgrid
 
 # Both read the supply drops and currents of the last sign-off runs
 ir-share:
@@ -333,6 +334,16 @@ ir-maps:
 tap-currents:
 	$(PYTHON) scripts/tap_currents.py --signoff $(CHECK_TOP_SIGNOFF) --def $(CHECK_TOP)/final.def
 	$(PYTHON) scripts/tap_currents.py --signoff $(SIGNOFF_OUT)/hib_lane --def $(LANE)/final.def
+
+# Every shape and placement on the manufacturing grid, but the shapes that
+# the kit's SRAMs draw off it. It stands in for the sign-off DRC's grid rule,
+# which also marks those. A planted off-grid box must fail it.
+KIT_SRAM_GDS := $(foreach sram,$(SRAM_1P) $(SRAM_2P),--kit $(KIT)/sg13g2_sram/gds/$(sram).gds)
+.PHONY: offgrid
+offgrid: $(LANE)/final.gds $(CHECK_TOP)/final.gds scripts/offgrid.py
+	$(PYTHON_EXE) scripts/offgrid.py $(LANE)/final.gds $(KIT_SRAM_GDS)
+	$(PYTHON_EXE) scripts/offgrid.py $(CHECK_TOP)/final.gds $(KIT_SRAM_GDS)
+	! $(PYTHON_EXE) scripts/offgrid.py $(LANE)/final.gds $(KIT_SRAM_GDS) --plant >/dev/null
 
 # Drop and current density in the hot spots of both levels
 HOTSPOTS ?= $(BUILD)/hotspots
