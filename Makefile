@@ -484,7 +484,7 @@ ECO_PICTURE ?= runs/eco_saturation.png
 eco-picture: $(SATURATION)/final.odb scripts/eco_picture.py
 	$(PYTHON) scripts/eco_picture.py --before $(TOP)/final.def --after $(SATURATION)/final.def $(CELL_LEFS) \
 	  --lef $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef --lef $(LANE)/views/hib_lane.lef \
-	  --title "hib_saturation: ECO 1 on release 1.0's routed top" --out $(ECO_PICTURE)
+	  --title "hib_saturation: ECO 1 on the routed top of release 1.0" --out $(ECO_PICTURE)
 
 clean:
 	rm -rf $(LANE) $(TOP) $(SATURATION) $(BUILD)/handoff $(BUILD)/handoff-check

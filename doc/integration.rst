@@ -3,9 +3,26 @@ Nashira-HIB integration notes
 
 Nashira-HIB is delivered as one hard block, ``hib``, with its four lane
 partitions inside. Ports, registers and behavior are defined in the interface
-specification, and the design in the design specification. Unless a figure is
-marked as an estimate, it comes from the layout of release 1.0 and from the
-run named beside it. The sign-off runs are those of the record release-1.0.
+specification, and the design in the design specification. Release 1.1 is
+release 1.0's lanes with the top of ECO 1 (``build/hib_saturation``), which
+adds the saturation status. Unless a figure is marked as an estimate, it comes
+from that layout and from the run named beside it: the sign-off runs of the
+record eco-saturation for the top and ``build/signoff/hib_lane`` for the lane,
+both on the build of commit 8a9b4f1 and later.
+
+Changes in release 1.1
+----------------------
+
+The block gains one read-only register, ``SATURATED`` at offset 0x01C. Bits
+7:0 tell which banks clipped a view 0 count in the last drained frame, bits
+15:8 the same for view 1, and bits 31:16 hold ``FRAMES[15:0]`` after that
+frame, so one read after each frame tells software which frame the flags
+belong to (interface specification, section Saturation status). A write to it
+ends with ``apb_pslverr``, as every access to 0x01C did in release 1.0. Ports,
+pins, outline, taps, budgets and the lanes are unchanged. The figures that
+moved are given below in place: the top's slack and clock insertion, the
+power, the IR drop, the tap currents and the length of scan chain 16, which
+grows from 343 to 375 flops.
 
 Outline and pins
 ----------------
@@ -194,8 +211,11 @@ shift at 25 MHz on ``clk`` and ``apb_pclk``. With ``scan_mode`` at 1 the reset
 synchronizers are bypassed and the tester drives the resets directly. The TAP
 is outside the chains. Chains 0 to 15 are the four chains of each lane (at most
 487 flops), chains 16 to 20 hold the top's ``clk`` registers and chain 21 its
-``apb_pclk`` registers (at most 343 flops). The scan-shift check shifts a
-pattern through all 26 chains of the final netlists.
+``apb_pclk`` registers. The longest top chain is chain 16, with 375 flops
+since release 1.1, and the others hold at most 343. The top's netlist has 22
+chains, the lanes' 16 among them. The scan-shift check shifts a pattern
+through 26 chains, because it also shifts the four chains of the lane's own
+netlist alone.
 
 MBIST is started from the TAP's ``MBIST`` instruction or by a write to
 ``MBIST_CTRL.START``, and its status and result can be read from either. It
