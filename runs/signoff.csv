@@ -33,3 +33,20 @@ hib_lane,setup_slack_ns,0.7517
 hib_lane,synth_cells,19241
 hib_lane,timed_endpoints,13457
 hib_lane,wire_length_um,951320
+hib_saturation,bench_event_latency_cycles,18
+hib_saturation,bench_hotspot_events_per_cycle,3.87
+hib_saturation,bench_virus_end_ns,77073
+hib_saturation,bench_virus_start_ns,50985
+hib_saturation,cell_area_um2,248665
+hib_saturation,core_area_um2,6.00382e+06
+hib_saturation,die_area_um2,6.3591e+06
+hib_saturation,excepted_endpoints,1570
+hib_saturation,exceptions,22
+hib_saturation,hold_slack_ns,0.065974
+hib_saturation,max_delays_ns,68.695
+hib_saturation,period_ns,8.695
+hib_saturation,power_mw,134.626
+hib_saturation,setup_slack_ns,0.863827
+hib_saturation,synth_cells,10624
+hib_saturation,timed_endpoints,16454
+hib_saturation,wire_length_um,1.57323e+06
