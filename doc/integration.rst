@@ -85,11 +85,11 @@ the taps is outside it.
      - 24.9
      - 25.9
    * - north, middle
-     - 21.4
+     - 21.5
      - 21.5
    * - north, east
-     - 10.2
-     - 9.5
+     - 10.3
+     - 9.6
    * - south, west
      - 24.4
      - 25.2
@@ -97,10 +97,10 @@ the taps is outside it.
      - 20.9
      - 20.6
    * - south, east
-     - 10.1
-     - 9.3
+     - 10.2
+     - 9.4
 
-Each rail carries 111.9 mA at 1.2 V, so at 1.25 times the power the west taps
+Each rail carries 112.2 mA at 1.2 V, so at 1.25 times the power the west taps
 must each deliver about 32 mA. The west and middle taps carry more because the
 lanes, which draw four fifths of the power, lie under them.
 
@@ -110,15 +110,15 @@ Power
 The power-virus window of the workload run (50,985 to 77,073 ns) drives every
 lane at one event per cycle with random crystal pairs spread over all banks.
 On the final netlists, at the typical corner, it draws 26.7 mW in each lane and
-134.3 mW for the block. The hand-off holds the activity (``power/activity.tcl``),
+134.6 mW for the block (134.3 mW in release 1.0). The hand-off holds the activity (``power/activity.tcl``),
 the power of every instance and the summary (``power/figures.txt``, which
 names the window, the workload run and the commit that was built).
 
 Static drop at that power is at most 3.7 mV at the top and 0.5 mV in a lane.
 With both levels added, the worst drop over a lane instance is 4.2 mV (VDD,
-``u_lane1`` and ``u_lane2``) and 4.1 mV (VSS, ``u_lane2``), or 5.2 mV at 1.25
-times the power (5.3 mV when the lane's worst point is added to the top's
-worst point at the lane's pins). The worst current density is 36.5% of the DC limit, on a VDD
+``u_lane2``) and 4.1 mV (VSS, ``u_lane2``), or 5.3 mV at 1.25 times the power
+when the lane's worst point is added to the top's worst point at the lane's
+pins (``make ir-share``). The worst current density is 36.5% of the DC limit, on a VDD
 Metal4 supply pin of bank 7. The maps of both rails for the top and for each
 lane instance are in ``ir/``, and run record hotspots lists every hot spot
 before and after its fix.
@@ -147,7 +147,10 @@ Clocks and resets
      - 0.53 / 0.22 ns
 
 The insertion delays are the clock's arrival at each clock's reference
-register, from the router's extraction of the final layout. The three clocks
+register, from the router's extraction of release 1.0's layout. In release
+1.1 the latest port register of ``clk`` is bank 7's new view 1 flag, at 2.58 /
+1.14 ns, and the mean over the 124 port registers is 2.21 / 0.94 ns (the
+ECO's clocks check), with a port skew of 0.37 ns against the 0.5 ns limit. The three clocks
 are asynchronous to each other. The Liberty views carry the block's clock
 insertion, so the chip's tree can balance ``clk`` at the block's pin against
 them.

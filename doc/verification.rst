@@ -212,9 +212,10 @@ from the read's setup phase, ``-4: after -3: after -1: after 0: after 1: after
 and the cycle between them were read. The model patch adds the flags to the
 Python model and six unit tests (``make saturation-model-test``).
 
-The bench takes 50 s in Verilator with these tests, against about 35 s for
-release 1.0, because clipping a count needs 65,536 hits, which at four events a
-cycle is about 16,400 cycles a count.
+With these tests the runs take 50 to 56 s in Verilator, over the 40 s past
+which the sign-off command notes that its netlist simulations and mutants
+slow down. Clipping a count needs 65,536 hits, which at four events a cycle
+is about 16,400 cycles a count.
 
 Eight faults planted in the patched RTL (``tests/cases/faults``) are listed
 in the ECO's sign-off configuration, and its faults check requires each to
