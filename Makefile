@@ -415,7 +415,7 @@ handoff_word = $(word $(1),$(subst /, ,$*))
 .PHONY: handoff-check
 handoff-check: $(HANDOFF_SLACKS) $(HANDOFF_PORTS) $(HANDOFF_LAYOUTS) scripts/handoff_compare.py
 	$(PYTHON) scripts/handoff_compare.py --handoff $(HANDOFF) $(foreach level,$(HANDOFF_LEVELS),--signoff $(level)=$(call level_signoff,$(level))) --results $(HANDOFF_CHECK) \
-	  --summary $(HANDOFF_CHECK)/summary.txt
+	  --summary $(HANDOFF_CHECK)/summary.txt --top-build $(notdir $(HANDOFF_TOP))
 
 # One session for each level, mode, corner and variant: the hand-off SDC
 # with sign-off's SPEF of the corner (signoff), the same with the port

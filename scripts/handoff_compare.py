@@ -20,13 +20,16 @@ def views(level):
 
 
 # Hand-off files that sign-off read itself, by the path that its report
-# gives them
-SIGNED = {
-    "hib_lane/hib_lane.gds": "hib_lane/final.gds",
-    "hib/hib.gds": "hib/final.gds",
-    "hib_lane/hib_lane.lef": "hib_lane/views/hib_lane.lef",
-}
-SIGNED.update({f"hib_lane/hib_lane_{corner}.lib": f"hib_lane/views/hib_lane_{corner}.lib" for corner in CORNERS})
+# gives them. The top's GDS lies in the build folder of the released top:
+# hib for release 1.0, hib_saturation for the ECO of release 1.1.
+def signed_files(top_build):
+    signed = {
+        "hib_lane/hib_lane.gds": "hib_lane/final.gds",
+        "hib/hib.gds": f"{top_build}/final.gds",
+        "hib_lane/hib_lane.lef": "hib_lane/views/hib_lane.lef",
+    }
+    signed.update({f"hib_lane/hib_lane_{corner}.lib": f"hib_lane/views/hib_lane_{corner}.lib" for corner in CORNERS})
+    return signed
 
 
 def digest(path):
@@ -56,7 +59,7 @@ class Record:
         self.say(f"FAIL {text}")
 
 
-def check_files(record, handoff, reports):
+def check_files(record, handoff, reports, top_build):
     record.say("Files")
     sums = os.path.join(handoff, "SHA256SUMS")
     listed = {}
@@ -76,7 +79,7 @@ def check_files(record, handoff, reports):
 
     # Sign-off lists the files it read with their hashes. The GDS of both
     # levels and the lane's abstract and timing views must be those files.
-    for name, signed in SIGNED.items():
+    for name, signed in signed_files(top_build).items():
         found = False
         for level, report in reports.items():
             for path, value in report["inputs"].items():
@@ -194,6 +197,8 @@ def main():
                         help="LEVEL=FOLDER, the sign-off run of each level")
     parser.add_argument("--results", required=True, help="folder of the timing, port and abstract results")
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--top-build", required=True,
+                        help="name of the released top's build folder, whose final.gds the top's sign-off read")
     parser.add_argument("--margin-ps", type=float, default=5.0)
     parser.add_argument("--extraction-margin-ps", type=float, default=10.0)
     parser.add_argument("--ports-margin-ps", type=float, default=10.0)
@@ -206,7 +211,7 @@ def main():
         for level in LEVELS:
             reports[level] = json.load(open(os.path.join(runs[level], "report.json")))
             record.say(f"{level} sign-off: {reports[level]['verdict']}")
-        check_files(record, args.handoff, reports)
+        check_files(record, args.handoff, reports, args.top_build)
         check_timing(record, args.results, reports, args.margin_ps, args.extraction_margin_ps)
         check_ports(record, args.results, args.ports_margin_ps)
         check_layouts(record, args.results)
