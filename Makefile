@@ -336,8 +336,10 @@ tap-currents:
 	$(PYTHON) scripts/tap_currents.py --signoff $(SIGNOFF_OUT)/hib_lane --def $(LANE)/final.def
 
 # Every shape and placement on the manufacturing grid, but the shapes that
-# the kit's SRAMs draw off it. It stands in for the sign-off DRC's grid rule,
-# which also marks those. A planted off-grid box must fail it.
+# the kit's SRAMs draw off it, in both levels' whole GDS. Sign-off's DRC
+# judges the lane's GDS in the lane's own run and takes it as a black box at
+# the top once that run has passed; this reads the lanes inside the top too.
+# A planted off-grid box must fail it.
 KIT_SRAM_GDS := $(foreach sram,$(SRAM_1P) $(SRAM_2P),--kit $(KIT)/sg13g2_sram/gds/$(sram).gds)
 .PHONY: offgrid
 offgrid: $(LANE)/final.gds $(CHECK_TOP)/final.gds scripts/offgrid.py

@@ -151,16 +151,20 @@ grid, routing, antennas, electrical, clocks, corners and IR) but three:
 - ``drc`` failed on one rule of the kit's main deck, ``metal1_pin_Offgrid``:
   4096 markers, every one on a polygon of the kit's cell
   ``RM_IHPSG13_1P_BLDRV`` inside the lanes' SRAMs, which the kit draws 1 nm
-  off the 5 nm grid. The run names only the 2P SRAM as a black box, while the
-  lane's own run takes the 1P SRAM as one and passes. The kit's extra rules
-  ran with no marker. The row stands in ``signoff/pending`` as a fault of the
-  command, and ``make offgrid`` stands in for the rule.
-- ``lvs`` and ``levels`` failed because no sign-off run of ``hib_lane`` had
-  judged the lane's GDS on this machine yet. They are run again after the
-  lane's run below.
+  off the 5 nm grid; the kit's extra rules ran with no marker. The run named
+  only the 2P SRAM as a black box and read the lanes' GDS through, SRAMs and
+  all, because no run of ``hib_lane`` had yet passed DRC and LVS on that GDS
+  on this machine. A row in ``signoff/pending`` first took this for a fault of
+  the command. It was not: once the lane's own run has passed on the same GDS,
+  the top's run takes the lane as a black box (its note names the passing
+  run), and the clean-checkout run of release 1.1 passed DRC at both tops with
+  the row gone (run record release-1.1).
+- ``lvs`` and ``levels`` failed for the same reason: no sign-off run of
+  ``hib_lane`` had judged the lane's GDS on this machine yet. They are run
+  again after the lane's run below.
 
 Not run here: the clean-checkout ``make signoff`` of all three levels and
-``signoff run --release``, which the DRC row above blocks.
+``signoff run --release``; run record release-1.1 has them.
 
 .. image:: eco_saturation.png
    :width: 480
