@@ -6,9 +6,11 @@ partitions inside. Ports, registers and behavior are defined in the interface
 specification, and the design in the design specification. Release 1.1 is
 release 1.0's lanes with the top of ECO 1 (``build/hib_saturation``), which
 adds the saturation status. Unless a figure is marked as an estimate, it comes
-from that layout and from the run named beside it: the sign-off runs of the
-record eco-saturation for the top and ``build/signoff/hib_lane`` for the lane,
-both on the build of commit 8a9b4f1 and later.
+from that layout and from the run named beside it: the sign-off runs of
+``make signoff`` from a clean checkout of release 1.1's commit 5b5c0d9 (run
+record release-1.1), ``build/signoff/hib_saturation`` for the top and
+``build/signoff/hib_lane`` for the lane. Run record eco-saturation gives the
+same figures from the ECO's first runs.
 
 Changes in release 1.1
 ----------------------
@@ -120,8 +122,9 @@ With both levels added, the worst drop over a lane instance is 4.2 mV (VDD,
 when the lane's worst point is added to the top's worst point at the lane's
 pins (``make ir-share``). The worst current density is 36.5% of the DC limit, on a VDD
 Metal4 supply pin of bank 7. The maps of both rails for the top and for each
-lane instance are in ``ir/``, and run record hotspots lists every hot spot
-before and after its fix.
+lane instance are in ``ir/``, run record hotspots lists every hot spot
+before and after its fix, and run record release-1.1 the same windows on the
+ECO's top.
 
 Clocks and resets
 -----------------

@@ -22,3 +22,5 @@ clk-pin-inside,hib_lane and hib,signed off (SIGNOFF PASS) with --record,0.87,0.0
 release-1.0,hib_lane and hib,make signoff from a clean checkout: SIGNOFF PASS at both levels; every own check and the hand-off check pass,0.87,0.00,0.068,0 tracks,0,4758092,15710,d8c64c0
 tree-leaves,hib,power and ir only (the tree builder's own leaf buffers at the banks),,,,0 tracks,0,,,d8c64c0
 eco-saturation,hib_saturation,ECO routed and signed off but drc (kit SRAM pins off grid; tool row in pending),0.86,0.00,0.066,"2 edges over adjusted capacity, free tracks",0 router; 4096 kit-deck markers on the kit SRAM,4762170,15935,8a9b4f1
+clean-make-signoff-1.1,hib_lane hib and hib_saturation,make signoff from a clean checkout: SIGNOFF PASS for all three (two pending rows with nothing failing under them); every own check and the hand-off check pass,0.86,0.00,0.066,"2 edges over adjusted capacity, free tracks",0,4762170,15935,e82b995
+release-1.1,hib_lane hib and hib_saturation,make signoff from a clean checkout: SIGNOFF PASS for all three; every own check and the hand-off check pass; signoff run --release for all three,0.86,0.00,0.066,"2 edges over adjusted capacity, free tracks",0,4762170,15935,5b5c0d9
