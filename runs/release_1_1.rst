@@ -2,15 +2,15 @@ Release 1.1
 ===========
 
 Release 1.1 is commit 5b5c0d9: release 1.0's lanes with the top of ECO 1,
-which adds the saturation status (run record eco-saturation). ``make
-signoff`` ran from a clean clone of that commit, with an empty build folder
-and the installed tools only, from 16:27 to 17:50 UTC (84 minutes, 6 threads). It rebuilt release 1.0's
-lane and top from synthesis to GDS, applied the ECO's patches and ran the ECO
-on the routed top, ran the sign-off command on ``hib_lane``, ``hib`` and
-``hib_saturation``, the project's own checks on the lane and the ECO's top,
-made the hand-off with the ECO's top and its power and IR files, ran the
-hand-off check, and ended with status 0. ``signoff run --release`` then ran
-for all three configurations in the same checkout.
+which adds the saturation status (run record eco-saturation). ``make signoff``
+ran from a clean clone of that commit, with an empty build folder and the
+installed tools only, from 16:27 to 17:50 UTC (84 minutes, 6 threads). It
+rebuilt release 1.0's lane and top from synthesis to GDS, applied the ECO's
+patches and ran the ECO on the routed top, ran the sign-off command on
+``hib_lane``, ``hib`` and ``hib_saturation``, the project's own checks on the
+lane and the ECO's top, made the hand-off with the ECO's top and its power and
+IR files, ran the hand-off check, and ended with status 0. ``signoff run
+--release`` then ran for all three configurations in the same checkout.
 
 Verdicts::
 
@@ -75,11 +75,11 @@ The DRC notes of both tops' runs::
 The hand-off's power summary (``build/handoff/hib/power/figures.txt``) names
 the window 50,985 to 77,073 ns of the workload run and 134.63 mW.
 
-Before this run, a clean clone of e82b995 ran the same ``make signoff`` in
-94 minutes, with status 0 and SIGNOFF PASS for all three. Its three reports
-give the same figures as this run's but the RTL simulation's time, and the
-ECO's DEF and the hand-off's top GDS have the same SHA-256 in both. Its design, flow and
-configurations are those of 5b5c0d9. It still held the two rows of
+Before this run, a clean clone of e82b995 ran the same ``make signoff`` in 94
+minutes, with status 0 and SIGNOFF PASS for all three. Its three reports give
+the same figures as this run's but the RTL simulation's time, and the ECO's
+DEF and the hand-off's top GDS have the same SHA-256 in both. Its design, flow
+and configurations are those of 5b5c0d9. It still held the two rows of
 ``signoff/pending`` for the kit's grid rule in the tops, and each top's DRC
 noted that nothing failed under its row: the top's run takes the lane as a
 black box once the lane's own run has passed DRC and LVS on the same GDS,
@@ -89,10 +89,11 @@ which the first runs of the ECO's top (run record eco-saturation) lacked.
 Hot spots on the ECO's top
 --------------------------
 
-``make hotspots`` ran in the same checkout after the release runs. Every
-window is found by query, as in run record hotspots; the figures are the
-worst drop at 1.25 times the power and the worst current density against the
-technology LEF's DC limit at 1.25 times.
+``make hotspots`` ran in the same checkout once ``make signoff`` had ended,
+beside the first ``--release`` run; it reads only the runs of ``make
+signoff``. Every window is found by query, as in run record hotspots; the
+figures are the worst drop at 1.25 times the power and the worst current
+density against the technology LEF's DC limit at 1.25 times.
 
 .. list-table:: Worst drop at 1.25 times the power (mV) and worst current density (% of the DC limit), VDD / VSS
    :header-rows: 1
