@@ -21,24 +21,45 @@ sram_lib = $(KIT)/sg13g2_sram/lib/$(1)_$(2).lib
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 LANE_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/hib_lane.json"))["files"]))')
 
-LANE := $(BUILD)/hib_lane
-TOP := $(BUILD)/hib
+# Speed grade: the 115 MHz levels of releases 1.0 and 1.1 by default, or
+# GRADE=130 for the 130 MHz grade of release 1.2. A grade builds in
+# folders of its own, from constraints of its own, and takes the pins of
+# the 115 MHz levels, which must be built first.
+GRADE ?=
+export GRADE
+grade := $(if $(GRADE),_$(GRADE))
+LANE_NAME := hib_lane$(grade)
+TOP_NAME := hib$(grade)
+LANE := $(BUILD)/$(LANE_NAME)
+TOP := $(BUILD)/$(TOP_NAME)
+LANE_SDC := constraints/hib_lane.sdc $(if $(GRADE),constraints/hib_lane$(grade).sdc)
+TOP_SDC := constraints/hib.sdc $(if $(GRADE),constraints/hib$(grade).sdc)
+
+# Release 1.0's levels, on which ECO 1 is made
+BASE_LANE := $(BUILD)/hib_lane
+BASE_TOP := $(BUILD)/hib
 SATURATION := $(BUILD)/hib_saturation
 SATURATION_SRC := $(SATURATION)/src
 
 # The top that the release hands off and the own checks judge, and its
-# sign-off name: the ECO's for release 1.1. Release 1.0's top alone is
-# RELEASE_TOP=$(TOP) RELEASE_TOP_NAME=hib.
+# sign-off name: the ECO's for release 1.1, the grade's own top for a
+# grade. Release 1.0's top alone is RELEASE_TOP=$(TOP) RELEASE_TOP_NAME=hib.
+ifeq ($(GRADE),)
 RELEASE_TOP ?= $(SATURATION)
 RELEASE_TOP_NAME ?= hib_saturation
+else
+RELEASE_TOP ?= $(TOP)
+RELEASE_TOP_NAME ?= $(TOP_NAME)
+endif
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 MODES := func shift mbist
 LANE_VIEWS := $(foreach corner,$(CORNERS),$(LANE)/views/hib_lane_$(corner).lib)
+BASE_LANE_VIEWS := $(foreach corner,$(CORNERS),$(BASE_LANE)/views/hib_lane_$(corner).lib)
 TOP_VIEWS := $(foreach corner,$(CORNERS),$(TOP)/views/hib_$(corner).lib)
 
 export BUILD PDK_ROOT FLOW_HOME THREADS
 
-.PHONY: eco-picture all synth cells lane top lane-gds top-gds layout hotspot-before handoff handoff-power signoff flat-timing own-checks ir-share current-density eco equiv early check-floorplan function images clean
+.PHONY: eco-picture all synth cells grade-designs lane top lane-gds top-gds layout hotspot-before handoff handoff-power signoff flat-timing own-checks ir-share current-density eco equiv early check-floorplan function images clean
 
 all: lane top
 
@@ -58,20 +79,29 @@ record_inputs = $(inputs_hash) >$@.inputs
 # Synthesis
 synth: $(LANE)/synth.v $(TOP)/synth.v
 
-$(LANE)/synth.v: $(LANE_RTL) constraints/hib_lane.sdc constraints/hib_lane.func.sdc tools/synth.tcl
+$(LANE)/synth.v: $(LANE_RTL) $(LANE_SDC) constraints/$(LANE_NAME).func.sdc tools/synth.tcl
 	mkdir -p $(@D)
-	@$(unchanged) || { echo "$@"; $(call synthesize,hib_lane,$(LANE_RTL),constraints/hib_lane.func.sdc,$(@D),$(CELL_LIB_SLOW) $(call sram_lib,$(SRAM_1P),slow_1p08V_125C)) && \
+	@$(unchanged) || { echo "$@"; $(call synthesize,hib_lane,$(LANE_RTL),constraints/$(LANE_NAME).func.sdc,$(@D),$(CELL_LIB_SLOW) $(call sram_lib,$(SRAM_1P),slow_1p08V_125C)) && \
 	  $(PYTHON) scripts/cell_count.py --lane $(@D)/synth_cells.txt | tee $(@D)/cell_count.txt && $(record_inputs); }
 
-$(TOP)/synth.v: $(RTL) constraints/hib.sdc constraints/hib.func.sdc tools/synth.tcl $(LANE)/views/hib_lane_slow_1p08V_125C.lib
+# A grade implements release 1.1's function: the RTL with ECO 1's patch
+ifeq ($(GRADE),)
+TOP_RTL = $(RTL)
+TOP_RTL_FILES := $(RTL)
+else
+TOP_RTL = $(SATURATION_RTL)
+TOP_RTL_FILES := $(SATURATION_SRC)/design.json
+endif
+
+$(TOP)/synth.v: $(TOP_RTL_FILES) $(TOP_SDC) constraints/$(TOP_NAME).func.sdc tools/synth.tcl $(LANE)/views/hib_lane_slow_1p08V_125C.lib
 	mkdir -p $(@D)
-	@$(unchanged) || { echo "$@"; $(call synthesize,hib,$(RTL),constraints/hib.func.sdc,$(@D),$(CELL_LIB_SLOW) $(call sram_lib,$(SRAM_2P),slow_1p08V_125C) $(LANE)/views/hib_lane_slow_1p08V_125C.lib,hib_lane) && \
+	@$(unchanged) || { echo "$@"; $(call synthesize,hib,$(TOP_RTL),constraints/$(TOP_NAME).func.sdc,$(@D),$(CELL_LIB_SLOW) $(call sram_lib,$(SRAM_2P),slow_1p08V_125C) $(LANE)/views/hib_lane_slow_1p08V_125C.lib,hib_lane) && \
 	  $(PYTHON) scripts/cell_count.py --top $(@D)/synth_cells.txt | tee $(@D)/cell_count.txt && $(record_inputs); }
 
 # Lane layout
-LANE_SETUP := flow/common.tcl tools/hooks.tcl flow/scan.tcl flow/hib_lane/setup.tcl constraints/hib_lane.sdc
+LANE_SETUP := flow/common.tcl tools/hooks.tcl flow/scan.tcl flow/hib_lane/setup.tcl $(LANE_SDC)
 
-$(LANE)/2_floorplan.odb: $(LANE)/synth.v $(LANE_SETUP) flow/hib_lane/floorplan.tcl
+$(LANE)/2_floorplan.odb: $(LANE)/synth.v $(LANE_SETUP) flow/hib_lane/floorplan.tcl $(if $(GRADE),$(BASE_LANE)/2_outline.def)
 	@$(unchanged) || { echo "$@"; $(call layout,flow/hib_lane/floorplan.tcl,$(LANE)/2_floorplan.log) && $(record_inputs); }
 
 $(LANE)/3_grid.odb: $(LANE)/2_floorplan.odb $(LANE_SETUP) flow/hib_lane/grid.tcl
@@ -121,16 +151,17 @@ $(LANE)/equiv/passed: $(LANE)/5_place.odb tools/equiv.yaml.in scripts/strip_port
 
 # One session for each corner: with several corners loaded, every view
 # would take the slow corner's clock-to-output
-$(LANE)/views/hib_lane_%.lib: $(LANE)/final.odb constraints/hib_lane.sdc flow/hib_lane/views.tcl
+$(LANE)/views/hib_lane_%.lib: $(LANE)/final.odb $(LANE_SDC) flow/hib_lane/views.tcl
 	mkdir -p $(@D)
 	@$(unchanged) || { echo "$@"; VIEW_CORNER=$* $(call layout,flow/hib_lane/views.tcl,$(LANE)/views/$*.log) && $(record_inputs); }
 
 $(LANE)/views/hib_lane.lef: $(LANE)/views/hib_lane_typ_1p20V_25C.lib
 
 # Top layout
-TOP_SETUP := flow/common.tcl tools/hooks.tcl flow/scan.tcl flow/hib/setup.tcl constraints/hib.sdc $(LANE_VIEWS)
+TOP_SETUP := flow/common.tcl tools/hooks.tcl flow/scan.tcl flow/hib/setup.tcl $(TOP_SDC) $(LANE_VIEWS)
+BASE_TOP_SETUP := flow/common.tcl tools/hooks.tcl flow/scan.tcl flow/hib/setup.tcl constraints/hib.sdc $(BASE_LANE_VIEWS)
 
-$(TOP)/2_floorplan.odb: $(TOP)/synth.v $(LANE)/views/hib_lane.lef $(TOP_SETUP) flow/hib/floorplan.tcl
+$(TOP)/2_floorplan.odb: $(TOP)/synth.v $(LANE)/views/hib_lane.lef $(TOP_SETUP) flow/hib/floorplan.tcl $(if $(GRADE),$(BASE_TOP)/2_outline.def)
 	@$(unchanged) || { echo "$@"; $(call layout,flow/hib/floorplan.tcl,$(TOP)/2_floorplan.log) && $(record_inputs); }
 
 $(TOP)/3_grid.odb: $(TOP)/2_floorplan.odb $(TOP_SETUP) flow/hib/grid.tcl
@@ -163,14 +194,14 @@ $(TOP)/final.odb: $(TOP)/10_fill.odb $(TOP_SETUP) flow/final.tcl
 $(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds flow/stream.py
 	@$(unchanged) || { echo "$@"; $(call stream,$(TOP)/final.def,$(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef $(LANE)/views/hib_lane.lef,$(KIT)/sg13g2_sram/gds/$(SRAM_2P).gds $(LANE)/final.gds,$@) && $(record_inputs); }
 
-$(TOP)/views/hib_%.lib: $(TOP)/final.odb constraints/hib.sdc flow/hib/views.tcl
+$(TOP)/views/hib_%.lib: $(TOP)/final.odb $(TOP_SDC) flow/hib/views.tcl
 	mkdir -p $(@D)
 	@$(unchanged) || { echo "$@"; VIEW_CORNER=$* $(call layout,flow/hib/views.tcl,$(TOP)/views/$*.log) && $(record_inputs); }
 
 $(TOP)/views/hib.lef: $(TOP)/views/hib_typ_1p20V_25C.lib
 
 # The ECO's top, for the hand-off of release 1.1
-$(SATURATION)/views/hib_%.lib: $(SATURATION)/final.odb constraints/hib.sdc flow/hib/views.tcl
+$(SATURATION)/views/hib_%.lib: $(SATURATION)/final.odb $(TOP_SDC) flow/hib/views.tcl
 	mkdir -p $(@D)
 	@$(unchanged) || { echo "$@"; VIEW_TOP=$(SATURATION) VIEW_CORNER=$* $(call layout,flow/hib/views.tcl,$(SATURATION)/views/$*.log) && $(record_inputs); }
 
@@ -203,32 +234,32 @@ saturation-synth: $(SATURATION)/synth.v
 $(SATURATION_SRC)/design.json: $(SATURATION_PATCHES) design.json $(RTL) $(wildcard tb/*.sv tb/*.txt tb/*.sh tb/models/* model/*.py tests/cases/*.hex) scripts/eco_sources.py
 	@$(unchanged) || { echo "$@"; $(PYTHON) scripts/eco_sources.py --out $(SATURATION_SRC) $(SATURATION_PATCHES) && $(record_inputs); }
 
-$(SATURATION)/synth.v: $(SATURATION_SRC)/design.json constraints/hib.sdc constraints/hib.func.sdc tools/synth.tcl $(LANE)/views/hib_lane_slow_1p08V_125C.lib
+$(SATURATION)/synth.v: $(SATURATION_SRC)/design.json constraints/hib.sdc constraints/hib.func.sdc tools/synth.tcl $(BASE_LANE)/views/hib_lane_slow_1p08V_125C.lib
 	mkdir -p $(@D)
-	@$(unchanged) || { echo "$@"; $(call synthesize,hib,$(SATURATION_RTL),constraints/hib.func.sdc,$(@D),$(CELL_LIB_SLOW) $(call sram_lib,$(SRAM_2P),slow_1p08V_125C) $(LANE)/views/hib_lane_slow_1p08V_125C.lib,hib_lane) && \
+	@$(unchanged) || { echo "$@"; $(call synthesize,hib,$(SATURATION_RTL),constraints/hib.func.sdc,$(@D),$(CELL_LIB_SLOW) $(call sram_lib,$(SRAM_2P),slow_1p08V_125C) $(BASE_LANE)/views/hib_lane_slow_1p08V_125C.lib,hib_lane) && \
 	  $(PYTHON) scripts/cell_count.py --top $(@D)/synth_cells.txt | tee $(@D)/cell_count.txt && $(record_inputs); }
 
 # The ECO's layout: release 1.0's routed top with the new logic, cut at
 # nets that release 1.0 has, which are found by their function
-$(SATURATION)/cut_nets.tcl: $(TOP)/final.odb scripts/eco_saturation_nets.py scripts/netlist_function.py
+$(SATURATION)/cut_nets.tcl: $(BASE_TOP)/final.odb scripts/eco_saturation_nets.py scripts/netlist_function.py
 	mkdir -p $(@D)
-	@$(unchanged) || { echo "$@"; $(PYTHON) scripts/eco_saturation_nets.py --netlist $(TOP)/final.v --lib $(CELL_LIB_SLOW) \
+	@$(unchanged) || { echo "$@"; $(PYTHON) scripts/eco_saturation_nets.py --netlist $(BASE_TOP)/final.v --lib $(CELL_LIB_SLOW) \
 	  --out $@ | tee $(@D)/cut_nets.txt && $(record_inputs); }
 
-$(SATURATION)/final.odb: $(TOP)/final.odb $(SATURATION)/cut_nets.tcl $(TOP_SETUP) flow/hib/eco_saturation.tcl
+$(SATURATION)/final.odb: $(BASE_TOP)/final.odb $(SATURATION)/cut_nets.tcl $(BASE_TOP_SETUP) flow/hib/eco_saturation.tcl
 	@$(unchanged) || { echo "$@"; $(call layout,flow/hib/eco_saturation.tcl,$(SATURATION)/eco.log) && $(record_inputs); }
 
-$(SATURATION)/final.gds: $(SATURATION)/final.odb $(LANE)/final.gds flow/stream.py
-	@$(unchanged) || { echo "$@"; $(call stream,$(SATURATION)/final.def,$(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef $(LANE)/views/hib_lane.lef,$(KIT)/sg13g2_sram/gds/$(SRAM_2P).gds $(LANE)/final.gds,$@) && $(record_inputs); }
+$(SATURATION)/final.gds: $(SATURATION)/final.odb $(BASE_LANE)/final.gds flow/stream.py
+	@$(unchanged) || { echo "$@"; $(call stream,$(SATURATION)/final.def,$(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef $(BASE_LANE)/views/hib_lane.lef,$(KIT)/sg13g2_sram/gds/$(SRAM_2P).gds $(BASE_LANE)/final.gds,$@) && $(record_inputs); }
 
 .PHONY: saturation
 saturation: $(SATURATION)/final.gds $(SATURATION)/synth.v
 
 # Constraints of each mode as the routed level resolves them
-$(LANE)/final_%.sdc: $(LANE)/final.odb constraints/hib_lane.sdc flow/sdc.tcl
+$(LANE)/final_%.sdc: $(LANE)/final.odb $(LANE_SDC) flow/sdc.tcl
 	SDC_LEVEL=hib_lane SDC_MODE=$* $(call layout,flow/sdc.tcl,$(LANE)/final_$*_sdc.log)
 
-$(TOP)/final_%.sdc: $(TOP)/final.odb constraints/hib.sdc flow/sdc.tcl
+$(TOP)/final_%.sdc: $(TOP)/final.odb $(TOP_SDC) flow/sdc.tcl
 	SDC_LEVEL=hib SDC_MODE=$* $(call layout,flow/sdc.tcl,$(TOP)/final_$*_sdc.log)
 
 $(SATURATION)/final_%.sdc: $(SATURATION)/final.odb constraints/hib.sdc flow/sdc.tcl
@@ -237,7 +268,7 @@ $(SATURATION)/final_%.sdc: $(SATURATION)/final.odb constraints/hib.sdc flow/sdc.
 # Hand-off views: GDS, abstract, Liberty of each corner, netlist,
 # parasitics and the constraints of each mode, at both levels, with the
 # release's top
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(BUILD)/handoff$(grade)
 HANDOFF_TOP ?= $(RELEASE_TOP)
 HANDOFF_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/$(RELEASE_TOP_NAME)
 HANDOFF_TOP_CONFIG ?= signoff/$(RELEASE_TOP_NAME).toml
@@ -274,7 +305,7 @@ TIMING_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 FLAT_RESULTS := $(foreach mode,$(MODES),$(foreach corner,$(TIMING_CORNERS),$(CHECK_TOP)/flat/$(mode)/$(corner)/summary.txt))
 flat-timing: $(FLAT_RESULTS)
 
-$(CHECK_TOP)/flat/%/summary.txt: $(LANE)/final.odb $(CHECK_TOP)/final.odb scripts/flat_timing.tcl constraints/hib.sdc
+$(CHECK_TOP)/flat/%/summary.txt: $(LANE)/final.odb $(CHECK_TOP)/final.odb scripts/flat_timing.tcl $(TOP_SDC)
 	mkdir -p $(@D)
 	FLAT_TOP=$(CHECK_TOP) FLAT_MODE=$(word 1,$(subst /, ,$*)) FLAT_CORNER=$(word 2,$(subst /, ,$*)) \
 	  $(call layout,scripts/flat_timing.tcl,$(@D)/flat.log)
@@ -286,17 +317,17 @@ own-checks: check-floorplan check-floorplan-top flat-timing ir-share current-den
 
 # Both read the supply drops and currents of the last sign-off runs
 ir-share:
-	$(PYTHON) scripts/ir_share.py --top $(CHECK_TOP_SIGNOFF) --lane $(SIGNOFF_OUT)/hib_lane
+	$(PYTHON) scripts/ir_share.py --top $(CHECK_TOP_SIGNOFF) --lane $(SIGNOFF_OUT)/$(LANE_NAME)
 
 current-density:
-	$(PYTHON) scripts/current_density.py --signoff $(SIGNOFF_OUT)/hib_lane --def $(LANE)/final.def --lef $(TECH_LEF)
+	$(PYTHON) scripts/current_density.py --signoff $(SIGNOFF_OUT)/$(LANE_NAME) --def $(LANE)/final.def --lef $(TECH_LEF)
 	$(PYTHON) scripts/current_density.py --signoff $(CHECK_TOP_SIGNOFF) --def $(CHECK_TOP)/final.def --lef $(TECH_LEF)
 
 # Shift through every chain, and the outputs after each reset, on the final
 # netlists in four states from X. A copy of a netlist can be given instead:
 #   make scan-shift LANE_NETLIST=FILE
 .PHONY: scan-shift reset-x ir-maps tap-currents hotspots
-CHECKS := $(BUILD)/checks
+CHECKS := $(BUILD)/checks$(grade)
 LANE_NETLIST ?= $(LANE)/final.v
 TOP_NETLIST ?= $(CHECK_TOP)/final.v
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
@@ -324,16 +355,16 @@ reset-x: $(LANE_NETLIST) $(TOP_NETLIST) scripts/reset_x_tb.sv
 	grep -q '^RESET-X PASS hib_lane' $(CHECKS)/reset_x/hib_lane.log && grep -q '^RESET-X PASS hib:' $(CHECKS)/reset_x/hib.log
 
 # Static IR drop of both levels, drawn from the last sign-off runs
-IR_MAPS ?= runs
+IR_MAPS ?= runs$(if $(GRADE),/grade_$(GRADE))
 ir-maps:
-	$(PYTHON) scripts/ir_maps.py --top $(CHECK_TOP_SIGNOFF) --lane $(SIGNOFF_OUT)/hib_lane \
+	$(PYTHON) scripts/ir_maps.py --top $(CHECK_TOP_SIGNOFF) --lane $(SIGNOFF_OUT)/$(LANE_NAME) \
 	  --top-def $(CHECK_TOP)/final.def --lane-def $(LANE)/final.def --lef $(LANE)/views/hib_lane.lef \
 	  --lef $(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef --lef $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef --tech-lef $(TECH_LEF) --out $(IR_MAPS)
 
 # Current into each supply tap, from the last sign-off runs
 tap-currents:
 	$(PYTHON) scripts/tap_currents.py --signoff $(CHECK_TOP_SIGNOFF) --def $(CHECK_TOP)/final.def
-	$(PYTHON) scripts/tap_currents.py --signoff $(SIGNOFF_OUT)/hib_lane --def $(LANE)/final.def
+	$(PYTHON) scripts/tap_currents.py --signoff $(SIGNOFF_OUT)/$(LANE_NAME) --def $(LANE)/final.def
 
 # Every shape and placement on the manufacturing grid, but the shapes that
 # the kit's SRAMs draw off it, in both levels' whole GDS. Sign-off's DRC
@@ -348,33 +379,62 @@ offgrid: $(LANE)/final.gds $(CHECK_TOP)/final.gds scripts/offgrid.py
 	! $(PYTHON_EXE) scripts/offgrid.py $(LANE)/final.gds $(KIT_SRAM_GDS) --plant >/dev/null
 
 # Drop and current density in the hot spots of both levels
-HOTSPOTS ?= $(BUILD)/hotspots
+HOTSPOTS ?= $(BUILD)/hotspots$(grade)
 hotspots:
-	$(PYTHON) scripts/hotspots.py --top $(CHECK_TOP_SIGNOFF) --lane $(SIGNOFF_OUT)/hib_lane \
+	$(PYTHON) scripts/hotspots.py --top $(CHECK_TOP_SIGNOFF) --lane $(SIGNOFF_OUT)/$(LANE_NAME) \
 	  --top-def $(CHECK_TOP)/final.def --lane-def $(LANE)/final.def --lef $(LANE)/views/hib_lane.lef \
 	  --lef $(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef --lef $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef \
 	  --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --tech-lef $(TECH_LEF) --out $(HOTSPOTS) --rst $(HOTSPOTS)/hotspots.rst
 
-# Sign-off: release 1.0's levels from a clean build to GDS, then the ECO on
-# its top, the sign-off command on all three, the project's own checks on
-# the lane and the ECO's top, and the check of the hand-off views. Every
+# Sign-off of both grades from a clean build: release 1.0's levels to GDS
+# and the ECO on its top (release 1.1), then the 130 MHz grade's levels;
+# the sign-off command on all five, the project's own checks on each
+# grade's lane and released top, release 1.1's final layouts against their
+# recorded checksums, and the check of each grade's hand-off views. Every
 # step runs, and the target fails at the end if any did.
+GRADES := 130
 signoff:
-	rm -rf $(LANE) $(TOP) $(SATURATION)
-	$(MAKE) layout saturation handoff
+	rm -rf $(BASE_LANE) $(BASE_TOP) $(SATURATION) $(foreach grade,$(GRADES),$(BUILD)/hib_lane_$(grade) $(BUILD)/hib_$(grade))
+	$(MAKE) GRADE= layout saturation handoff
+	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) layout handoff grade-designs &&) true
 	status=0; \
-	signoff run signoff/hib_lane.toml --out $(SIGNOFF_OUT)/hib_lane || status=1; \
-	signoff run signoff/hib.toml --out $(SIGNOFF_OUT)/hib || status=1; \
-	signoff run signoff/hib_saturation.toml --out $(SIGNOFF_OUT)/hib_saturation || status=1; \
-	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) handoff-power || status=1; \
-	$(MAKE) handoff-check || status=1; \
+	for level in hib_lane hib hib_saturation $(foreach grade,$(GRADES),hib_lane_$(grade) hib_$(grade)); do \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+	done; \
+	$(MAKE) GRADE= check-release || status=1; \
+	for grade in '' $(GRADES); do \
+	  $(MAKE) GRADE=$$grade -k own-checks || status=1; \
+	  $(MAKE) GRADE=$$grade handoff-power || status=1; \
+	  $(MAKE) GRADE=$$grade handoff-check || status=1; \
+	done; \
 	exit $$status
+
+# Release 1.1's final layouts must stay as released while the grades are
+# added: their DEFs against the checksums of the release run, which
+# release-checksums wrote from that run's build
+RELEASE_DEFS := hib_lane/final.def hib/final.def hib_saturation/final.def
+.PHONY: check-release release-checksums
+check-release: $(BASE_LANE)/final.odb $(BASE_TOP)/final.odb $(SATURATION)/final.odb
+	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/runs/release_1_1_final_def.sha256
+
+release-checksums:
+	cd $(BUILD) && sha256sum $(RELEASE_DEFS) >$(CURDIR)/runs/release_1_1_final_def.sha256
+
+# A grade's design, with the bench's clock at the grade's period, from
+# release 1.1's patched sources
+GRADE_DESIGNS := $(LANE)/design.json $(TOP)/design.json
+grade-designs: $(GRADE_DESIGNS)
+
+$(TOP)/design.json: $(SATURATION_SRC)/design.json signoff/$(TOP_NAME).limits.toml scripts/grade_design.py
+	$(PYTHON) scripts/grade_design.py --design $< --limits signoff/$(TOP_NAME).limits.toml --out $@
+
+$(LANE)/design.json: designs/hib_lane.json $(SATURATION_SRC)/design.json signoff/$(LANE_NAME).limits.toml scripts/grade_design.py
+	$(PYTHON) scripts/grade_design.py --design $< --limits signoff/$(LANE_NAME).limits.toml --sources $(SATURATION_SRC) --out $@
 
 # Power-virus activity, power, IR results and the parasitics of each
 # corner of the last sign-off runs, beside the other hand-off views
 handoff-power:
-	for entry in hib_lane:$(SIGNOFF_OUT)/hib_lane:signoff/hib_lane.toml hib:$(HANDOFF_TOP_SIGNOFF):$(HANDOFF_TOP_CONFIG); do \
+	for entry in hib_lane:$(SIGNOFF_OUT)/$(LANE_NAME):signoff/$(LANE_NAME).toml hib:$(HANDOFF_TOP_SIGNOFF):$(HANDOFF_TOP_CONFIG); do \
 	  level=$${entry%%:*}; run=$$(echo $$entry | cut -d: -f2); config=$${entry##*:}; \
 	  mkdir -p $(HANDOFF)/$$level/power $(HANDOFF)/$$level/ir && \
 	  cp $$run/activity/activity.tcl $$run/power/instances.tsv $(HANDOFF)/$$level/power/ && \
@@ -382,8 +442,8 @@ handoff-power:
 	  for corner in $(CORNERS); do \
 	    cp $$run/parasitics/$$corner.spef $(HANDOFF)/$$level/$$level.$$corner.spef || exit 1; \
 	  done && \
-	  cp runs/ir_$${level}_VDD.png runs/ir_$${level}_VSS.png $(HANDOFF)/$$level/ir/ && \
-	  { [ $$level = hib_lane ] || cp runs/ir_u_lane?_VDD.png runs/ir_u_lane?_VSS.png $(HANDOFF)/hib/ir/; } && \
+	  cp $(IR_MAPS)/ir_$${level}_VDD.png $(IR_MAPS)/ir_$${level}_VSS.png $(HANDOFF)/$$level/ir/ && \
+	  { [ $$level = hib_lane ] || cp $(IR_MAPS)/ir_u_lane?_VDD.png $(IR_MAPS)/ir_u_lane?_VSS.png $(HANDOFF)/hib/ir/; } && \
 	  $(PYTHON) scripts/power_figures.py $$run/report.json --config $$config \
 	    --commit "$$(git rev-parse --short HEAD)" >$(HANDOFF)/$$level/power/figures.txt || exit 1; \
 	done
@@ -402,9 +462,9 @@ hotspot-before: $(TOP)/5_place.odb $(LANE)/final.gds $(LANE_VIEWS)
 # Hand-off views against the last sign-off runs: the slack of every mode
 # and corner from the views alone, the Liberty's port arcs against the
 # routed levels, and the abstracts against the GDS
-HANDOFF_CHECK := $(BUILD)/handoff-check
+HANDOFF_CHECK := $(BUILD)/handoff-check$(grade)
 HANDOFF_LEVELS := hib_lane hib
-level_signoff = $(if $(filter hib,$(1)),$(HANDOFF_TOP_SIGNOFF),$(SIGNOFF_OUT)/$(1))
+level_signoff = $(if $(filter hib,$(1)),$(HANDOFF_TOP_SIGNOFF),$(SIGNOFF_OUT)/$(LANE_NAME))
 HANDOFF_SIGNOFF = $(foreach level,$(HANDOFF_LEVELS),$(call level_signoff,$(level))/report.json)
 HANDOFF_SLACKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS), \
   $(foreach variant,aligned signoff handoff,$(HANDOFF_CHECK)/timing/$(level)/$(mode)/$(corner)/$(variant)/slack.tsv))))
@@ -417,7 +477,7 @@ handoff_word = $(word $(1),$(subst /, ,$*))
 .PHONY: handoff-check
 handoff-check: $(HANDOFF_SLACKS) $(HANDOFF_PORTS) $(HANDOFF_LAYOUTS) scripts/handoff_compare.py
 	$(PYTHON) scripts/handoff_compare.py --handoff $(HANDOFF) $(foreach level,$(HANDOFF_LEVELS),--signoff $(level)=$(call level_signoff,$(level))) --results $(HANDOFF_CHECK) \
-	  --summary $(HANDOFF_CHECK)/summary.txt --top-build $(notdir $(HANDOFF_TOP))
+	  --summary $(HANDOFF_CHECK)/summary.txt --lane-build $(LANE_NAME) --top-build $(notdir $(HANDOFF_TOP))
 
 # One session for each level, mode, corner and variant: the hand-off SDC
 # with sign-off's SPEF of the corner (signoff), the same with the port
@@ -447,26 +507,34 @@ $(HANDOFF_CHECK)/layout/%.txt: $(HANDOFF)/SHA256SUMS scripts/handoff_layout.py
 	  cat $@.log; mv $@.log $@
 
 early: $(LANE)/5_place.odb $(TOP)/5_place.odb
-	signoff run signoff/hib_lane.toml --early $(LANE)/5_place.def --out $(BUILD)/signoff/hib_lane.early
-	signoff run signoff/hib.toml --early $(TOP)/5_place.def --out $(BUILD)/signoff/hib.early
+	signoff run signoff/$(LANE_NAME).toml --early $(LANE)/5_place.def --out $(BUILD)/signoff/$(LANE_NAME).early
+	signoff run signoff/$(TOP_NAME).toml --early $(TOP)/5_place.def --out $(BUILD)/signoff/$(TOP_NAME).early
 
 function:
-	signoff run signoff/hib_lane.toml --only lock,design,bench --out $(BUILD)/signoff/hib_lane.function
-	signoff run signoff/hib.toml --only lock,design,bench --out $(BUILD)/signoff/hib.function
+	signoff run signoff/$(LANE_NAME).toml --only lock,design,bench --out $(BUILD)/signoff/$(LANE_NAME).function
+	signoff run signoff/$(TOP_NAME).toml --only lock,design,bench --out $(BUILD)/signoff/$(TOP_NAME).function
 
+# A grade is held to release 1.1's routed levels as well: die, core, pins
+# and their order, macros, supply grid and taps must be theirs
 CELL_LEFS := --lef $(PLATFORM)/lef/sg13g2_stdcell.lef
+LANE_REFERENCE := $(if $(GRADE),--reference $(BASE_LANE)/final.def)
+TOP_REFERENCE := $(if $(GRADE),--reference $(SATURATION)/final.def --reference-signoff signoff/hib_saturation.toml)
 check-floorplan: $(LANE)/5_place.odb $(TOP)/5_place.odb
 	$(PYTHON) scripts/check_floorplan.py hib_lane --outline $(LANE)/2_outline.def --placed $(LANE)/5_place.def \
-	  $(CELL_LEFS) --lef $(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef --settings flow/hib_lane/setup.tcl
+	  $(CELL_LEFS) --lef $(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef --settings flow/hib_lane/setup.tcl $(LANE_REFERENCE)
 	$(PYTHON) scripts/check_floorplan.py hib --outline $(TOP)/2_outline.def --placed $(TOP)/5_place.def \
-	  $(CELL_LEFS) --lef $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef --lef $(LANE)/views/hib_lane.lef --settings flow/hib/setup.tcl --signoff signoff/hib.toml
+	  $(CELL_LEFS) --lef $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef --lef $(LANE)/views/hib_lane.lef --settings flow/hib/setup.tcl \
+	  --signoff signoff/$(TOP_NAME).toml $(TOP_REFERENCE)
 
-# The same targets on the release's routed top, which an ECO must keep
+# The same targets on the release's routed top, which an ECO must keep,
+# and for a grade on its routed lane too
 .PHONY: check-floorplan-top
 check-floorplan-top: $(CHECK_TOP)/final.odb
 	$(PYTHON) scripts/check_floorplan.py hib --outline $(TOP)/2_outline.def --placed $(CHECK_TOP)/final.def \
 	  $(CELL_LEFS) --lef $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef --lef $(LANE)/views/hib_lane.lef --settings flow/hib/setup.tcl \
-	  --signoff signoff/$(RELEASE_TOP_NAME).toml
+	  --signoff signoff/$(RELEASE_TOP_NAME).toml $(TOP_REFERENCE)
+	$(if $(GRADE),$(PYTHON) scripts/check_floorplan.py hib_lane --outline $(LANE)/2_outline.def --placed $(LANE)/final.def \
+	  $(CELL_LEFS) --lef $(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef --settings flow/hib_lane/setup.tcl $(LANE_REFERENCE))
 
 cells: $(LANE)/synth.v $(TOP)/synth.v
 	$(PYTHON) scripts/cell_count.py --lane $(LANE)/synth_cells.txt --top $(TOP)/synth_cells.txt
@@ -489,4 +557,4 @@ eco-picture: $(SATURATION)/final.odb scripts/eco_picture.py
 	  --title "hib_saturation: ECO 1 on the routed top of release 1.0" --out $(ECO_PICTURE)
 
 clean:
-	rm -rf $(LANE) $(TOP) $(SATURATION) $(BUILD)/handoff $(BUILD)/handoff-check
+	rm -rf $(LANE) $(TOP) $(HANDOFF) $(HANDOFF_CHECK) $(if $(GRADE),,$(SATURATION))

@@ -1,5 +1,6 @@
 # Top-level constraints, sourced by the mode files with hib_mode set to
-# func, shift or mbist. The layout flow sets hib_layout as well.
+# func, shift or mbist. The layout flow sets hib_layout as well, and the
+# 130 MHz grade's files set core_period first.
 
 if {![info exists hib_mode]} {
   set hib_mode func
@@ -7,11 +8,14 @@ if {![info exists hib_mode]} {
 set hib_layout [expr {[info exists hib_layout] && $hib_layout}]
 
 # Clocks
+if {![info exists core_period]} {
+  set core_period 8.695
+}
 if {$hib_mode eq "shift"} {
   set clk_period 40.0
   set apb_period 40.0
 } else {
-  set clk_period 8.695
+  set clk_period $core_period
   set apb_period 20.0
 }
 set tck_period 40.0

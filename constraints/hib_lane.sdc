@@ -1,5 +1,6 @@
 # Lane partition constraints, sourced by the mode files with hib_mode set
-# to func, shift or mbist. The layout flow sets hib_layout as well.
+# to func, shift or mbist. The layout flow sets hib_layout as well, and the
+# 130 MHz grade's files set core_period and operation_budget first.
 
 if {![info exists hib_mode]} {
   set hib_mode func
@@ -7,10 +8,13 @@ if {![info exists hib_mode]} {
 set hib_layout [expr {[info exists hib_layout] && $hib_layout}]
 
 # Core clock
+if {![info exists core_period]} {
+  set core_period 8.695
+}
 if {$hib_mode eq "shift"} {
   set clk_period 40.0
 } else {
-  set clk_period 8.695
+  set clk_period $core_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.26 [all_clocks]
@@ -77,12 +81,15 @@ set inner_outputs [get_ports {inc_valid inc_data[*] csr_ack csr_rdata[*] csr_idl
 set test_inputs [get_ports {scan_en scan_mode scan_in[*]}]
 set test_outputs [get_ports {scan_out[*]}]
 
+if {![info exists operation_budget]} {
+  set operation_budget 5.5
+}
 if {$hib_mode eq "shift"} {
   set event_budget 8.0
   set inner_budget 8.0
 } else {
   set event_budget 6.0
-  set inner_budget 5.5
+  set inner_budget $operation_budget
 }
 
 # Event link, west edge

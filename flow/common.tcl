@@ -3,6 +3,16 @@
 # Options of the layout tool beyond OpenROAD's own
 source tools/hooks.tcl
 
+# Speed grade: none for 115 MHz, or 130 for the 130 MHz grade, whose
+# levels have build folders and constraints of their own
+set ::grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+proc graded {name} {
+  if {$::grade eq ""} {
+    return $name
+  }
+  return ${name}_$::grade
+}
+
 # The cells' views come from the kit's flow platform, which sign-off reads
 # too, and the SRAMs' from the kit itself
 set ::kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -145,6 +155,33 @@ proc check_supplies {nets} {
   }
   foreach net $nets {
     check_power_grid -net $net -error_file $::build/grid_$net.rpt
+  }
+}
+
+# Places every pin as a DEF places it: same layer, shape, centre and
+# status. A pin that the DEF lacks, or a pin of the DEF that the design
+# lacks, stops the floorplan.
+proc place_pins_from {def} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set text [read [set file [open $def]]]
+  close $file
+  if {![regexp {\nPINS (\d+) ;(.*?)\nEND PINS} $text -> count pins]} {
+    error "$def: no PINS section"
+  }
+  set placed {}
+  foreach pin [lrange [split [string map [list "\n    - " \x01] $pins] \x01] 1 end] {
+    if {![regexp {^(\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} \
+          $pin -> name layer x0 y0 x1 y1 status x y]} {
+      error "$def: unread pin: [string range [string trim $pin] 0 60]"
+    }
+    set centre [list [expr {($x + ($x0 + $x1) / 2.0) / $dbu}] [expr {($y + ($y0 + $y1) / 2.0) / $dbu}]]
+    set size [list [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}]]
+    set options [expr {$status eq "PLACED" ? "-placed_status" : ""}]
+    place_pin -pin_name $name -layer $layer -location $centre -pin_size $size {*}$options
+    lappend placed $name
+  }
+  if {[llength $placed] != $count || [llength $placed] != [llength [get_ports *]]} {
+    error "$def: [llength $placed] pins read of $count, for [llength [get_ports *]] ports"
   }
 }
 

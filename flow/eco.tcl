@@ -6,7 +6,7 @@ source flow/$::env(ECO_LEVEL)/setup.tcl
 read_db $::build/final.odb
 set_wire_values
 read_spef $::build/final.spef
-read_constraints constraints/$::level.func.sdc
+read_constraints constraints/[graded $::level].func.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::signal_layers -clock $::clock_layers
 

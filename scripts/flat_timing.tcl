@@ -4,7 +4,7 @@ source flow/common.tcl
 
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
-set build $::env(BUILD)
+set lane $::env(BUILD)/[graded hib_lane]
 set top $::env(FLAT_TOP)
 set out $top/flat/$mode/$corner
 file mkdir $out
@@ -15,20 +15,20 @@ file mkdir $out
 read_liberty [cell_lib $corner]
 read_liberty [sram_view RM_IHPSG13_1P_512x32_c2_bm_bist lib $corner]
 read_liberty [sram_view RM_IHPSG13_2P_512x32_c2_bm_bist lib $corner]
-read_verilog $build/hib_lane/final.v
+read_verilog $lane/final.v
 read_verilog $top/final.v
 link_design hib
 
 # Parasitics
 read_spef $top/final.spef
-foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
-  read_spef -path $lane $build/hib_lane/final.spef
+foreach instance {u_lane0 u_lane1 u_lane2 u_lane3} {
+  read_spef -path $instance $lane/final.spef
 }
 
 # Constraints behind the tree, with the lanes' registers now among the
 # sinks that the port budgets count from
 set ::clock_tree_built 1
-read_sdc -echo constraints/hib.$mode.sdc
+read_sdc -echo constraints/[graded hib].$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Results

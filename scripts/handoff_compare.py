@@ -20,15 +20,16 @@ def views(level):
 
 
 # Hand-off files that sign-off read itself, by the path that its report
-# gives them. The top's GDS lies in the build folder of the released top:
-# hib for release 1.0, hib_saturation for the ECO of release 1.1.
-def signed_files(top_build):
+# gives them. Each level's files lie in the build folder of the released
+# level: hib for release 1.0's top, hib_saturation for the ECO of release
+# 1.1, and hib_lane_130 and hib_130 for the 130 MHz grade.
+def signed_files(lane_build, top_build):
     signed = {
-        "hib_lane/hib_lane.gds": "hib_lane/final.gds",
+        "hib_lane/hib_lane.gds": f"{lane_build}/final.gds",
         "hib/hib.gds": f"{top_build}/final.gds",
-        "hib_lane/hib_lane.lef": "hib_lane/views/hib_lane.lef",
+        "hib_lane/hib_lane.lef": f"{lane_build}/views/hib_lane.lef",
     }
-    signed.update({f"hib_lane/hib_lane_{corner}.lib": f"hib_lane/views/hib_lane_{corner}.lib" for corner in CORNERS})
+    signed.update({f"hib_lane/hib_lane_{corner}.lib": f"{lane_build}/views/hib_lane_{corner}.lib" for corner in CORNERS})
     return signed
 
 
@@ -59,7 +60,7 @@ class Record:
         self.say(f"FAIL {text}")
 
 
-def check_files(record, handoff, reports, top_build):
+def check_files(record, handoff, reports, lane_build, top_build):
     record.say("Files")
     sums = os.path.join(handoff, "SHA256SUMS")
     listed = {}
@@ -79,7 +80,7 @@ def check_files(record, handoff, reports, top_build):
 
     # Sign-off lists the files it read with their hashes. The GDS of both
     # levels and the lane's abstract and timing views must be those files.
-    for name, signed in signed_files(top_build).items():
+    for name, signed in signed_files(lane_build, top_build).items():
         found = False
         for level, report in reports.items():
             for path, value in report["inputs"].items():
@@ -199,6 +200,8 @@ def main():
     parser.add_argument("--summary", required=True)
     parser.add_argument("--top-build", required=True,
                         help="name of the released top's build folder, whose final.gds the top's sign-off read")
+    parser.add_argument("--lane-build", default="hib_lane",
+                        help="name of the released lane's build folder")
     parser.add_argument("--margin-ps", type=float, default=5.0)
     parser.add_argument("--extraction-margin-ps", type=float, default=10.0)
     parser.add_argument("--ports-margin-ps", type=float, default=10.0)
@@ -211,7 +214,7 @@ def main():
         for level in LEVELS:
             reports[level] = json.load(open(os.path.join(runs[level], "report.json")))
             record.say(f"{level} sign-off: {reports[level]['verdict']}")
-        check_files(record, args.handoff, reports, args.top_build)
+        check_files(record, args.handoff, reports, args.lane_build, args.top_build)
         check_timing(record, args.results, reports, args.margin_ps, args.extraction_margin_ps)
         check_ports(record, args.results, args.ports_margin_ps)
         check_layouts(record, args.results)

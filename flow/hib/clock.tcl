@@ -54,6 +54,42 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8 {*}$::clock_tree_options \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# Read registers of the banks
+# A bank's read path is its SRAM's clock-to-DOUT of up to 7.03 ns with the
+# late derate, and at 7.692 ns that leaves about 0.13 ns for wire and skew.
+# The tree clocks a bank's SRAM and its read registers within a few ps of
+# each other, either way round. So at the 130 MHz grade each leaf net's
+# read registers get a buffer of their own, which clocks them some 0.15 ns
+# after their SRAM. The read-modify-write paths that they launch had about
+# 1 ns in hand, and hold only gains.
+if {$::delay_read_registers} {
+  estimate_parasitics -placement
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach bank [lsort -integer [dict keys $banks]] {
+    set outputs [get_pins -of_objects [get_cells [[dict get $banks $bank] getName]] -filter "lib_pin_name =~ A_DOUT*"]
+    set leaves {}
+    foreach register [get_fanout -from $outputs -endpoints_only -only_cells] {
+      set clock [get_pins -of_objects $register -filter "lib_pin_name == CLK"]
+      dict lappend leaves [get_full_name [get_nets -of_objects $clock]] $clock
+    }
+    foreach leaf [lsort [dict keys $leaves]] {
+      set pins [dict get $leaves $leaf]
+      set x 0.0
+      set y 0.0
+      foreach pin $pins {
+        lassign [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK] getAvgXY] found pin_x pin_y
+        set x [expr {$x + double($pin_x) / $dbu / [llength $pins]}]
+        set y [expr {$y + double($pin_y) / $dbu / [llength $pins]}]
+      }
+      set name bank${bank}_read_clock_[incr count]
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -location [list $x $y] -buffer_name $name -net_name $name
+    }
+  }
+  puts "clock: $count read-register buffers"
+  detailed_placement
+}
+
 estimate_parasitics -placement
 report_clock_skew > $::build/6_clock_skew.rpt
 save_stage 6_clock

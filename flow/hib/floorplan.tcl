@@ -4,7 +4,7 @@ source flow/hib/setup.tcl
 
 read_verilog $::build/synth.v
 link_design hib
-read_constraints constraints/hib.func.sdc
+read_constraints constraints/[graded hib].func.sdc
 check_constraints $::asynchronous_inputs
 
 set block [ord::get_db_block]
@@ -160,27 +160,33 @@ cut_rows -halo_width_x 4.0 -halo_width_y 10.0
 # edge between the middle bank pairs, and the rest at the north edge
 # within 500 um of clk, over the APB slave, TAP and registers. clk enters
 # where the lane column meets the crossbar band.
+# A speed grade takes the 115 MHz top's pins as they are, so that the
+# chip's floorplan takes either grade.
 set lane_east [expr {$lane_x + $lane_width}]
-foreach lane {0 1 2 3} {
-  set inst [dict get $lanes u_lane$lane]
-  set box [$inst getBBox]
-  set names [lmap port [get_ports evt${lane}_*] {get_full_name $port}]
-  set_io_pin_constraint -pin_names $names -region left:[microns [$box yMin]]-[microns [$box yMax]]
-}
-set_io_pin_constraint -pin_names [lmap port [get_ports ro_*] {get_full_name $port}] \
-  -region right:[expr {$readout_y0 + 10.0}]-[expr {$readout_y1 - 10.0}]
-# The location is the pin's centre, so clk stands half its length inside
-# the die's edge
-place_pin -pin_name clk -layer Metal2 -location [list $lane_east [expr {$core_y1 + $margin_y - 0.3}]] -pin_size {0.3 0.6}
-set north {}
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  if {![string match evt* $name] && ![string match ro_* $name] && $name ne "clk"} {
-    lappend north $name
+if {$::grade eq ""} {
+  foreach lane {0 1 2 3} {
+    set inst [dict get $lanes u_lane$lane]
+    set box [$inst getBBox]
+    set names [lmap port [get_ports evt${lane}_*] {get_full_name $port}]
+    set_io_pin_constraint -pin_names $names -region left:[microns [$box yMin]]-[microns [$box yMax]]
   }
+  set_io_pin_constraint -pin_names [lmap port [get_ports ro_*] {get_full_name $port}] \
+    -region right:[expr {$readout_y0 + 10.0}]-[expr {$readout_y1 - 10.0}]
+  # The location is the pin's centre, so clk stands half its length inside
+  # the die's edge
+  place_pin -pin_name clk -layer Metal2 -location [list $lane_east [expr {$core_y1 + $margin_y - 0.3}]] -pin_size {0.3 0.6}
+  set north {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {![string match evt* $name] && ![string match ro_* $name] && $name ne "clk"} {
+      lappend north $name
+    }
+  }
+  set_io_pin_constraint -pin_names $north -region top:[expr {$lane_east - 500.0}]-[expr {$lane_east + 500.0}]
+  place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+} else {
+  place_pins_from $::env(BUILD)/hib/2_outline.def
 }
-set_io_pin_constraint -pin_names $north -region top:[expr {$lane_east - 500.0}]-[expr {$lane_east + 500.0}]
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 check_macros
 write_def $::build/2_outline.def
 

@@ -4,8 +4,8 @@ source flow/common.tcl
 source flow/scan.tcl
 
 set ::level hib
-set ::build $::env(BUILD)/hib
-set ::lane_views $::env(BUILD)/hib_lane/views
+set ::build $::env(BUILD)/[graded hib]
+set ::lane_views $::env(BUILD)/[graded hib_lane]/views
 set ::sram RM_IHPSG13_2P_512x32_c2_bm_bist
 set ::asynchronous_inputs {rst_n apb_presetn tap_trst_n}
 
@@ -29,6 +29,10 @@ set hib_layout 1
 set ::signal_layers Metal2-TopMetal1
 set ::clock_layers Metal3-Metal5
 
+# Clock tree: at the 130 MHz grade the banks' read registers are clocked
+# after their bank (see the clock stage)
+set ::delay_read_registers [expr {$::grade ne ""}]
+
 # Supply straps on TopMetal2 run north-south over the lanes' TopMetal1
 # straps, at the same pitch
 set ::strap_pitch 75.6
@@ -47,7 +51,7 @@ proc load_stage {name} {
   if {$built} {
     estimate_parasitics -placement
   }
-  read_constraints constraints/hib.func.sdc
+  read_constraints constraints/[graded hib].func.sdc
   if {$built} {
     set_propagated_clock [all_clocks]
   }

@@ -2,24 +2,25 @@
 
 source flow/common.tcl
 
-set ::build [expr {[info exists ::env(VIEW_TOP)] ? $::env(VIEW_TOP) : "$::env(BUILD)/hib"}]
+set ::build [expr {[info exists ::env(VIEW_TOP)] ? $::env(VIEW_TOP) : "$::env(BUILD)/[graded hib]"}]
+set lane_views $::env(BUILD)/[graded hib_lane]/views
 set corner $::env(VIEW_CORNER)
 set sram RM_IHPSG13_2P_512x32_c2_bm_bist
 
 read_lef $::tech_lef
 read_lef $::cell_lef
 read_lef [sram_view $sram lef]
-read_lef $::env(BUILD)/hib_lane/views/hib_lane.lef
+read_lef $lane_views/hib_lane.lef
 # One corner per session, as for the lanes' views
 read_liberty [cell_lib $corner]
 read_liberty [sram_view $sram lib $corner]
-read_liberty $::env(BUILD)/hib_lane/views/hib_lane_$corner.lib
+read_liberty $lane_views/hib_lane_$corner.lib
 read_db $::build/final.odb
 read_spef $::build/final.spef
 
 set hib_layout 1
 set ::clock_tree_built 1
-read_constraints constraints/hib.func.sdc
+read_constraints constraints/[graded hib].func.sdc
 set_propagated_clock [all_clocks]
 
 file mkdir $::build/views

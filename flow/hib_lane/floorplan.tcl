@@ -4,7 +4,7 @@ source flow/hib_lane/setup.tcl
 
 read_verilog $::build/synth.v
 link_design hib_lane
-read_constraints constraints/hib_lane.func.sdc
+read_constraints constraints/[graded hib_lane].func.sdc
 check_constraints $::asynchronous_inputs
 
 # Outline
@@ -63,19 +63,24 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Pins
 # The event link enters at the west edge between the tables, every other
-# pin at the east edge.
-set band_bottom [expr {$core_y0 + $table_height + $halo}]
-set band_top [expr {$core_y1 - $table_height - $halo}]
-set event_pins [lmap port [get_ports evt_*] {get_full_name $port}]
-set east_pins {}
-foreach port [get_ports *] {
-  if {[get_full_name $port] ni $event_pins} {
-    lappend east_pins [get_full_name $port]
+# pin at the east edge. A speed grade drops into the 115 MHz lane's place
+# at the top, so it takes that lane's pins as they are.
+if {$::grade eq ""} {
+  set band_bottom [expr {$core_y0 + $table_height + $halo}]
+  set band_top [expr {$core_y1 - $table_height - $halo}]
+  set event_pins [lmap port [get_ports evt_*] {get_full_name $port}]
+  set east_pins {}
+  foreach port [get_ports *] {
+    if {[get_full_name $port] ni $event_pins} {
+      lappend east_pins [get_full_name $port]
+    }
   }
+  set_io_pin_constraint -pin_names $event_pins -region left:$band_bottom-$band_top
+  set_io_pin_constraint -pin_names $east_pins -region right:*
+  place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+} else {
+  place_pins_from $::env(BUILD)/hib_lane/2_outline.def
 }
-set_io_pin_constraint -pin_names $event_pins -region left:$band_bottom-$band_top
-set_io_pin_constraint -pin_names $east_pins -region right:*
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 check_macros
 
 write_def $::build/2_outline.def

@@ -4,7 +4,7 @@ source flow/common.tcl
 source flow/scan.tcl
 
 set ::level hib_lane
-set ::build $::env(BUILD)/hib_lane
+set ::build $::env(BUILD)/[graded hib_lane]
 set ::sram RM_IHPSG13_1P_512x32_c2_bm_bist
 set ::asynchronous_inputs {rst_n}
 
@@ -36,7 +36,7 @@ proc load_stage {name} {
   if {$built} {
     estimate_parasitics -placement
   }
-  read_constraints constraints/hib_lane.func.sdc
+  read_constraints constraints/[graded hib_lane].func.sdc
   if {$built} {
     set_propagated_clock [all_clocks]
   }

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 
-set ::build $::env(BUILD)/hib_lane
+set ::build $::env(BUILD)/[graded hib_lane]
 set corner $::env(VIEW_CORNER)
 set sram RM_IHPSG13_1P_512x32_c2_bm_bist
 
@@ -23,7 +23,7 @@ read_spef $::build/final.spef
 set hib_layout 1
 set hib_view 1
 set ::clock_tree_built 1
-read_constraints constraints/hib_lane.func.sdc
+read_constraints constraints/[graded hib_lane].func.sdc
 set_propagated_clock [all_clocks]
 
 file mkdir $::build/views

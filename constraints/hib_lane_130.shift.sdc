@@ -1,0 +1,3 @@
+# Lane partition, 130 MHz grade, scan shift at 25 MHz
+set hib_mode shift
+source constraints/hib_lane_130.sdc
