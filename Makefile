@@ -313,7 +313,10 @@ $(CHECK_TOP)/flat/%/summary.txt: $(LANE)/final.odb $(CHECK_TOP)/final.odb script
 SIGNOFF_OUT := $(BUILD)/signoff
 
 # The project's own checks beside the sign-off command
-own-checks: check-floorplan check-floorplan-top flat-timing ir-share current-density scan-shift reset-x ir-maps tap-currents offgrid
+# The order of SRAM and read-register clocks is a rule of the grades;
+# release 1.1's is reported by make sram-clocks alone
+own-checks: check-floorplan check-floorplan-top flat-timing ir-share current-density scan-shift reset-x ir-maps tap-currents offgrid \
+  $(if $(GRADE),sram-clocks)
 
 # Both read the supply drops and currents of the last sign-off runs
 ir-share:
@@ -377,6 +380,20 @@ offgrid: $(LANE)/final.gds $(CHECK_TOP)/final.gds scripts/offgrid.py
 	$(PYTHON_EXE) scripts/offgrid.py $(LANE)/final.gds $(KIT_SRAM_GDS)
 	$(PYTHON_EXE) scripts/offgrid.py $(CHECK_TOP)/final.gds $(KIT_SRAM_GDS)
 	! $(PYTHON_EXE) scripts/offgrid.py $(LANE)/final.gds $(KIT_SRAM_GDS) --plant >/dev/null
+
+# Each SRAM clock pin no later than the registers that capture its read
+# data, in both routed levels at the slow and fast corners. A planted
+# delay on one clock pin must fail it.
+.PHONY: sram-clocks
+SRAM_CLOCKS := $(BUILD)/checks$(grade)/sram_clocks
+sram_clocks = SRAM_LEVEL=$(1) SRAM_BUILD=$(2) SRAM_CORNER=$(3) SRAM_PLANT=$(4) \
+  $(call layout,scripts/sram_clocks.tcl,$(SRAM_CLOCKS)/$(1)_$(3)$(if $(filter 1,$(4)),_planted).log)
+sram-clocks: $(LANE)/final.odb $(CHECK_TOP)/final.odb scripts/sram_clocks.tcl
+	rm -rf $(SRAM_CLOCKS) && mkdir -p $(SRAM_CLOCKS)
+	$(foreach corner,$(TIMING_CORNERS),$(call sram_clocks,hib_lane,$(LANE),$(corner),0) && $(call sram_clocks,hib,$(CHECK_TOP),$(corner),0) &&) true
+	grep -h '^sram-clocks' $(SRAM_CLOCKS)/*.log
+	! ( $(call sram_clocks,hib,$(CHECK_TOP),slow_1p08V_125C,1) ) >/dev/null 2>&1
+	grep -h '^LATE' $(SRAM_CLOCKS)/hib_slow_1p08V_125C_planted.log
 
 # Drop and current density in the hot spots of both levels
 HOTSPOTS ?= $(BUILD)/hotspots$(grade)
@@ -450,14 +467,19 @@ handoff-power:
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum >SHA256SUMS
 
 # Supply hot spots of the pair bands with the tree builder's own leaf
-# buffers in place of the spread ones: the same top from the clock tree on
-TREE_LEAVES := $(BUILD)/tree_leaves
-hotspot-before: $(TOP)/5_place.odb $(LANE)/final.gds $(LANE_VIEWS)
+# buffers in place of the spread ones: the same top from the clock tree on.
+# A grade's copy takes the 115 MHz floorplans, whose pins it reads, and
+# release 1.1's sources, which its bench reads, and is timed as well.
+TREE_LEAVES := $(BUILD)/tree_leaves$(grade)
+hotspot-before: $(TOP)/5_place.odb $(LANE)/final.gds $(LANE_VIEWS) $(if $(GRADE),$(TOP)/design.json)
 	rm -rf $(TREE_LEAVES) && mkdir -p $(TREE_LEAVES)
 	cp -a $(LANE) $(TOP) $(TREE_LEAVES)/
-	rm -f $(TREE_LEAVES)/hib/[6-9]_* $(TREE_LEAVES)/hib/10_* $(TREE_LEAVES)/hib/final*
-	LEAF_BUFFERS=tree $(MAKE) BUILD=$(TREE_LEAVES) $(TREE_LEAVES)/hib/final.gds
-	signoff run signoff/hib.toml -D build=$(TREE_LEAVES) --only power,ir --out $(SIGNOFF_OUT)/hib.tree_leaves
+	$(if $(GRADE),mkdir -p $(TREE_LEAVES)/hib_lane $(TREE_LEAVES)/hib $(TREE_LEAVES)/hib_saturation && \
+	  cp $(BASE_LANE)/2_outline.def $(TREE_LEAVES)/hib_lane/ && cp $(BASE_TOP)/2_outline.def $(TREE_LEAVES)/hib/ && \
+	  cp -a $(SATURATION_SRC) $(TREE_LEAVES)/hib_saturation/)
+	rm -f $(TREE_LEAVES)/$(TOP_NAME)/[6-9]_* $(TREE_LEAVES)/$(TOP_NAME)/10_* $(TREE_LEAVES)/$(TOP_NAME)/final*
+	LEAF_BUFFERS=tree $(MAKE) BUILD=$(TREE_LEAVES) $(TREE_LEAVES)/$(TOP_NAME)/final.gds
+	signoff run signoff/$(TOP_NAME).toml -D build=$(TREE_LEAVES) --only power,ir$(if $(GRADE),$(comma)slack) --out $(SIGNOFF_OUT)/$(TOP_NAME).tree_leaves
 
 # Hand-off views against the last sign-off runs: the slack of every mode
 # and corner from the views alone, the Liberty's port arcs against the

@@ -299,3 +299,62 @@ its patch was written. The five faults below are fixed in the ECO as built.
      - Bench run ``+test=fold``: banks 5 and 2 with view 0 clipped and view 1
        at exactly 65,535 in one word, and the reverse, from repeat hits that
        four lanes fold. The model's unit tests.
+
+Review of the 130 MHz speed grade
+---------------------------------
+
+The plan's 130 MHz grade (release 1.2) had the same review before its
+constraints were written. The reviewer recomputed the budgets at 7.692 ns and
+worked cases through the grade. The SRAM arcs, the +0.13 ns left on the bank
+read paths, and the estimates of about 152 mW, 6 mV and 41% of the current
+limit at 1.25 times were recomputed and stood. The three faults below are
+fixed in the grade as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - ``rst_n`` sat with the APB and test ports under an 8 ns budget, but it
+       belongs to ``clk``. At 115 MHz that left 0.695 ns inside, at 130 MHz
+       -0.308 ns, so any input delay that met the budget broke the reset's
+       bound of one core period by at least 0.3 ns in ``func`` and ``mbist``.
+     - serious
+     - ``rst_n`` has no port budget at either level of the grade. It stays an
+       asynchronous input bounded to one core period from its pin (7.692 ns),
+       and the lanes' ``rst_n`` bound follows from the same period.
+     - The grade's sign-off timing in ``func`` and ``mbist`` (the reset's
+       bound, and the recovery and removal checks at the synchronizers).
+       Run record grade-130.
+   * - G2
+     - The plan scaled the event links to 65% (5.0 ns) and the readout to
+       3.45 ns. The outside delays are a wire across the die and the DMA
+       neighbour's logic, which do not shrink with the clock on an unchanged
+       chip floorplan, so the grade would pass sign-off while the chip misses
+       by 0.65 and 0.45 ns.
+     - serious
+     - The port budgets keep their values in ns (5.65, 3.9 and 8 ns), and the
+       block absorbs the whole period change. The lanes' ``evt_*`` budgets
+       stay 6.0 ns, which leaves 1.432 ns inside the lane.
+     - The grade's sign-off port budgets, flat timing over the four lanes,
+       and the event-link and readout paths in run record grade-130.
+   * - G3
+     - A period computed as 1000/115 gives 8.6957 ns, longer than the locked
+       8.695 ns, so ``hib``, ``hib_lane`` and ``hib_saturation`` fail their
+       clock limit. A budget derived as 65% of 8.695 gives 5.652 ns and moves
+       timing repair, so release 1.0's rebuild under ECO 1 is no longer the
+       released database. 1000/130 = 7.6923 ns is likewise longer than the
+       grade's 7.692 ns.
+     - serious
+     - Release 1.1's constraints keep their literal values, as defaults that
+       only the grade's own files change, and the grade's figures are
+       literals equal to its limits.
+     - ``make check-release``: the final DEFs of release 1.0 and the ECO
+       against the checksums of release 1.1's run, after the grade's changes.
+       Release 1.1's sign-off figures against its recorded ones in run record
+       release-1.2.

@@ -892,3 +892,149 @@ patch's size at synthesis: at most 296 cells added (1.5 times 197, which leaves
 room for repair buffers on the long flag nets), none removed, resized or moved,
 and at most 800 nets rerouted. The sign-off command's equivalence check proves
 the ECO's netlist equal to the patched synthesis.
+
+Speed grade 130 MHz (release 1.2)
+---------------------------------
+
+Release 1.2 adds a second speed grade beside the 115 MHz one. It is release
+1.1's function, the RTL with ECO 1's patch, implemented afresh at 7.692 ns
+(130 MHz) at the same slow corner, and it drops into the chip in place of
+release 1.1's views. Its levels are ``hib_lane_130`` and ``hib_130``, with the
+same modules, instance, clock, mode and port names. ``make GRADE=130`` builds
+them in ``build/hib_lane_130`` and ``build/hib_130``, and a plain ``make``
+still builds release 1.0 and the ECO exactly as released.
+
+Why 130 MHz
+~~~~~~~~~~~
+
+The banks' two-port SRAM takes 6.56 to 6.70 ns from clock to ``DOUT`` at the
+slow corner, about 7.03 ns with the 5% late derate. At 7.692 ns, less the
+0.26 ns of uncertainty and the read register's setup, about 0.25 ns is left
+for wire and skew, and release 1.1's bank read paths (+1.13 ns at 8.695 ns)
+keep about +0.13 ns. A faster grade would need the read-modify-write timing
+of the banks changed, which is fixed by the requirements.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+Only ``clk`` in ``func`` and ``mbist`` changes, from 8.695 to 7.692 ns.
+``apb_pclk``, ``tap_tck``, the uncertainty, OCV, corners, drivers and loads
+are those of the 115 MHz grade, and ``shift`` is unchanged.
+
+The delays outside the block do not shrink with the clock. The coincidence
+processor still sits across the die, the DMA neighbour's logic is the same,
+and the chip's floorplan is kept, so the port budgets keep their values in ns
+and the block absorbs the whole 1.003 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside (ns)
+     - Left inside at 115 MHz (ns)
+     - Left inside at 130 MHz (ns)
+   * - ``evtN_*``
+     - 5.65 (73% of 7.692)
+     - 2.785
+     - 1.782
+   * - ``ro_*``
+     - 3.9
+     - 4.535
+     - 3.532
+   * - ``apb_*``, ``tap_*``, scan
+     - 8
+     - as at 115 MHz
+     - as at 115 MHz
+   * - ``rst_n``
+     - none, bounded to 7.692 ns from the pin
+     - 0.435
+     - 7.692 less the reset tree
+
+At 115 MHz ``rst_n`` sat under the test ports' 8 ns budget, which left
+0.435 ns. At 7.692 ns that budget would leave -0.308 ns, so any input delay
+within it would break the reset's bound. ``rst_n`` is an asynchronous input
+of ``clk`` and has no port budget at either level of the grade. It stays
+bounded to one core period from its pin (``set_max_delay`` with the period),
+and the recovery and removal checks at the synchronizers time its release.
+The crossing bounds between ``clk`` and ``apb_pclk`` or ``tap_tck`` are one
+core period as well, so they shrink to 7.692 ns.
+
+The lane's budgets follow the same derivation as at 115 MHz (section Event
+links). The top's path from an ``evtN_*`` port to the lane pin still takes up
+to 0.35 ns, so ``evt_*`` keep 6.0 ns outside and 7.692 - 6.0 - 0.26 =
+1.432 ns inside the lane, against 2.435 ns at 115 MHz. The top's paths to the
+lane's other ports (clock-to-output, up to 2.4 mm of buffered wire and a few
+gates) still take some 3.5 ns, so those ports get 5.0 ns outside. That keeps
+1.5 ns in hand at the top and leaves 2.432 ns inside the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane ports
+     - Budget outside, 115 MHz (ns)
+     - Budget outside, 130 MHz (ns)
+     - Left inside, 130 MHz (ns)
+   * - ``evt_*``
+     - 6.0
+     - 6.0
+     - 1.432
+   * - ``inc_*``, ``csr_*``, ``mbist_*``, scan
+     - 5.5
+     - 5.0
+     - 2.432
+   * - every port in ``shift``
+     - 8
+     - 8
+     - 31.74
+
+The constraints keep one file per level. ``constraints/hib.sdc`` and
+``constraints/hib_lane.sdc`` take the core period from ``core_period`` and
+the lane's inner budget from ``operation_budget``, whose defaults are release
+1.1's literal values (8.695 and 5.5 ns). The grade's files
+(``constraints/hib_130.sdc`` and ``constraints/hib_lane_130.sdc``) set them to
+7.692 and 5.0 ns and source the common file, and each grade has its own mode
+files. Every figure is written once, and none is computed, because 1000/115 =
+8.6957 ns and 1000/130 = 7.6923 ns are both longer than the periods that the
+limits give. Release 1.1's final DEFs were rebuilt after this change and
+matched the checksums of its release run (``make check-release``).
+
+Floorplan
+~~~~~~~~~
+
+The grade is a drop-in replacement. Its die, core and rows, its pins and their
+order, the lanes' outline and pins, the placement and orientation of every
+SRAM and lane, the power grid and the six supply taps of each rail are release
+1.1's. The floorplan scripts compute the die, macros and grid as before, and
+take every pin's layer, shape and place from the 115 MHz level's floorplan
+(``place_pins_from``), since the pin placer would otherwise follow the new
+netlist. ``make GRADE=130 check-floorplan check-floorplan-top`` compares the
+grade's placed and routed DEFs with release 1.1's routed ones, item by item.
+Standard cells are synthesized, placed, clocked and routed anew.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as at 115 MHz, with the banks' leaf buffers spread along
+the pair bands. The builder then clocks a bank's SRAM and its read registers
+within a few ps of each other, in either order, which leaves the bank read
+paths no margin for routing. At the grade each leaf net's read registers
+(``read_data`` of every bank, eight per leaf, four leaves per bank) get an
+``sg13g2_buf_2`` of their own after the tree is built. The read registers are
+then clocked about 0.15 to 0.3 ns after their SRAM's clock pins. This is
+useful skew: the read paths gain that much, and the read-modify-write paths
+that the read registers launch lose it out of about 1 ns in hand. Hold only
+gains, since the SRAM's clock-to-``DOUT`` is several ns at every corner and
+the read registers launch later. ``make GRADE=130 sram-clocks`` holds every
+SRAM clock pin of both routed levels, at the slow and fast corners, to no
+later than the earliest register that captures its read data. The lanes'
+tables meet this without help, since their leaf buffers sit beside the clock
+pins.
+
+Power
+~~~~~
+
+The power virus is the same workload at the grade's period (the bench's
+``+period_ns``), so its power rises with the clock, to roughly 152 mW from
+release 1.1's 134.6 mW. The IR limit and its split between the levels, the
+1.25 times factor and the 70% current-density bar are unchanged and are
+measured again on the grade.
