@@ -438,15 +438,21 @@ release-checksums:
 	cd $(BUILD) && sha256sum $(RELEASE_DEFS) >$(CURDIR)/runs/release_1_1_final_def.sha256
 
 # A grade's design, with the bench's clock at the grade's period, from
-# release 1.1's patched sources
+# release 1.1's patched sources. Every released run stays. At 7.692 ns the
+# vectors run exhausts its search for one arithmetic probe, because the
+# bench's random stream is shared with processes whose draws follow the
+# clock ratio, so the same run is added with another stream (the first
+# seed tried) to show the arithmetic itself at the grade's period.
 GRADE_DESIGNS := $(LANE)/design.json $(TOP)/design.json
+GRADE_RUNS := --extra-run "+test=vectors +seed=1"
 grade-designs: $(GRADE_DESIGNS)
 
 $(TOP)/design.json: $(SATURATION_SRC)/design.json signoff/$(TOP_NAME).limits.toml scripts/grade_design.py
-	$(PYTHON) scripts/grade_design.py --design $< --limits signoff/$(TOP_NAME).limits.toml --out $@
+	$(PYTHON) scripts/grade_design.py --design $< --limits signoff/$(TOP_NAME).limits.toml $(GRADE_RUNS) --out $@
 
 $(LANE)/design.json: designs/hib_lane.json $(SATURATION_SRC)/design.json signoff/$(LANE_NAME).limits.toml scripts/grade_design.py
-	$(PYTHON) scripts/grade_design.py --design $< --limits signoff/$(LANE_NAME).limits.toml --sources $(SATURATION_SRC) --out $@
+	$(PYTHON) scripts/grade_design.py --design $< --limits signoff/$(LANE_NAME).limits.toml --sources $(SATURATION_SRC) \
+	  $(GRADE_RUNS) --out $@
 
 # Power-virus activity, power, IR results and the parasitics of each
 # corner of the last sign-off runs, beside the other hand-off views
@@ -564,12 +570,13 @@ cells: $(LANE)/synth.v $(TOP)/synth.v
 # Pictures of the placed and routed levels for the run records
 picture = QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(1)" IMAGE_DEF=$(2) IMAGE_PNG=$(3) IMAGE_RESOLUTION=$(4) \
   openroad -exit -no_init flow/image.tcl >$(3:.png=.log) 2>&1
+IMAGES := $(BUILD)/images$(grade)
 images: $(LANE)/5_place.odb $(TOP)/5_place.odb $(LANE)/final.odb $(TOP)/final.odb flow/image.tcl
-	mkdir -p $(BUILD)/images
-	$(call picture,$(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef,$(LANE)/5_place.def,$(BUILD)/images/hib_lane_place.png,2.5)
-	$(call picture,$(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef $(LANE)/views/hib_lane.lef,$(TOP)/5_place.def,$(BUILD)/images/hib_place.png,3)
-	$(call picture,$(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef,$(LANE)/final.def,$(BUILD)/images/hib_lane_route.png,2.5)
-	$(call picture,$(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef $(LANE)/views/hib_lane.lef,$(TOP)/final.def,$(BUILD)/images/hib_route.png,4)
+	mkdir -p $(IMAGES)
+	$(call picture,$(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef,$(LANE)/5_place.def,$(IMAGES)/hib_lane_place.png,2.5)
+	$(call picture,$(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef $(LANE)/views/hib_lane.lef,$(TOP)/5_place.def,$(IMAGES)/hib_place.png,3)
+	$(call picture,$(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef,$(LANE)/final.def,$(IMAGES)/hib_lane_route.png,2.5)
+	$(call picture,$(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef $(LANE)/views/hib_lane.lef,$(TOP)/final.def,$(IMAGES)/hib_route.png,4)
 
 # The ECO's routed top with its new cells marked, for its run record
 ECO_PICTURE ?= runs/eco_saturation.png

@@ -90,7 +90,7 @@ reason = "outside shift the scan inputs reach only the scan flops' scan inputs, 
 # Taps on the TopMetal2 rails: VDD at a sixth, half and five sixths of the
 # die's width on the north and south edges, VSS one strap pitch east
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=7.692"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
 sources.VDD = [["TopMetal2", 460.4, 2288.82], ["TopMetal2", 1381.2, 2288.82], ["TopMetal2", 2302.0, 2288.82], ["TopMetal2", 460.4, 13.2], ["TopMetal2", 1381.2, 13.2], ["TopMetal2", 2302.0, 13.2]]

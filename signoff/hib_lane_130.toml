@@ -86,6 +86,6 @@ reason = "bits 47 to 45 of the event word carry nothing, and the lane ignores th
 
 # Power of the power-virus window of the top's workload run, the IR reference
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=7.692"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
