@@ -438,21 +438,15 @@ release-checksums:
 	cd $(BUILD) && sha256sum $(RELEASE_DEFS) >$(CURDIR)/runs/release_1_1_final_def.sha256
 
 # A grade's design, with the bench's clock at the grade's period, from
-# release 1.1's patched sources. Every released run stays. At 7.692 ns the
-# vectors run exhausts its search for one arithmetic probe, because the
-# bench's random stream is shared with processes whose draws follow the
-# clock ratio, so the same run is added with another stream (the first
-# seed tried) to show the arithmetic itself at the grade's period.
+# release 1.1's patched sources
 GRADE_DESIGNS := $(LANE)/design.json $(TOP)/design.json
-GRADE_RUNS := --extra-run "+test=vectors +seed=1"
 grade-designs: $(GRADE_DESIGNS)
 
 $(TOP)/design.json: $(SATURATION_SRC)/design.json signoff/$(TOP_NAME).limits.toml scripts/grade_design.py
-	$(PYTHON) scripts/grade_design.py --design $< --limits signoff/$(TOP_NAME).limits.toml $(GRADE_RUNS) --out $@
+	$(PYTHON) scripts/grade_design.py --design $< --limits signoff/$(TOP_NAME).limits.toml --out $@
 
 $(LANE)/design.json: designs/hib_lane.json $(SATURATION_SRC)/design.json signoff/$(LANE_NAME).limits.toml scripts/grade_design.py
-	$(PYTHON) scripts/grade_design.py --design $< --limits signoff/$(LANE_NAME).limits.toml --sources $(SATURATION_SRC) \
-	  $(GRADE_RUNS) --out $@
+	$(PYTHON) scripts/grade_design.py --design $< --limits signoff/$(LANE_NAME).limits.toml --sources $(SATURATION_SRC) --out $@
 
 # Power-virus activity, power, IR results and the parasitics of each
 # corner of the last sign-off runs, beside the other hand-off views

@@ -249,8 +249,38 @@ control mutants. The four survivors are release 1.0's top survivors 7, 13,
 new logic (bank 3's view 1 clipped term inverted), and it was caught, so the
 planted faults above are the evidence for the new tests.
 
+130 MHz grade (release 1.2)
+---------------------------
+
+The grade's bench is release 1.1's patched testbench, unchanged, with every
+run at the grade's period (``+period_ns=7.692``, added by
+``scripts/grade_design.py`` to the runs of the patched ``design.json``). The
+workload run gives the power virus at 130 MHz, and the ``mbist`` and
+``mbist_faults`` runs run MBIST at 130 MHz, on the RTL and on the synthesized
+and final netlists of both levels (the sign-off command's bench and gatesim
+checks).
+
+Every run passes at 7.692 ns but ``vectors``. Its stimulus is built from
+arithmetic probes, each found by a random search of at most 1,500 tries,
+and the random stream is shared with the processes that drive the ports. The
+readout's ``ro_ready`` draws in ``clk`` cycles and the idle APB master in
+``apb_pclk`` cycles, so the stream reaching the search follows the ratio of
+the two clocks. At 7.692 ns (and at 7.7 ns) the
+search for a probe with S in [35 x 2^28, 36 x 2^28) runs out of tries at
+183,546 ns and the run ends with ``BENCH FAIL`` before it sends those probes.
+It passes at 8.695 ns. The run stays in the grade's bench as a listed miss
+(``signoff/pending``). The same run with another stream (``+test=vectors
++seed=1 +period_ns=7.692``, the first seed tried) passed in a simulation of the
+RTL outside sign-off, which takes at most 12 runs (run record grade-130).
+Because one run fails, sign-off does not measure the grade's coverage or run
+its mutants. The RTL and testbench are release 1.1's, whose coverage and
+mutants were judged at 8.695 ns.
+
 Known weaknesses
 ----------------
+
+- The vectors run's probe search can run out of tries when the random stream
+  reaching it changes, as it does at 7.692 ns.
 
 - The latency figure is an upper bound taken through the drain, since the bank
   writes are not visible at the ports.

@@ -167,6 +167,43 @@ release 1.1's in die, rows, pins, pin order, macros, supply grid and taps
    :width: 480
    :alt: The grade's routed top, with the four lanes at the west edge and the eight banks at the east edge
 
+The testbench's vectors run
+---------------------------
+
+The grade's first whole sign-off of the lane ran the bench at 7.692 ns, and
+every run passed but ``vectors``::
+
+  fail run/test=vectors,period_ns=7.692: BENCH FAIL (1 errors), after: ERROR 183546.5 ns [vectors]
+       bench found no probe with S in [9395240960, 9663676416)
+
+The run builds its arithmetic probes by a random search of at most 1,500 tries
+each, from a random stream that the port drivers share (the readout's
+``ro_ready`` draws in ``clk`` cycles, the idle APB master in ``apb_pclk``
+cycles), so the stream that reaches the search follows the clock ratio. The
+same run was simulated by hand on the grade's RTL (release 1.1's sources) in
+the project's simulator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Period and plusargs
+     - Result
+   * - 8.695 ns
+     - BENCH PASS
+   * - 7.692 ns
+     - BENCH FAIL, no probe in [35 x 2^28, 36 x 2^28) at 183,546.5 ns
+   * - 7.7 ns
+     - BENCH FAIL, the same probe at 183,999.2 ns
+   * - 7.692 ns, ``+seed=1``
+     - BENCH PASS
+
+So the fault is in the bench's stimulus search, before any probe of that
+range reaches the design. The testbench is held unchanged for the grade, so
+the run stays as a listed miss in ``signoff/pending``, with the checks that
+need every run to pass (coverage, mutants, and the run on both netlists).
+Sign-off's bench takes at most 12 runs, so the seeded run could not be added
+beside it.
+
 What was not checked here
 -------------------------
 

@@ -22,8 +22,6 @@ def main():
     parser.add_argument("--limits", required=True, type=Path, help="the grade's limits")
     parser.add_argument("--sources", type=Path,
                         help="patched copy of rtl/, tb/ and model/ that the bench and model take")
-    parser.add_argument("--extra-run", action="append", default=[],
-                        help="plusargs of a run added after the released ones")
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 
@@ -41,7 +39,6 @@ def main():
     runs = design["bench"]["plusargs"]
     if any("period_ns" in run for run in runs):
         sys.exit(f"{args.design}: a run already sets its period")
-    runs = runs + args.extra_run
     design["bench"]["plusargs"] = [f"{run} +period_ns={period}" for run in runs]
 
     if args.sources:
