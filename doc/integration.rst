@@ -26,6 +26,79 @@ moved are given below in place: the top's slack and clock insertion, the
 power, the IR drop, the tap currents and the length of scan chain 16, which
 grows from 343 to 375 flops.
 
+Speed grades (release 1.2)
+--------------------------
+
+Release 1.2 offers the block in two speed grades with the same function,
+release 1.1's. The 115 MHz grade is release 1.1 itself, unchanged
+(``build/hib_saturation`` with release 1.0's lanes). The 130 MHz grade is
+the same RTL implemented afresh at 7.692 ns (``build/hib_130`` with the lanes
+of ``build/hib_lane_130``, ``make GRADE=130 handoff``). Choose the 130 MHz
+grade when the chip runs ``clk`` faster than 115 MHz. It also runs at any
+slower clock, but at 115 MHz the 115 MHz grade keeps more setup slack and is
+the layout already released in 1.1.
+
+The grades drop into the same place. The outline, pins and their order,
+supply pins, straps and taps, and the lanes' and SRAMs' places are the same,
+and so are the interface, registers, reset lengths, scan chains' count and
+length limit, and the port budgets in ns. The chip's floorplan and straps
+therefore take either grade unchanged, as long as the chip meets the same
+outside delays.
+
+.. list-table:: What differs between the grades' views
+   :header-rows: 1
+
+   * - View
+     - 115 MHz grade
+     - 130 MHz grade
+   * - SDC of ``func`` and ``mbist``
+     - ``clk`` 8.695 ns
+     - ``clk`` 7.692 ns; the ``rst_n`` bound and the clock-crossing bounds
+       7.692 ns
+   * - Liberty, netlist, SPEF, GDS and the LEF's obstructions
+     - release 1.1's layout
+     - the grade's own layout (standard cells placed and routed anew)
+   * - Power-virus activity, power and IR maps
+     - workload at 8.695 ns
+     - workload at 7.692 ns
+
+Figures that moved in the 130 MHz grade (run record release-1.2 gives the
+runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 115 MHz grade
+     - 130 MHz grade
+   * - Setup slack, top and lane (sign-off, slow corner)
+     - +0.86 and +0.75 ns
+     - +0.14 and +0.17 ns
+   * - Hold slack, top and lane (fast corner)
+     - +0.066 and +0.077 ns
+     - +0.087 and +0.092 ns
+   * - Flat timing over the four lanes, setup and hold
+     - +0.895 and +0.072 ns
+     - +0.286 and +0.074 ns
+   * - Power-virus power, block and lane (typical corner)
+     - 134.6 and 26.7 mW
+     - 154.0 and 30.5 mW
+   * - Current into each rail (six taps)
+     - 112.2 mA
+     - 128.3 mA, 10.6 to 29.6 mA a tap
+   * - Worst IR drop over a lane instance at 1.25 times the power
+     - 5.30 mV (VDD, ``u_lane2``)
+     - 5.91 mV (VDD, ``u_lane2``)
+   * - Worst current density at 1.25 times the power
+     - 36.5% of the DC limit
+     - 41.9%, on a VDD Metal4 pin of bank 7
+   * - Top scan chains 16 to 21
+     - 375, 343, 343, 343, 343 and 86 flops
+     - 350, 350, 350, 350, 347 and 86 flops
+   * - Placed cells, lanes and top
+     - 4 x 21,514 + 15,211
+     - 4 x 21,632 + 15,288
+
 Outline and pins
 ----------------
 
@@ -257,7 +330,9 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from a clean checkout into
-``build/handoff/``, and ``make signoff`` adds the power and IR results. Nothing
+``build/handoff/``, and ``make GRADE=130 handoff`` the 130 MHz grade's into
+``build/handoff_130/``, with the same files. ``make signoff`` adds the power
+and IR results of each grade. Nothing
 in that folder is committed. ``make handoff-check`` compares the views with
 the signed-off design (run record handoff-views).
 

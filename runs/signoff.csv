@@ -16,6 +16,23 @@ hib,setup_slack_ns,0.870828
 hib,synth_cells,10403
 hib,timed_endpoints,16166
 hib,wire_length_um,1.50696e+06
+hib_130,bench_event_latency_cycles,18
+hib_130,bench_hotspot_events_per_cycle,3.866
+hib_130,bench_virus_end_ns,72320
+hib_130,bench_virus_start_ns,49244
+hib_130,cell_area_um2,249647
+hib_130,core_area_um2,6.00382e+06
+hib_130,die_area_um2,6.3591e+06
+hib_130,excepted_endpoints,1570
+hib_130,exceptions,22
+hib_130,hold_slack_ns,0.08674
+hib_130,max_delays_ns,67.692
+hib_130,period_ns,7.692
+hib_130,power_mw,153.639
+hib_130,setup_slack_ns,0.141276
+hib_130,synth_cells,10544
+hib_130,timed_endpoints,16454
+hib_130,wire_length_um,1.52233e+06
 hib_lane,bench_event_latency_cycles,18
 hib_lane,bench_hotspot_events_per_cycle,3.87
 hib_lane,bench_virus_end_ns,77073
@@ -33,6 +50,23 @@ hib_lane,setup_slack_ns,0.7517
 hib_lane,synth_cells,19241
 hib_lane,timed_endpoints,13457
 hib_lane,wire_length_um,951320
+hib_lane_130,bench_event_latency_cycles,18
+hib_lane_130,bench_hotspot_events_per_cycle,3.866
+hib_lane_130,bench_virus_end_ns,72320
+hib_lane_130,bench_virus_start_ns,49244
+hib_lane_130,cell_area_um2,310025
+hib_lane_130,core_area_um2,810253
+hib_lane_130,die_area_um2,827076
+hib_lane_130,excepted_endpoints,680
+hib_lane_130,exceptions,8
+hib_lane_130,hold_slack_ns,0.091653
+hib_lane_130,max_delays_ns,47.692
+hib_lane_130,period_ns,7.692
+hib_lane_130,power_mw,30.5247
+hib_lane_130,setup_slack_ns,0.17224
+hib_lane_130,synth_cells,19369
+hib_lane_130,timed_endpoints,13457
+hib_lane_130,wire_length_um,979515
 hib_saturation,bench_event_latency_cycles,18
 hib_saturation,bench_hotspot_events_per_cycle,3.87
 hib_saturation,bench_virus_end_ns,77073
