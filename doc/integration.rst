@@ -82,7 +82,10 @@ runs):
      - +0.286 and +0.074 ns
    * - Power-virus power, block and lane (typical corner)
      - 134.6 and 26.7 mW
-     - 154.0 and 30.5 mW
+     - 153.6 and 30.5 mW
+   * - ``clk`` at the port registers, mean, slow / fast corner
+     - 2.21 / 0.94 ns
+     - 2.31 / 0.98 ns
    * - Current into each rail (six taps)
      - 112.2 mA
      - 128.3 mA, 10.6 to 29.6 mA a tap
@@ -95,9 +98,9 @@ runs):
    * - Top scan chains 16 to 21
      - 375, 343, 343, 343, 343 and 86 flops
      - 350, 350, 350, 350, 347 and 86 flops
-   * - Placed cells, lanes and top
-     - 4 x 21,514 + 15,211
-     - 4 x 21,632 + 15,288
+   * - Placed cells, lanes and top (sign-off's count)
+     - 4 x 21,512 + 15,923
+     - 4 x 21,640 + 15,996
 
 Outline and pins
 ----------------

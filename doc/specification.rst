@@ -1020,7 +1020,7 @@ within a few ps of each other, in either order, which leaves the bank read
 paths no margin for routing. At the grade each leaf net's read registers
 (``read_data`` of every bank, eight per leaf, four leaves per bank) get an
 ``sg13g2_buf_2`` of their own after the tree is built. The read registers are
-then clocked about 0.15 to 0.3 ns after their SRAM's clock pins. This is
+then clocked 0.18 to 0.32 ns after their SRAM's clock pins. This is
 useful skew: the read paths gain that much, and the read-modify-write paths
 that the read registers launch lose it out of about 1 ns in hand. Hold only
 gains, since the SRAM's clock-to-``DOUT`` is several ns at every corner and

@@ -136,7 +136,7 @@ The read paths gain 0.18 ns and the paths that the read registers launch
 give up 0.13 ns of the 0.97 ns that they had. Hold costs nothing: the paths
 into the read registers start at ``A_DOUT``, several ns after the clock, and
 the paths out of them launch later. The SRAMs' clock pins now lead their
-read registers by 0.16 to 0.31 ns at the slow corner:
+read registers by 0.18 to 0.32 ns at the slow corner:
 
 .. code-block:: text
 
@@ -147,8 +147,9 @@ read registers by 0.16 to 0.31 ns at the slow corner:
 ``make GRADE=130 sram-clocks`` checks this order for every SRAM of both routed
 levels at the slow and fast corners, and fails on a copy with 0.5 ns of wire
 delay planted on bank 0's ``A_CLK`` (lead -0.338 ns). The lanes' tables lead
-their read registers by about 0.12 ns without help, since their leaf buffers
-sit beside the clock pins.
+their read registers by 0.12 ns at the slow corner and 0.05 ns at the fast
+one without help, since their leaf buffers sit beside the clock pins. At the
+fast corner the banks lead by 0.08 to 0.12 ns.
 
 Flat timing over the four lanes after the change (``make GRADE=130
 flat-timing``): setup +0.286 ns at the slow corner and hold +0.074 ns at the

@@ -24,3 +24,8 @@ tree-leaves,hib,power and ir only (the tree builder's own leaf buffers at the ba
 eco-saturation,hib_saturation,ECO routed and signed off but drc (kit SRAM pins off grid; tool row in pending),0.86,0.00,0.066,"2 edges over adjusted capacity, free tracks",0 router; 4096 kit-deck markers on the kit SRAM,4762170,15935,8a9b4f1
 clean-make-signoff-1.1,hib_lane hib and hib_saturation,make signoff from a clean checkout: SIGNOFF PASS for all three (two pending rows with nothing failing under them); every own check and the hand-off check pass,0.86,0.00,0.066,"2 edges over adjusted capacity, free tracks",0,4762170,15935,e82b995
 release-1.1,hib_lane hib and hib_saturation,make signoff from a clean checkout: SIGNOFF PASS for all three; every own check and the hand-off check pass; signoff run --release for all three,0.86,0.00,0.066,"2 edges over adjusted capacity, free tracks",0,4762170,15935,5b5c0d9
+grade-130-first,hib_lane_130,routed; sign-off slack and electrical only,0.17,0.00,0.092,not read,not run,469465,21632,9fd4fa7 less the read-register buffers
+grade-130-first,hib_130,routed; sign-off slack and electrical only (bank read paths +0.122 ns),0.12,0.00,0.085,not read,not run,4763044,15286,9fd4fa7 less the read-register buffers
+grade-130-read-registers,hib_130,routed with 32 read-register clock buffers; sign-off slack and electrical only,0.14,0.00,0.087,not read,not run,4763152,15288,9fd4fa7
+grade-130-signoff,hib_lane_130 and hib_130,whole sign-off with --record: OPEN on the listed vectors miss (bench and gatesim run; coverage and mutants not run); flat timing and every own check pass,0.14,0.00,0.087,not read,0,4763152,15288,a9f60c3 with the 12-run bench of 5d33065
+grade-130-tree-leaves,hib_130,power ir and slack only (the tree builder's own leaf buffers at the banks),0.078,0.00,0.087,not read,not run,,,a9f60c3
