@@ -270,8 +270,11 @@ search for a probe with S in [35 x 2^28, 36 x 2^28) runs out of tries at
 183,546 ns and the run ends with ``BENCH FAIL`` before it sends those probes.
 It passes at 8.695 ns. The run stays in the grade's bench as a listed miss
 (``signoff/pending``). The same run with another stream (``+test=vectors
-+seed=1 +period_ns=7.692``, the first seed tried) passed in a simulation of the
-RTL outside sign-off, which takes at most 12 runs (run record grade-130).
++seed=1 +period_ns=7.692``, the first seed tried) passes on the RTL outside
+sign-off, which takes at most 12 runs: ``make GRADE=130 vectors-reseeded``
+runs it with the bench's own script, among the grade's own checks in ``make
+signoff``, and also runs the bench's own stream, which must fail there, so
+that the check is seen to read the bench's verdict (run record grade-130).
 Because one run fails, sign-off does not measure the grade's coverage or run
 its mutants. The RTL and testbench are release 1.1's, whose coverage and
 mutants were judged at 8.695 ns.

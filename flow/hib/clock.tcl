@@ -59,8 +59,8 @@ clock_tree_synthesis -sink_clustering_size 8 {*}$::clock_tree_options \
 # late derate, and at 7.692 ns that leaves about 0.13 ns for wire and skew.
 # The tree clocks a bank's SRAM and its read registers within a few ps of
 # each other, either way round. So at the 130 MHz grade each leaf net's
-# read registers get a buffer of their own, which clocks them some 0.15 ns
-# after their SRAM. The read-modify-write paths that they launch had about
+# read registers get a buffer of their own, which clocks them at least
+# 0.18 ns after their SRAM at the slow corner (make sram-clocks). The read-modify-write paths that they launch had about
 # 1 ns in hand, and hold only gains.
 if {$::delay_read_registers} {
   estimate_parasitics -placement
