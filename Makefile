@@ -456,11 +456,11 @@ release-checksums:
 GRADE_DESIGNS := $(LANE)/design.json $(TOP)/design.json
 grade-designs: $(GRADE_DESIGNS)
 
-$(TOP)/design.json: $(SATURATION_SRC)/design.json signoff/$(TOP_NAME).limits.toml scripts/grade_design.py
-	$(PYTHON) scripts/grade_design.py --design $< --limits signoff/$(TOP_NAME).limits.toml --out $@
+$(TOP)/design.json: $(SATURATION_SRC)/design.json signoff/$(TOP_NAME).limits.toml constraints/$(TOP_NAME).func.sdc scripts/grade_design.py
+	$(PYTHON) scripts/grade_design.py --design $< --limits signoff/$(TOP_NAME).limits.toml --sdc constraints/$(TOP_NAME).func.sdc --out $@
 
-$(LANE)/design.json: designs/hib_lane.json $(SATURATION_SRC)/design.json signoff/$(LANE_NAME).limits.toml scripts/grade_design.py
-	$(PYTHON) scripts/grade_design.py --design $< --limits signoff/$(LANE_NAME).limits.toml --sources $(SATURATION_SRC) --out $@
+$(LANE)/design.json: designs/hib_lane.json $(SATURATION_SRC)/design.json signoff/$(LANE_NAME).limits.toml constraints/$(LANE_NAME).func.sdc scripts/grade_design.py
+	$(PYTHON) scripts/grade_design.py --design $< --limits signoff/$(LANE_NAME).limits.toml --sdc constraints/$(LANE_NAME).func.sdc --sources $(SATURATION_SRC) --out $@
 
 # Power-virus activity, power, IR results and the parasitics of each
 # corner of the last sign-off runs, beside the other hand-off views

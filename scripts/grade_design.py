@@ -22,6 +22,8 @@ def main():
     parser.add_argument("--limits", required=True, type=Path, help="the grade's limits")
     parser.add_argument("--sources", type=Path,
                         help="patched copy of rtl/, tb/ and model/ that the bench and model take")
+    parser.add_argument("--sdc", required=True, type=Path,
+                        help="the grade's SDC of the operating mode, which its flow reads")
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 
@@ -50,6 +52,11 @@ def main():
         for path in design["bench"]["files"] + [design["model"]]:
             if not Path(path).is_file():
                 sys.exit(f"{path}: missing")
+
+    # The flow of a grade reads the grade's own constraints
+    if not args.sdc.is_file():
+        sys.exit(f"{args.sdc}: missing")
+    design["flow"]["sdc"] = [str(args.sdc)]
 
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text(json.dumps(design, indent=2) + "\n")
