@@ -30,3 +30,4 @@ grade-130-read-registers,hib_130,routed with 32 read-register clock buffers; sig
 grade-130-signoff,hib_lane_130 and hib_130,whole sign-off with --record: OPEN on the listed vectors miss (bench and gatesim run; coverage and mutants not run); flat timing and every own check pass,0.14,0.00,0.087,not read,0,4763152,15288,a9f60c3 with the 12-run bench of 5d33065
 grade-130-tree-leaves,hib_130,power ir and slack only (the tree builder's own leaf buffers at the banks),0.078,0.00,0.087,not read,not run,,,a9f60c3
 release-1.2,all five levels,make signoff from a clean checkout: SIGNOFF PASS for hib_lane hib and hib_saturation; OPEN for hib_lane_130 and hib_130 on the listed vectors miss; every own check and both hand-off checks pass; release 1.1 DEF checksums unchanged; --release not run,0.14,0.00,0.087,not read,0,4763152,15996,5fcf093
+release-1.2,all five levels,make signoff from a clean checkout: SIGNOFF PASS for hib_lane hib and hib_saturation; OPEN for hib_lane_130 and hib_130 on the listed vectors miss; every own check (vectors-reseeded included) and both hand-off checks pass; release 1.1 DEF checksums unchanged; --release: PASS for the three 115 MHz levels and FAIL for the two grade levels on the same items,0.14,0.00,0.087,not read,0,4763152,15996,6bb88c7
