@@ -145,7 +145,32 @@ module hib_tb;
   longint cycle = 0;
   longint release_cycle = -1_000_000;
   real watchdog_ns = 2.0e6;
-  logic [63:0] rng_state = 64'h9E37_79B9_7F4A_7C15;
+
+  // Random streams (design review G4). Generated stimulus (events, tables,
+  // configurations, probes, frame markers, the script's own waits) draws from
+  // the stimulus stream. Each port driver draws from a stream of its own:
+  // ro_ready once per clk cycle, the idle data of the lanes once per clk
+  // cycle, the APB master once per transfer and per idle phase. A source whose
+  // number of draws follows the design's timing (a free-running lane feed, the
+  // table accesses while MBIST runs) also has a stream of its own, seeded from
+  // the stimulus stream when it starts. So one seed gives one stimulus at any
+  // pair of clock periods, and a driver's draws move no stimulus.
+  localparam int STREAM_STIMULUS = 0;
+  localparam int STREAM_READOUT = 1;
+  localparam int STREAM_IDLE_DATA = 2;
+  localparam int STREAM_APB = 3;
+  localparam int STREAM_MBIST_ACCESS = 4;
+  localparam int STREAM_FEED = 5;
+  localparam int STREAMS = STREAM_FEED + 4;
+  localparam logic [63:0] RNG_BASE = 64'h9E37_79B9_7F4A_7C15;
+  logic [63:0] rng_streams [STREAMS];
+  int rng_stream = STREAM_STIMULUS;
+
+  // Digest of the generated stimulus: every draw of the stimulus stream, the
+  // seed of every stream started from it, and every event word, frame marker,
+  // table word and configuration that the script generates
+  logic [63:0] stimulus_digest = 64'hCBF2_9CE4_8422_2325;
+  longint stimulus_draws = 0;
 
   always @(posedge clk)
     cycle = cycle + 1;
@@ -164,6 +189,8 @@ module hib_tb;
 
   function automatic void finish_bench();
     errors += hib_sram_fault_pkg::rule_errors;
+    $display("stimulus digest %016h after %0d draws of the stimulus stream", stimulus_digest,
+             stimulus_draws);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -171,11 +198,74 @@ module hib_tb;
     $finish;
   endfunction
 
+  // SplitMix64 finaliser: spreads a seed over a stream's state
+  function automatic logic [63:0] mix_seed(input logic [63:0] value);
+    logic [63:0] z;
+    z = value + 64'h9E37_79B9_7F4A_7C15;
+    z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+    z = z ^ (z >> 31);
+    return (z == 64'h0) ? 64'h1 : z;
+  endfunction
+
+  // FNV-1a over the eight bytes of a value
+  function automatic void digest_add(input logic [63:0] value);
+    for (int index = 0; index < 8; index++) begin
+      stimulus_digest = stimulus_digest ^ 64'(value[8 * index +: 8]);
+      stimulus_digest = stimulus_digest * 64'h0000_0100_0000_01B3;
+    end
+  endfunction
+
+  // Every stream from the run's seed, each with its own offset
+  function automatic void seed_streams(input logic [63:0] seed);
+    for (int stream = 0; stream < STREAMS; stream++)
+      rng_streams[stream] = mix_seed(RNG_BASE ^ (seed * 64'h2545_F491_4F6C_DD1D) ^ 64'(stream));
+  endfunction
+
+  // Starts a stream from the stimulus stream, which records its seed
+  function automatic void start_stream(input int stream);
+    logic [63:0] seed;
+    seed = {random_word(), random_word()};
+    rng_streams[stream] = mix_seed(seed ^ 64'(stream));
+  endfunction
+
+  // Selects the stream that random_below draws from, and returns the one
+  // it replaces; only functions switch, so no other process draws meanwhile
+  function automatic int use_stream(input int stream);
+    int previous;
+    previous = rng_stream;
+    rng_stream = stream;
+    return previous;
+  endfunction
+
   function automatic int random_below(input int bound);
-    rng_state = rng_state ^ (rng_state << 13);
-    rng_state = rng_state ^ (rng_state >> 7);
-    rng_state = rng_state ^ (rng_state << 17);
-    return int'(rng_state[47:16] % 32'(bound));
+    logic [63:0] state;
+    int value;
+    state = rng_streams[rng_stream];
+    state = state ^ (state << 13);
+    state = state ^ (state >> 7);
+    state = state ^ (state << 17);
+    rng_streams[rng_stream] = state;
+    value = int'(state[47:16] % 32'(bound));
+    if (rng_stream == STREAM_STIMULUS) begin
+      stimulus_draws++;
+      digest_add({32'(bound), 32'(value)});
+    end
+    return value;
+  endfunction
+
+  // A draw from a given stream, for the port drivers
+  function automatic int stream_below(input int stream, input int bound);
+    int previous;
+    int value;
+    previous = use_stream(stream);
+    value = random_below(bound);
+    void'(use_stream(previous));
+    return value;
+  endfunction
+
+  function automatic logic [31:0] stream_word(input int stream);
+    return {16'(stream_below(stream, 65536)), 16'(stream_below(stream, 65536))};
   endfunction
 
   function automatic int random_range(input int low, input int high);
@@ -298,6 +388,8 @@ module hib_tb;
     word[31:25] = 7'(ring_b);
     word[43:32] = 12'(tof);
     word[47:45] = 3'(random_below(8));
+    if (rng_stream == STREAM_STIMULUS)
+      digest_add({16'h0, word});
     return word;
   endfunction
 
@@ -305,6 +397,7 @@ module hib_tb;
     logic [47:0] word;
     word = {random_word()[15:0], random_word()};
     word[44] = 1'b1;
+    digest_add({16'hFFFF, word});
     return word;
   endfunction
 
@@ -582,19 +675,23 @@ module hib_tb;
 
   function automatic void drive_lanes();
     logic [48:0] item;
+    int previous;
     for (int lane = 0; lane < 4; lane++) begin
       if (checks_on && $isunknown(evt_ready[lane]))
         fail($sformatf("evt%0d_ready is unknown", lane));
       if (checks_on && cycle < release_cycle + 512 && evt_ready[lane] === 1'b1)
         fail($sformatf("evt%0d_ready is 1 during the clear, %0d cycles after the core reset",
                        lane, cycle - release_cycle));
-      if (feed_on[lane] && lane_queue[lane].size() == 0)
+      if (feed_on[lane] && lane_queue[lane].size() == 0) begin
+        previous = use_stream(STREAM_FEED + lane);
         lane_queue[lane].push_back({1'b0, feed_event(lane)});
+        void'(use_stream(previous));
+      end
       if (lane_queue[lane].size() == 0 || lane_queue[lane][0][48]) begin
         if (lane_queue[lane].size() != 0)
           void'(lane_queue[lane].pop_front());
         evt_valid[lane] = 1'b0;
-        evt_data[lane] = {random_word()[15:0], random_word()};
+        evt_data[lane] = {stream_word(STREAM_IDLE_DATA)[15:0], stream_word(STREAM_IDLE_DATA)};
       end else begin
         item = lane_queue[lane][0];
         evt_valid[lane] = 1'b1;
@@ -609,9 +706,12 @@ module hib_tb;
 
   function automatic void drive_readout();
     bit ready;
+    int previous;
     if (checks_on && $isunknown(ro_valid))
       fail("ro_valid is unknown");
+    previous = use_stream(STREAM_READOUT);
     ready = ro_ready_next();
+    void'(use_stream(previous));
     ro_ready = ready;
     if (ro_stall_pending && (ro_valid !== 1'b1 || ro_data !== ro_held_data || ro_last !== ro_held_last))
       fail($sformatf("readout beat %0d changed while stalled", ro_beat));
@@ -676,8 +776,11 @@ module hib_tb;
 
   task automatic feed_all(input int kind);
     feed_kind = kind;
-    for (int lane = 0; lane < 4; lane++)
+    digest_add(64'(kind));
+    for (int lane = 0; lane < 4; lane++) begin
+      start_stream(STREAM_FEED + lane);
       feed_on[lane] = 1'b1;
+    end
   endtask
 
   task automatic stop_feed();
@@ -703,10 +806,10 @@ module hib_tb;
   task automatic apb_idle();
     apb_psel = 1'b0;
     apb_penable = 1'b0;
-    apb_pwrite = 1'(random_below(2));
-    apb_paddr = 12'(random_below(4096));
-    apb_pwdata = random_word();
-    apb_pstrb = 4'(random_below(16));
+    apb_pwrite = 1'(stream_below(STREAM_APB, 2));
+    apb_paddr = 12'(stream_below(STREAM_APB, 4096));
+    apb_pwdata = stream_word(STREAM_APB);
+    apb_pstrb = 4'(stream_below(STREAM_APB, 16));
   endtask
 
   // One process runs every transfer, which keeps the callers small
@@ -773,7 +876,7 @@ module hib_tb;
     apb_paddr = address;
     apb_pwdata = wdata;
     apb_pstrb = strobe;
-    apb_pprot = 3'(random_below(8));
+    apb_pprot = 3'(stream_below(STREAM_APB, 8));
     apb_start_cycle = cycle;
     apb_setup_time = now_ns();
     @(negedge apb_pclk);
@@ -856,12 +959,14 @@ module hib_tb;
   // Core set-up
   task automatic write_config(input lane_config_t config_regs);
     for (int index = 0; index < CFG_REGISTERS; index++) begin
+      digest_add({32'h0000_C000 + 32'(index), 16'h0, config_regs[index]});
       apb_write(REG_CONFIG + 12'(4 * index), {16'h0, config_regs[index]});
       config_shadow[index] = config_regs[index];
     end
   endtask
 
   task automatic table_write(input int crystal, input logic [31:0] word);
+    digest_add({32'(crystal), word});
     apb_write(TABLE_WINDOW + 12'(4 * crystal), word);
     table_shadow[crystal] = word;
     table_loaded[crystal] = 1'b1;
@@ -1142,6 +1247,7 @@ module hib_tb;
   endtask
 
   task automatic push_event(input int lane, input logic [47:0] word);
+    digest_add({14'h0, 2'(lane), word});
     lane_queue[lane].push_back({1'b0, word});
   endtask
 
@@ -1390,6 +1496,10 @@ module hib_tb;
 
   localparam int PROBE_VSCALE = 32640;
 
+  // Cap of one probe search, at least ten times the most tries that any
+  // search needed for its first probe over the measured seeds
+  localparam int PROBE_SEARCH_CAP = 100000;
+
   function automatic longint random_long(input longint bound);
     longint value;
     value = (longint'(random_below(1 << 30)) << 30) | longint'(random_below(1 << 30));
@@ -1443,11 +1553,14 @@ module hib_tb;
     return (target > q) ? target - q : q - target;
   endfunction
 
-  // One probe with S in [low, high), the best of a number of random tries
+  // One probe with S in [low, high): the first that a search finds where
+  // the probe must be sensitive to R, else the best of a number of random
+  // tries. A search that has found none by then goes on up to the cap.
   function automatic bit build_probe(input longint low, input longint high,
                                      input lane_config_t config_regs, input bit need_recip,
                                      input int roles, input bit positive, input int tries,
-                                     output probe_t best);
+                                     output probe_t best, output int first_try,
+                                     output int tries_used);
     longint window_base;
     longint window_top;
     longint direction [2];
@@ -1495,10 +1608,13 @@ module hib_tb;
 
     found = 1'b0;
     best = '0;
+    first_try = 0;
+    tries_used = 0;
     window_base = 2 * signed_field(config_regs[CFG_FOV_MIN_X], 16);
     window_top = window_base + voxel_bottom(16) - 1;
     scale = int'(config_regs[CFG_TOF_SCALE]);
-    for (int attempt = 0; attempt < tries; attempt++) begin
+    for (int attempt = 0; attempt < PROBE_SEARCH_CAP && !(found && attempt >= tries); attempt++) begin
+      tries_used = attempt + 1;
 
       // Direction: z only where S needs more than x and y can give
       ring_a = random_below(128);
@@ -1645,6 +1761,8 @@ module hib_tb;
           recip_ok = 1'b0;
         if (need_recip && !recip_ok)
           continue;
+        if (!found)
+          first_try = attempt + 1;
         found = 1'b1;
         best.word = word;
         best.word_a = word_a;
@@ -1681,10 +1799,16 @@ module hib_tb;
   task automatic add_probe(input longint low, input longint high, input lane_config_t config_regs,
                            input bit need_recip, input int roles, input bit positive, input int tries);
     probe_t probe;
-    if (!build_probe(low, high, config_regs, need_recip, roles, positive, tries, probe)) begin
-      fail($sformatf("bench found no probe with S in [%0d, %0d)", low, high));
+    int first_try;
+    int tries_used;
+    if (!build_probe(low, high, config_regs, need_recip, roles, positive, tries, probe, first_try,
+                     tries_used)) begin
+      fail($sformatf("bench found no probe with S in [%0d, %0d) in %0d tries", low, high,
+                     tries_used));
       return;
     end
+    $display("probe search S in [%0d, %0d): first probe at try %0d, %0d tries", low, high,
+             first_try, tries_used);
     probes.push_back(probe);
     probe_shifts[probe.shift] = 1'b1;
     if (probe.recip_sensitive)
@@ -2430,9 +2554,10 @@ module hib_tb;
     wait_cycles(300);
     apb_write(REG_MBIST_CTRL, 32'h1);
     busy_seen = 1'b0;
+    start_stream(STREAM_MBIST_ACCESS);
     for (int access = 0; access < 2000; access++) begin
       crystal = 300 + (access % 100);
-      word = random_word();
+      word = stream_word(STREAM_MBIST_ACCESS);
       apb_access(access & 1, TABLE_WINDOW + 12'(4 * crystal), word, 4'hF, data, error, completed);
       read_status(status);
       if (status[STATUS_MBIST_BUSY] === 1'b1)
@@ -2896,8 +3021,9 @@ module hib_tb;
     int seed;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    if ($value$plusargs("seed=%d", seed))
-      rng_state = rng_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+    seed = 0;
+    void'($value$plusargs("seed=%d", seed));
+    seed_streams(64'(seed));
     for (int crystal = 0; crystal < 512; crystal++) begin
       table_shadow[crystal] = 32'h0;
       table_loaded[crystal] = 1'b0;
