@@ -316,7 +316,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # The order of SRAM and read-register clocks is a rule of the grades;
 # release 1.1's is reported by make sram-clocks alone
 own-checks: check-floorplan check-floorplan-top flat-timing ir-share current-density scan-shift reset-x ir-maps tap-currents offgrid \
-  $(if $(GRADE),sram-clocks vectors-reseeded)
+  $(if $(GRADE),sram-clocks stimulus-digest vectors-seeds stimulus-digest-planted)
 
 # Both read the supply drops and currents of the last sign-off runs
 ir-share:
@@ -395,19 +395,61 @@ sram-clocks: $(LANE)/final.odb $(CHECK_TOP)/final.odb scripts/sram_clocks.tcl
 	! ( $(call sram_clocks,hib,$(CHECK_TOP),slow_1p08V_125C,1) ) >/dev/null 2>&1
 	grep -h '^LATE' $(SRAM_CLOCKS)/hib_slow_1p08V_125C_planted.log
 
-# The bench's vectors run at a grade's period with another random stream
-# (+seed=1), on the grade's sources as sign-off's bench reads them. At
-# 7.692 ns sign-off's own run of it stops in the bench's probe search
-# (listed in signoff/pending); this run shows the test itself passing at
-# that period. The run with the bench's own stream must fail here, so the
-# check is seen to read the bench's verdict.
-.PHONY: vectors-reseeded
-VECTORS_RESEEDED := $(BUILD)/checks$(grade)/vectors_reseeded
+# The bench's stimulus at any period (design review G4). On the grade's
+# sources as sign-off's bench reads them: every run at the grade's period, at
+# 7.7 ns and at release 1.1's period with the run's own seed, each passing
+# and printing the same stimulus digest at all three; and the vectors run at
+# the grade's period and release 1.1's with ten other seeds, each passing.
+# The same digest added to release 1.2's bench must differ between periods
+# (stimulus-digest-planted), so the comparison is seen to fail.
+.PHONY: stimulus-digest vectors-seeds stimulus-digest-planted bench-sweeps
+BENCH_SWEEPS := $(BUILD)/checks$(grade)/bench_sweeps
+SWEEP_SEEDS := 1,2,3,4,5,6,7,8,9,10
 grade_period = $(shell $(PYTHON) -c 'import json; print([c for c in json.load(open("$(TOP)/design.json"))["clocks"] if c["port"] == "clk"][0]["period_ns"])')
-vectors-reseeded: $(TOP)/design.json
-	rm -rf $(VECTORS_RESEEDED) && mkdir -p $(VECTORS_RESEEDED)
-	PERIOD_NS=$(grade_period) BENCH_BUILD=$(abspath $(VECTORS_RESEEDED)) $(SATURATION_SRC)/tb/run_bench.sh +test=vectors +seed=1
-	! PERIOD_NS=$(grade_period) BENCH_BUILD=$(abspath $(VECTORS_RESEEDED)) SKIP_BUILD=1 $(SATURATION_SRC)/tb/run_bench.sh +test=vectors
+base_period = $(shell $(PYTHON) -c 'import json; print([c for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"][0]["period_ns"])')
+sweep = $(PYTHON) scripts/bench_sweep.py --jobs $(THREADS)
+stimulus-digest: $(TOP)/design.json
+	$(sweep) --sources $(SATURATION_SRC) --build $(BENCH_SWEEPS)/digest --periods $(grade_period),7.7,$(base_period) \
+	  --require pass --require digest --out $(BENCH_SWEEPS)/digest.tsv
+vectors-seeds: $(TOP)/design.json
+	$(sweep) --sources $(SATURATION_SRC) --build $(BENCH_SWEEPS)/seeds --periods $(grade_period),$(base_period) \
+	  --runs +test=vectors --seeds $(SWEEP_SEEDS) --require pass --out $(BENCH_SWEEPS)/seeds.tsv
+RELEASE_1_2 := 6bb88c7
+PLANTED_BENCH := $(BENCH_SWEEPS)/release_1_2_bench
+stimulus-digest-planted: $(TOP)/design.json
+	rm -rf $(PLANTED_BENCH) && mkdir -p $(PLANTED_BENCH)
+	cp -a design.json rtl tb $(PLANTED_BENCH)/
+	git show $(RELEASE_1_2):tb/hib_tb.sv >$(PLANTED_BENCH)/tb/hib_tb.sv
+	patch -p1 -F 0 -d $(PLANTED_BENCH) -i $(CURDIR)/tests/cases/digest_release_1_2.patch
+	$(sweep) --sources $(PLANTED_BENCH) --build $(BENCH_SWEEPS)/planted --periods $(grade_period),$(base_period) \
+	  --runs +test=vectors --require digest --out $(BENCH_SWEEPS)/planted.tsv >$(BENCH_SWEEPS)/planted.log 2>&1; test $$? -ne 0
+	grep 'stimulus digests differ' $(BENCH_SWEEPS)/planted.log
+
+# The probe search's cap: the vectors run with 400 seeds on release 1.0's
+# sources, where the cap in tb/hib_tb.sv must be at least ten times the most
+# tries that any search needed for its first probe; release 1.2's cap of
+# 1,500 tries must fail the same measure
+.PHONY: probe-cap
+PROBE_SEEDS := $(shell seq -s, 1 400)
+probe_cap = $(shell sed -n 's/.*localparam int PROBE_SEARCH_CAP = \([0-9]*\);.*/\1/p' tb/hib_tb.sv)
+probe-cap: $(TOP)/design.json
+	test -n "$(probe_cap)"
+	$(sweep) --sources $(CURDIR) --build $(BENCH_SWEEPS)/probe_cap --periods $(base_period) --runs +test=vectors \
+	  --seeds $(PROBE_SEEDS) --require pass --probe-cap $(probe_cap) --out $(BENCH_SWEEPS)/probe_cap.tsv
+	$(sweep) --sources $(CURDIR) --build $(BENCH_SWEEPS)/probe_cap --skip-build --periods $(base_period) --runs +test=vectors \
+	  --seeds $(PROBE_SEEDS) --probe-cap 1500 --out $(BENCH_SWEEPS)/probe_cap_1500.tsv >$(BENCH_SWEEPS)/probe_cap_1500.log 2>&1; test $$? -ne 0
+	grep 'probe search cap 1500 is less than ten times' $(BENCH_SWEEPS)/probe_cap_1500.log
+
+# The run record's sweeps, on release 1.0's sources and on release 1.1's
+# patched sources alike
+bench-sweeps: $(TOP)/design.json probe-cap
+	for entry in release_1_0:$(CURDIR) release_1_1:$(SATURATION_SRC); do \
+	  name=$${entry%%:*}; sources=$${entry#*:}; \
+	  $(sweep) --sources $$sources --build $(BENCH_SWEEPS)/$$name --periods $(grade_period),7.7,$(base_period) \
+	    --require pass --require digest --out $(BENCH_SWEEPS)/$$name.own.tsv || exit 1; \
+	  $(sweep) --sources $$sources --build $(BENCH_SWEEPS)/$$name --periods $(grade_period),$(base_period) \
+	    --runs +test=vectors --seeds $(SWEEP_SEEDS) --require pass --require digest --out $(BENCH_SWEEPS)/$$name.seeds.tsv || exit 1; \
+	done
 
 # Drop and current density in the hot spots of both levels
 HOTSPOTS ?= $(BUILD)/hotspots$(grade)
