@@ -484,11 +484,15 @@ signoff:
 
 # Release 1.1's final layouts must stay as released while the grades are
 # added: their DEFs against the checksums of the release run, which
-# release-checksums wrote from that run's build
+# release-checksums wrote from that run's build. The 130 MHz grade's final
+# DEFs against the checksums of release 1.2's run, where the grades' builds
+# are there (make signoff builds them before this check).
 RELEASE_DEFS := hib_lane/final.def hib/final.def hib_saturation/final.def
+GRADE_RELEASE_SUMS := runs/release_1_2_grade_final_def.sha256
 .PHONY: check-release release-checksums
 check-release: $(BASE_LANE)/final.odb $(BASE_TOP)/final.odb $(SATURATION)/final.odb
 	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/runs/release_1_1_final_def.sha256
+	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/$(GRADE_RELEASE_SUMS)
 
 release-checksums:
 	cd $(BUILD) && sha256sum $(RELEASE_DEFS) >$(CURDIR)/runs/release_1_1_final_def.sha256
