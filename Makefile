@@ -418,7 +418,7 @@ RELEASE_1_2 := 6bb88c7
 PLANTED_BENCH := $(BENCH_SWEEPS)/release_1_2_bench
 stimulus-digest-planted: $(TOP)/design.json
 	rm -rf $(PLANTED_BENCH) && mkdir -p $(PLANTED_BENCH)
-	cp -a design.json rtl tb $(PLANTED_BENCH)/
+	cp -a design.json rtl tb tests $(PLANTED_BENCH)/
 	git show $(RELEASE_1_2):tb/hib_tb.sv >$(PLANTED_BENCH)/tb/hib_tb.sv
 	patch -p1 -F 0 -d $(PLANTED_BENCH) -i $(CURDIR)/tests/cases/digest_release_1_2.patch
 	$(sweep) --sources $(PLANTED_BENCH) --build $(BENCH_SWEEPS)/planted --periods $(grade_period),$(base_period) \

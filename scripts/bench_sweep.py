@@ -62,8 +62,9 @@ def main() -> int:
     env = dict(os.environ, BENCH_BUILD=str(build), PERIOD_NS=periods[0],
                SKIP_BUILD="1" if args.skip_build else "0",
                MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0")
-    result = subprocess.run([str(script), runs[0]], cwd=sources, env=env,
-                            capture_output=True, text=True)
+    # From the caller's folder, as make calls it: an ECO's design.json names
+    # its files from the project's root
+    result = subprocess.run([str(script), runs[0]], env=env, capture_output=True, text=True)
     binary = build / "Vhib_tb"
     if not binary.is_file():
         sys.exit(f"bench_sweep: the bench did not build\n{result.stdout}{result.stderr}")
