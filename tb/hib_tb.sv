@@ -152,15 +152,17 @@ module hib_tb;
   // ro_ready once per clk cycle, the idle data of the lanes once per clk
   // cycle, the APB master once per transfer and per idle phase. A source whose
   // number of draws follows the design's timing (a free-running lane feed, the
-  // table accesses while MBIST runs) also has a stream of its own, seeded from
-  // the stimulus stream when it starts. So one seed gives one stimulus at any
-  // pair of clock periods, and a driver's draws move no stimulus.
+  // table accesses while MBIST runs, a sweep that stops on the design's
+  // response) also has a stream of its own, seeded from the stimulus stream
+  // when it starts. So one seed gives one stimulus at any pair of clock
+  // periods, and a driver's draws move no stimulus.
   localparam int STREAM_STIMULUS = 0;
   localparam int STREAM_READOUT = 1;
   localparam int STREAM_IDLE_DATA = 2;
   localparam int STREAM_APB = 3;
   localparam int STREAM_MBIST_ACCESS = 4;
-  localparam int STREAM_FEED = 5;
+  localparam int STREAM_SWEEP = 5;
+  localparam int STREAM_FEED = 6;
   localparam int STREAMS = STREAM_FEED + 4;
   localparam logic [63:0] RNG_BASE = 64'h9E37_79B9_7F4A_7C15;
   logic [63:0] rng_streams [STREAMS];
@@ -168,7 +170,7 @@ module hib_tb;
 
   // Digest of the generated stimulus: every draw of the stimulus stream, the
   // seed of every stream started from it, and every event word, frame marker,
-  // table word and configuration that the script generates
+  // table word and configuration generated while the stimulus stream is in use
   logic [63:0] stimulus_digest = 64'hCBF2_9CE4_8422_2325;
   longint stimulus_draws = 0;
 
@@ -210,6 +212,8 @@ module hib_tb;
 
   // FNV-1a over the eight bytes of a value
   function automatic void digest_add(input logic [63:0] value);
+    if (rng_stream != STREAM_STIMULUS)
+      return;
     for (int index = 0; index < 8; index++) begin
       stimulus_digest = stimulus_digest ^ 64'(value[8 * index +: 8]);
       stimulus_digest = stimulus_digest * 64'h0000_0100_0000_01B3;
@@ -388,8 +392,7 @@ module hib_tb;
     word[31:25] = 7'(ring_b);
     word[43:32] = 12'(tof);
     word[47:45] = 3'(random_below(8));
-    if (rng_stream == STREAM_STIMULUS)
-      digest_add({16'h0, word});
+    digest_add({16'h0, word});
     return word;
   endfunction
 
@@ -2545,6 +2548,7 @@ module hib_tb;
     int outcome_runs;
     int target;
     string outcomes;
+    int stimulus_stream;
     watchdog_ns = 3.0e6;
     bring_up(32, no_crystals);
     ro_policy = RO_ALWAYS;
@@ -2642,6 +2646,10 @@ module hib_tb;
     // from the start's setup phase, until a start is no longer refused
     outcome_runs = 0;
     outcomes = "";
+    // The sweep stops at the first start that runs, after a number of
+    // frames that follows the clock ratio, so it draws from a stream of its own
+    start_stream(STREAM_SWEEP);
+    stimulus_stream = use_stream(STREAM_SWEEP);
     for (offset = -21; offset <= 21 && outcome_runs == 0; offset += 3) begin
       feed_all(FEED_INSIDE);
       wait_cycles(50);
@@ -2683,6 +2691,7 @@ module hib_tb;
       end
       wait_frames(target, 8000);
     end
+    void'(use_stream(stimulus_stream));
     $display("MBIST starts by marker offset in cycles:%s", outcomes);
     if (outcome_runs == 0)
       fail("every start beside a marker was refused");

@@ -30,7 +30,7 @@
  
    localparam int APB_MAX_CYCLES = 9;
  
-@@ -312,6 +314,9 @@
+@@ -316,6 +318,9 @@
    longint last_event_cycle [4];
    longint first_accept_since_release = -1;
  
@@ -40,7 +40,7 @@
    // Results of the last drained frame
    int last_frame_events = 0;
    longint last_frame_first_event = 0;
-@@ -336,6 +341,7 @@
+@@ -340,6 +345,7 @@
    int ro_stall_left = 0;
    int ro_beat = 0;
    bit ro_stall_pending = 1'b0;
@@ -48,7 +48,7 @@
    logic [63:0] ro_held_data;
    logic ro_held_last;
    bit first_valid_seen = 1'b0;
-@@ -521,6 +527,7 @@
+@@ -524,6 +530,7 @@
      config_shadow = '{default: 16'h0};
      run_shadow = 1'b0;
      frames_drained = 0;
@@ -56,7 +56,7 @@
      ro_beat = 0;
      ro_stall_pending = 1'b0;
      first_valid_seen = 1'b0;
-@@ -584,9 +591,22 @@
+@@ -587,9 +594,22 @@
      return (count > COUNT_MAX) ? COUNT_MAX : count;
    endfunction
  
@@ -79,7 +79,7 @@
      if (frame_mismatches != 0)
        fail($sformatf("frame %0d: %0d voxel counts differ from the reference", frames_drained,
                       frame_mismatches));
-@@ -652,6 +672,13 @@
+@@ -655,6 +675,13 @@
          end
          return random_below(3) != 0;
        end
@@ -93,7 +93,7 @@
        default: return 1'b0;
      endcase
    endfunction
-@@ -1030,6 +1057,7 @@
+@@ -1033,6 +1060,7 @@
                     $sformatf("%s: DROPPED of lane %0d", where, lane));
      end
      apb_expect(REG_FRAMES, 32'(frames_drained), $sformatf("%s: FRAMES", where));
@@ -101,7 +101,7 @@
    endtask
  
    // Resets
-@@ -2065,6 +2093,170 @@
+@@ -2068,6 +2096,170 @@
      check_counters("after the repeat hits", 1'b1);
    endtask
  
@@ -272,7 +272,7 @@
    // Frame boundaries: each marker followed at once by the next frame's
    // events (design review R6)
    task automatic test_frames();
-@@ -2336,6 +2528,7 @@
+@@ -2339,6 +2531,7 @@
      apb_expect(REG_MBIST_RESULT, 32'h0, "MBIST_RESULT after reset");
      apb_expect(REG_TABLE_SEL, 32'h0, "TABLE_SEL after reset");
      apb_expect(REG_FRAMES, 32'h0, "FRAMES after reset");
@@ -280,7 +280,7 @@
      for (int index = 0; index < CFG_REGISTERS; index++)
        apb_expect(REG_CONFIG + 12'(4 * index), 32'h0, $sformatf("configuration %0d after reset", index));
      for (int lane = 0; lane < 4; lane++)
-@@ -2371,18 +2564,19 @@
+@@ -2374,18 +2567,19 @@
      // The byte offset of the address is ignored
      apb_expect(REG_ID | 12'h1, ID_VALUE, "ID at offset 1");
      apb_expect(REG_ID | 12'h3, ID_VALUE, "ID at offset 3");
@@ -302,7 +302,7 @@
      for (int lane = 0; lane < 4; lane++)
        for (int index = 0; index < 3; index++)
          read_only.push_back(REG_LANE + 12'(64 * lane + 4 * index));
-@@ -2399,6 +2593,7 @@
+@@ -2402,6 +2596,7 @@
      for (int index = 0; index < 11; index++)
        apb_expect(rw_address[index], rw_value[index], "register after the refused writes");
      apb_expect(REG_STATUS, 32'h0, "STATUS after the refused writes");
@@ -310,7 +310,7 @@
      for (int lane = 0; lane < 4; lane++)
        for (int index = 0; index < 3; index++)
          apb_expect(REG_LANE + 12'(64 * lane + 4 * index), 32'h0, "lane counter after the refused writes");
-@@ -2428,6 +2623,7 @@
+@@ -2431,6 +2626,7 @@
      apb_expect(REG_CTRL, 32'h0, "CTRL after the core reset");
      apb_expect(REG_CONFIG, 32'h0, "RING_PITCH after the core reset");
      apb_expect(REG_TABLE_SEL, 32'h0, "TABLE_SEL after the core reset");
@@ -318,7 +318,7 @@
  
      // TAP: IDCODE after the power-on reset, from the first cycle
      tap_idle(3);
-@@ -2689,6 +2885,25 @@
+@@ -2698,6 +2894,25 @@
      check_counters("after the starts beside a marker", 1'b0);
    endtask
  
@@ -344,7 +344,7 @@
    // One faulty memory in each MBIST run: the result must name that memory
    // alone, so the fifteen good ones pass beside it
    task automatic mbist_fault_run(input hib_sram_fault_pkg::fault_kind_t kind, input string target,
-@@ -2933,6 +3148,93 @@
+@@ -2942,6 +3157,93 @@
      check_counters("after a core reset mid-drain", 1'b1);
    endtask
  
@@ -438,7 +438,7 @@
    // Each reset in each cycle of an APB transfer (design review R11), and a
    // core reset in each cycle of a table write (S4)
    task automatic test_apb_resets();
-@@ -3036,14 +3338,23 @@
+@@ -3045,14 +3347,23 @@
        "workload": test_workload();
        "latency": test_latency();
        "vectors": test_vectors();
