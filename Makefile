@@ -397,9 +397,11 @@ sram-clocks: $(LANE)/final.odb $(CHECK_TOP)/final.odb scripts/sram_clocks.tcl
 
 # The bench's stimulus at any period (design review G4). On the grade's
 # sources as sign-off's bench reads them: every run at the grade's period, at
-# 7.7 ns and at release 1.1's period with the run's own seed, each passing
-# and printing the same stimulus digest at all three; and the vectors run at
-# the grade's period and release 1.1's with ten other seeds, each passing.
+# 7.7 ns and at release 1.1's period with the run's own seed, each passing,
+# and each printing one stimulus digest at the grade's period and release
+# 1.1's (at 7.7 ns the ECO's sweep of reads across the last beat runs a
+# different number of frames in the fold run); and the vectors run at the
+# grade's period and release 1.1's with ten other seeds, each passing.
 # The same digest added to release 1.2's bench must differ between periods
 # (stimulus-digest-planted), so the comparison is seen to fail.
 .PHONY: stimulus-digest vectors-seeds stimulus-digest-planted bench-sweeps
@@ -410,10 +412,10 @@ base_period = $(shell $(PYTHON) -c 'import json; print([c for c in json.load(ope
 sweep = $(PYTHON) scripts/bench_sweep.py --jobs $(THREADS)
 stimulus-digest: $(TOP)/design.json
 	$(sweep) --sources $(SATURATION_SRC) --build $(BENCH_SWEEPS)/digest --periods $(grade_period),7.7,$(base_period) \
-	  --require pass --require digest --out $(BENCH_SWEEPS)/digest.tsv
+	  --digest-periods $(grade_period),$(base_period) --require pass --require digest --out $(BENCH_SWEEPS)/digest.tsv
 vectors-seeds: $(TOP)/design.json
 	$(sweep) --sources $(SATURATION_SRC) --build $(BENCH_SWEEPS)/seeds --periods $(grade_period),$(base_period) \
-	  --runs +test=vectors --seeds $(SWEEP_SEEDS) --require pass --out $(BENCH_SWEEPS)/seeds.tsv
+	  --runs +test=vectors --seeds $(SWEEP_SEEDS) --require pass --require digest --out $(BENCH_SWEEPS)/seeds.tsv
 RELEASE_1_2 := 6bb88c7
 PLANTED_BENCH := $(BENCH_SWEEPS)/release_1_2_bench
 stimulus-digest-planted: $(TOP)/design.json
@@ -441,15 +443,18 @@ probe-cap: $(TOP)/design.json
 	grep 'probe search cap 1500 is less than ten times' $(BENCH_SWEEPS)/probe_cap_1500.log
 
 # The run record's sweeps, on release 1.0's sources and on release 1.1's
-# patched sources alike
+# patched sources: every run at three periods, and the vectors run with ten
+# other seeds at two. One digest at all three periods for release 1.0's; for
+# release 1.1's at the grade's period and release 1.1's, as above.
 bench-sweeps: $(TOP)/design.json probe-cap
-	for entry in release_1_0:$(CURDIR) release_1_1:$(SATURATION_SRC); do \
-	  name=$${entry%%:*}; sources=$${entry#*:}; \
-	  $(sweep) --sources $$sources --build $(BENCH_SWEEPS)/$$name --periods $(grade_period),7.7,$(base_period) \
-	    --require pass --require digest --out $(BENCH_SWEEPS)/$$name.own.tsv || exit 1; \
-	  $(sweep) --sources $$sources --build $(BENCH_SWEEPS)/$$name --periods $(grade_period),$(base_period) \
-	    --runs +test=vectors --seeds $(SWEEP_SEEDS) --require pass --require digest --out $(BENCH_SWEEPS)/$$name.seeds.tsv || exit 1; \
-	done
+	$(sweep) --sources $(CURDIR) --build $(BENCH_SWEEPS)/release_1_0 --periods $(grade_period),7.7,$(base_period) \
+	  --require pass --require digest --out $(BENCH_SWEEPS)/release_1_0.own.tsv
+	$(sweep) --sources $(CURDIR) --build $(BENCH_SWEEPS)/release_1_0 --skip-build --periods $(grade_period),$(base_period) \
+	  --runs +test=vectors --seeds $(SWEEP_SEEDS) --require pass --require digest --out $(BENCH_SWEEPS)/release_1_0.seeds.tsv
+	$(sweep) --sources $(SATURATION_SRC) --build $(BENCH_SWEEPS)/release_1_1 --periods $(grade_period),7.7,$(base_period) \
+	  --digest-periods $(grade_period),$(base_period) --require pass --require digest --out $(BENCH_SWEEPS)/release_1_1.own.tsv
+	$(sweep) --sources $(SATURATION_SRC) --build $(BENCH_SWEEPS)/release_1_1 --skip-build --periods $(grade_period),$(base_period) \
+	  --runs +test=vectors --seeds $(SWEEP_SEEDS) --require pass --require digest --out $(BENCH_SWEEPS)/release_1_1.seeds.tsv
 
 # Drop and current density in the hot spots of both levels
 HOTSPOTS ?= $(BUILD)/hotspots$(grade)

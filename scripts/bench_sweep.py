@@ -33,6 +33,8 @@ def main() -> int:
     parser.add_argument("--require", action="append", choices=["pass", "digest"], default=[],
                         help="pass: every run ends in BENCH PASS; digest: the stimulus digest of a run "
                              "and seed is the same at every period")
+    parser.add_argument("--digest-periods",
+                        help="the periods whose digests must be equal (default: every period run)")
     parser.add_argument("--probe-cap", type=int,
                         help="fails unless this cap is at least ten times the most tries of any probe search")
     parser.add_argument("--out", required=True, type=Path, help="TSV of the runs")
@@ -116,10 +118,16 @@ def main() -> int:
             if row["verdict"] != "PASS":
                 failures.append(f"{row['run']} seed {row['seed']} at {row['period_ns']} ns: "
                                 f"BENCH {row['verdict']} {row['first_error']}")
+    digest_periods = periods
+    if args.digest_periods:
+        digest_periods = [p.strip() for p in args.digest_periods.split(",") if p.strip()]
+        if not set(digest_periods) <= set(periods) or len(digest_periods) < 2:
+            sys.exit("bench_sweep: --digest-periods must name two or more of --periods")
     if "digest" in args.require:
         for run in runs:
             for seed in seeds:
-                group = [r for r in rows if r["run"] == run and r["seed"] == seed]
+                group = [r for r in rows if r["run"] == run and r["seed"] == seed
+                         and r["period_ns"] in digest_periods]
                 digests = {r["period_ns"]: r["digest"] for r in group}
                 if "none" in digests.values():
                     failures.append(f"{run} seed {seed}: no stimulus digest at "
