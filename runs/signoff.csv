@@ -1,6 +1,6 @@
 name,figure,value
 hib,bench_event_latency_cycles,18
-hib,bench_hotspot_events_per_cycle,3.87
+hib,bench_hotspot_events_per_cycle,3.866
 hib,bench_virus_end_ns,77073
 hib,bench_virus_start_ns,50985
 hib,cell_area_um2,244587
@@ -11,7 +11,7 @@ hib,exceptions,22
 hib,hold_slack_ns,0.067749
 hib,max_delays_ns,68.695
 hib,period_ns,8.695
-hib,power_mw,134.292
+hib,power_mw,134.426
 hib,setup_slack_ns,0.870828
 hib,synth_cells,10403
 hib,timed_endpoints,16166
@@ -28,13 +28,13 @@ hib_130,exceptions,22
 hib_130,hold_slack_ns,0.08674
 hib_130,max_delays_ns,67.692
 hib_130,period_ns,7.692
-hib_130,power_mw,153.639
+hib_130,power_mw,154.11
 hib_130,setup_slack_ns,0.141276
 hib_130,synth_cells,10544
 hib_130,timed_endpoints,16454
 hib_130,wire_length_um,1.52233e+06
 hib_lane,bench_event_latency_cycles,18
-hib_lane,bench_hotspot_events_per_cycle,3.87
+hib_lane,bench_hotspot_events_per_cycle,3.866
 hib_lane,bench_virus_end_ns,77073
 hib_lane,bench_virus_start_ns,50985
 hib_lane,cell_area_um2,311623
@@ -45,7 +45,7 @@ hib_lane,exceptions,8
 hib_lane,hold_slack_ns,0.076579
 hib_lane,max_delays_ns,48.695
 hib_lane,period_ns,8.695
-hib_lane,power_mw,26.7451
+hib_lane,power_mw,27.0158
 hib_lane,setup_slack_ns,0.7517
 hib_lane,synth_cells,19241
 hib_lane,timed_endpoints,13457
@@ -62,13 +62,13 @@ hib_lane_130,exceptions,8
 hib_lane_130,hold_slack_ns,0.091653
 hib_lane_130,max_delays_ns,47.692
 hib_lane_130,period_ns,7.692
-hib_lane_130,power_mw,30.5247
+hib_lane_130,power_mw,30.6418
 hib_lane_130,setup_slack_ns,0.17224
 hib_lane_130,synth_cells,19369
 hib_lane_130,timed_endpoints,13457
 hib_lane_130,wire_length_um,979515
 hib_saturation,bench_event_latency_cycles,18
-hib_saturation,bench_hotspot_events_per_cycle,3.87
+hib_saturation,bench_hotspot_events_per_cycle,3.866
 hib_saturation,bench_virus_end_ns,77073
 hib_saturation,bench_virus_start_ns,50985
 hib_saturation,cell_area_um2,248665
@@ -79,7 +79,7 @@ hib_saturation,exceptions,22
 hib_saturation,hold_slack_ns,0.065974
 hib_saturation,max_delays_ns,68.695
 hib_saturation,period_ns,8.695
-hib_saturation,power_mw,134.626
+hib_saturation,power_mw,134.761
 hib_saturation,setup_slack_ns,0.863827
 hib_saturation,synth_cells,10624
 hib_saturation,timed_endpoints,16454
