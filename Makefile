@@ -436,17 +436,17 @@ PROBE_SEEDS := $(shell seq -s, 1 400)
 probe_cap = $(shell sed -n 's/.*localparam int PROBE_SEARCH_CAP = \([0-9]*\);.*/\1/p' tb/hib_tb.sv)
 probe-cap: $(TOP)/design.json
 	test -n "$(probe_cap)"
-	$(sweep) --sources $(CURDIR) --build $(BENCH_SWEEPS)/probe_cap --periods $(base_period) --runs +test=vectors \
+	$(sweep) --sources $(CURDIR) --build $(BENCH_SWEEPS)/probe_cap --optimized --periods $(base_period) --runs +test=vectors \
 	  --seeds $(PROBE_SEEDS) --require pass --probe-cap $(probe_cap) --out $(BENCH_SWEEPS)/probe_cap.tsv
 	$(sweep) --sources $(CURDIR) --build $(BENCH_SWEEPS)/probe_cap --skip-build --periods $(base_period) --runs +test=vectors \
 	  --seeds $(PROBE_SEEDS) --probe-cap 1500 --out $(BENCH_SWEEPS)/probe_cap_1500.tsv >$(BENCH_SWEEPS)/probe_cap_1500.log 2>&1; test $$? -ne 0
 	grep 'probe search cap 1500 is less than ten times' $(BENCH_SWEEPS)/probe_cap_1500.log
 
-# The run record's sweeps, on release 1.0's sources and on release 1.1's
-# patched sources: every run at three periods, and the vectors run with ten
-# other seeds at two. One digest at all three periods for release 1.0's; for
+# The run record's sweeps (with make probe-cap), on release 1.0's sources and
+# on release 1.1's patched sources: every run at three periods, and the
+# vectors run with ten other seeds at two. One digest at all three periods for release 1.0's; for
 # release 1.1's at the grade's period and release 1.1's, as above.
-bench-sweeps: $(TOP)/design.json probe-cap
+bench-sweeps: $(TOP)/design.json
 	$(sweep) --sources $(CURDIR) --build $(BENCH_SWEEPS)/release_1_0 --periods $(grade_period),7.7,$(base_period) \
 	  --require pass --require digest --out $(BENCH_SWEEPS)/release_1_0.own.tsv
 	$(sweep) --sources $(CURDIR) --build $(BENCH_SWEEPS)/release_1_0 --skip-build --periods $(grade_period),$(base_period) \

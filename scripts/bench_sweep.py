@@ -28,6 +28,8 @@ def main() -> int:
     parser.add_argument("--runs", action="append", default=[],
                         help="plusargs of one run (repeatable); default: every line of the folder's tb/runs.txt")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--optimized", action="store_true",
+                        help="build with the C++ optimisation that tb/run_bench.sh gives, for many short runs")
     parser.add_argument("--skip-build", action="store_true",
                         help="use the bench already built in --build (tb/run_bench.sh's SKIP_BUILD)")
     parser.add_argument("--require", action="append", choices=["pass", "digest"], default=[],
@@ -58,12 +60,12 @@ def main() -> int:
 
     # Build once, with the folder's own script and the first run
     build.mkdir(parents=True, exist_ok=True)
-    # The C++ compiler's optimisation is off (Verilator's OPT_* make
-    # variables): the bench then builds in minutes instead of a quarter of an
-    # hour, and the simulation is the same
+    # The C++ compiler's optimisation is off unless asked for (Verilator's
+    # OPT_* make variables): the bench then builds in two minutes instead of
+    # a quarter of an hour, runs several times slower, and simulates the same
     env = dict(os.environ, BENCH_BUILD=str(build), PERIOD_NS=periods[0],
                SKIP_BUILD="1" if args.skip_build else "0",
-               MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0")
+               MAKEFLAGS="" if args.optimized else "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0")
     # From the caller's folder, as make calls it: an ECO's design.json names
     # its files from the project's root
     result = subprocess.run([str(script), runs[0]], env=env, capture_output=True, text=True)
