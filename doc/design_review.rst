@@ -304,11 +304,12 @@ Review of the 130 MHz speed grade
 ---------------------------------
 
 The plan's 130 MHz grade (release 1.2) had the same review before its
-constraints were written. The reviewer recomputed the budgets at 7.692 ns and
+constraints were written. The review recomputed the budgets at 7.692 ns and
 worked cases through the grade. The SRAM arcs, the +0.13 ns left on the bank
 read paths, and the estimates of about 152 mW, 6 mV and 41% of the current
-limit at 1.25 times were recomputed and stood. The three faults below are
-fixed in the grade as built.
+limit at 1.25 times were recomputed and stood. G1 to G3 below are fixed in
+the grade as built (release 1.2). G4, a fault of the testbench that the
+grade's first sign-off run found, is fixed in release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -358,3 +359,30 @@ fixed in the grade as built.
        against the checksums of release 1.1's run, after the grade's changes.
        Release 1.1's sign-off figures against its recorded ones in run record
        release-1.2.
+   * - G4
+     - The bench's stimulus followed the clock ratio. The ``vectors`` run's
+       probe search (at most 1,500 random tries) shared the bench's one random
+       stream with ``ro_ready``, which draws in ``clk`` cycles, and the idle
+       APB master, which draws in ``apb_pclk`` cycles. At 7.692 and 7.7 ns the
+       search for a probe with S in [35 x 2^28, 36 x 2^28) ran out at
+       183,546.5 ns, so ``bench``, ``gatesim``, coverage and mutants of both
+       grade levels failed, and no probe of that range reached the design.
+       Over 400 seeds that search needs up to 6,618 tries.
+     - serious
+     - Generated stimulus draws from a stream of its own, each port driver
+       from another, and each source whose number of draws follows the
+       design's timing (free-running feeds, the accesses while MBIST runs,
+       the sweep of MBIST starts beside a marker) from a stream started from
+       the stimulus stream. The probe search goes
+       on past its budget up to 100,000 tries. No check, bar or run of the
+       bench changed.
+     - The stimulus digest, equal at 7.692, 7.7 and 8.695 ns for every run
+       of release 1.0's bench and at 7.692 and 8.695 ns for every run of the
+       grade's, and different at the ``vectors`` run in release 1.2's bench
+       (``make GRADE=130 stimulus-digest`` and ``stimulus-digest-planted``);
+       the
+       ``vectors`` run with its own seed and ten others at 7.692 and
+       8.695 ns on release 1.0's and release 1.1's sources (run record
+       grade-130-bench, ``make GRADE=130 bench-sweeps``); coverage and
+       mutants of all five levels; the grade's sign-off (run record
+       release-1.3).

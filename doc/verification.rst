@@ -249,42 +249,594 @@ control mutants. The four survivors are release 1.0's top survivors 7, 13,
 new logic (bank 3's view 1 clipped term inverted), and it was caught, so the
 planted faults above are the evidence for the new tests.
 
-130 MHz grade (release 1.2)
----------------------------
+130 MHz grade (releases 1.2 and 1.3)
+------------------------------------
 
-The grade's bench is release 1.1's patched testbench, unchanged, with every
-run at the grade's period (``+period_ns=7.692``, added by
-``scripts/grade_design.py`` to the runs of the patched ``design.json``). The
-workload run gives the power virus at 130 MHz, and the ``mbist`` and
-``mbist_faults`` runs run MBIST at 130 MHz, on the RTL and on the synthesized
-and final netlists of both levels (the sign-off command's bench and gatesim
-checks).
+The grade's bench is release 1.1's patched testbench with every run at the
+grade's period (``+period_ns=7.692``, added by ``scripts/grade_design.py`` to
+the runs of the patched ``design.json``). The workload run gives the power
+virus at 130 MHz, and the ``mbist`` and ``mbist_faults`` runs run MBIST at
+130 MHz, on the RTL and on the synthesized and final netlists of both levels
+(the sign-off command's bench and gatesim checks).
 
-Every run passes at 7.692 ns but ``vectors``. Its stimulus is built from
-arithmetic probes, each found by a random search of at most 1,500 tries,
-and the random stream is shared with the processes that drive the ports. The
-readout's ``ro_ready`` draws in ``clk`` cycles and the idle APB master in
-``apb_pclk`` cycles, so the stream reaching the search follows the ratio of
-the two clocks. At 7.692 ns (and at 7.7 ns) the
-search for a probe with S in [35 x 2^28, 36 x 2^28) runs out of tries at
-183,546 ns and the run ends with ``BENCH FAIL`` before it sends those probes.
-It passes at 8.695 ns. The run stays in the grade's bench as a listed miss
-(``signoff/pending``). The same run with another stream (``+test=vectors
-+seed=1 +period_ns=7.692``, the first seed tried) passes on the RTL outside
-sign-off, which takes at most 12 runs: ``make GRADE=130 vectors-reseeded``
-runs it with the bench's own script, among the grade's own checks in ``make
-signoff``, and also runs the bench's own stream, which must fail there, so
-that the check is seen to read the bench's verdict (run record grade-130).
-Because one run fails, sign-off does not measure the grade's coverage or run
-its mutants. The RTL and testbench are release 1.1's, whose coverage and
-mutants were judged at 8.695 ns.
+In release 1.2 every run passed at 7.692 ns but ``vectors`` (design review
+G4). Its stimulus is built from arithmetic probes, each found by a random
+search, and the bench's one random stream was shared with the processes that
+drive the ports: the readout's ``ro_ready`` draws in ``clk`` cycles and the
+idle APB master in ``apb_pclk`` cycles, so the stream reaching the search
+followed the ratio of the two clocks. At 7.692 ns (and at 7.7 ns) the search
+for a probe with S in [35 x 2^28, 36 x 2^28) ran out of its 1,500 tries at
+183,546 ns and the run ended with ``BENCH FAIL`` before it sent those probes.
+It passed at 8.695 ns by the draw of that stream alone: over 400 seeds of the
+fixed bench the same search needs 1,351 tries on average and up to 6,618 (run record
+grade-130-bench), so a cap of 1,500 fails about one seed in three at any
+period.
+
+Release 1.3 fixes the bench's stimulus generation and nothing else (section
+Random streams below). No check, comparison, bar, watchdog or run changed, and
+the run list is the same. With it every run passes at 7.692 ns on both levels
+of the grade, and the sign-off command's coverage and mutants are measured at
+7.692 ns (run record release-1.3).
+
+What the fixed bench covers at 7.692 ns that release 1.2's did not:
+
+- the ``vectors`` run's arithmetic probes for S from 35 x 2^28 up, which
+  release 1.2's run never sent at that period: every normalization shift and
+  every seed index of the reciprocal (the bench's own bars), on the RTL and
+  on both netlists of both levels;
+- the ``vectors`` run's later parts at 7.692 ns: the model's vectors and the
+  model checker's early-resume case;
+- the grade's coverage and mutants, which sign-off could not measure while a
+  run failed.
+
+Each run prints a digest of the stimulus it generated. For every run of
+release 1.0's bench it is the same at 7.692, 7.7 and 8.695 ns, and for every
+run of the ECO's patched bench (the grade's) it is the same at 7.692 and
+8.695 ns. A run of the grade at 7.692 ns therefore exercises the same events,
+tables, configurations and probes as release 1.1's signed-off run at
+8.695 ns, with the ports' handshakes drawn afresh for the period. At 7.7 ns
+the patched ``fold`` run differs after the ECO's sweep of ``SATURATED`` reads
+across the last beat (design review E4). That sweep moves the beat one cycle
+later in each frame until four reads in a row come before it, so its number
+of frames follows the phase of ``clk`` against ``apb_pclk``: ten frames at
+7.692 and 8.695 ns, nine at 7.7 ns. The events of the frames after it are
+then drawn later in the stream. The sweep is in the ECO's added lines, which
+stay as released.
+
+Random streams (release 1.3)
+----------------------------
+
+The bench draws from separate streams, each an xorshift state:
+
+- the stimulus stream, seeded from the run's seed: events, crystal tables,
+  configurations, probes, frame markers and the script's own random waits,
+  which place the resets of the ``resets`` run. These waits are drawn a fixed
+  number of times by the script, so they are part of the stimulus and land
+  in the same ``clk`` cycle at every period;
+- one stream for each port driver: ``ro_ready`` (one draw a ``clk`` cycle), a
+  lane's idle data (while ``evt_valid`` is 0), and the APB master (``pprot``
+  of each transfer and the random address and data between transfers);
+- one stream for each source whose number of draws follows the design's
+  timing: a lane's free-running feed, which generates an event whenever its
+  queue is empty, the table accesses made while MBIST runs, whose loop ends
+  when MBIST is done, and the MBIST test's sweep of starts beside a marker
+  (design review S2), which stops at the first start that runs. Each is
+  started from two draws of the stimulus stream when its source starts, so
+  it offers the same sequence at every period; how much of it is used
+  follows the design's timing.
+
+The digest is FNV-1a over every draw of the stimulus stream (the streams'
+seeds included) and every event word, frame marker, table word and
+configuration generated while the stimulus stream is in use. ``make
+GRADE=130 stimulus-digest`` runs every run of the grade's bench at 7.692,
+7.7 and 8.695 ns, requires each to pass, and requires one digest at 7.692
+and 8.695 ns.
+``make GRADE=130 stimulus-digest-planted`` adds the same digest to release
+1.2's bench (``tests/cases/digest_release_1_2.patch``) and requires the
+comparison to fail there; it does, at the ``vectors`` run.
+
+The probe search keeps its budget: the best of 300 tries where a probe need
+not be sensitive to R, the first probe found where it must be. A search that
+has found no probe by then goes on, up to a cap of 100,000 tries, and each
+search prints the try of its first probe and the tries it used. The cap is at
+least ten times the most tries that any search needed for its first probe
+over 400 seeds of the vectors run (``make GRADE=130 probe-cap``, which also
+requires release 1.2's cap of 1,500 to fail that measure). A run with no probe
+in a range still fails, as before.
+
+The diff of ``tb/hib_tb.sv`` against release 1.1's (``git diff 0355b94
+f39b498 -- tb/hib_tb.sv``), hunk by hunk. The ECO's ``tb.patch`` keeps every
+added and removed line; only its hunks' line numbers moved.
+
+Hunk 1, ``@@ -145,7 +145,34 @@``. The one random state becomes one state per stream: the stimulus stream, one for each port driver (``ro_ready``, the lanes' idle data, the APB master), one for the table accesses made while MBIST runs, one for the MBIST test's sweep of starts beside a marker and one for each lane's free-running feed, with the state of the stimulus digest. This is the fix of G4: a driver's draws, whose number follows the clock periods, no longer move the stimulus.
+
+.. code-block:: diff
+
+   @@ -145,7 +145,34 @@ module hib_tb;
+      longint cycle = 0;
+      longint release_cycle = -1_000_000;
+      real watchdog_ns = 2.0e6;
+   -  logic [63:0] rng_state = 64'h9E37_79B9_7F4A_7C15;
+   +
+   +  // Random streams (design review G4). Generated stimulus (events, tables,
+   +  // configurations, probes, frame markers, the script's own waits) draws from
+   +  // the stimulus stream. Each port driver draws from a stream of its own:
+   +  // ro_ready once per clk cycle, the idle data of the lanes once per clk
+   +  // cycle, the APB master once per transfer and per idle phase. A source whose
+   +  // number of draws follows the design's timing (a free-running lane feed, the
+   +  // table accesses while MBIST runs, a sweep that stops on the design's
+   +  // response) also has a stream of its own, seeded from the stimulus stream
+   +  // when it starts. So one seed gives one stimulus at any pair of clock
+   +  // periods, and a driver's draws move no stimulus.
+   +  localparam int STREAM_STIMULUS = 0;
+   +  localparam int STREAM_READOUT = 1;
+   +  localparam int STREAM_IDLE_DATA = 2;
+   +  localparam int STREAM_APB = 3;
+   +  localparam int STREAM_MBIST_ACCESS = 4;
+   +  localparam int STREAM_SWEEP = 5;
+   +  localparam int STREAM_FEED = 6;
+   +  localparam int STREAMS = STREAM_FEED + 4;
+   +  localparam logic [63:0] RNG_BASE = 64'h9E37_79B9_7F4A_7C15;
+   +  logic [63:0] rng_streams [STREAMS];
+   +  int rng_stream = STREAM_STIMULUS;
+   +
+   +  // Digest of the generated stimulus: every draw of the stimulus stream, the
+   +  // seed of every stream started from it, and every event word, frame marker,
+   +  // table word and configuration generated while the stimulus stream is in use
+   +  logic [63:0] stimulus_digest = 64'hCBF2_9CE4_8422_2325;
+   +  longint stimulus_draws = 0;
+    
+      always @(posedge clk)
+        cycle = cycle + 1;
+
+Hunk 2, ``@@ -164,6 +191,8 @@``. The bench prints the stimulus digest and the number of stimulus draws before its verdict, so two runs can be compared (``make GRADE=130 stimulus-digest``). No verdict depends on it.
+
+.. code-block:: diff
+
+   @@ -164,6 +191,8 @@ module hib_tb;
+    
+      function automatic void finish_bench();
+        errors += hib_sram_fault_pkg::rule_errors;
+   +    $display("stimulus digest %016h after %0d draws of the stimulus stream", stimulus_digest,
+   +             stimulus_draws);
+        if (errors == 0)
+          $display("BENCH PASS");
+        else
+
+Hunk 3, ``@@ -171,11 +200,76 @@``. Seeding and selection of the streams. Every stream is seeded from the run's seed with its own offset (SplitMix64 finaliser), a stream that a source starts takes its seed from two draws of the stimulus stream, and ``random_below`` draws from the selected stream. A driver switches to its stream and back within one function call, so it leaves the selection as it found it. Only what is generated while the stimulus stream is selected enters the digest. ``stream_below`` and ``stream_word`` are the drivers' draws.
+
+.. code-block:: diff
+
+   @@ -171,11 +200,76 @@ module hib_tb;
+        $finish;
+      endfunction
+    
+   +  // SplitMix64 finaliser: spreads a seed over a stream's state
+   +  function automatic logic [63:0] mix_seed(input logic [63:0] value);
+   +    logic [63:0] z;
+   +    z = value + 64'h9E37_79B9_7F4A_7C15;
+   +    z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+   +    z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+   +    z = z ^ (z >> 31);
+   +    return (z == 64'h0) ? 64'h1 : z;
+   +  endfunction
+   +
+   +  // FNV-1a over the eight bytes of a value
+   +  function automatic void digest_add(input logic [63:0] value);
+   +    if (rng_stream != STREAM_STIMULUS)
+   +      return;
+   +    for (int index = 0; index < 8; index++) begin
+   +      stimulus_digest = stimulus_digest ^ 64'(value[8 * index +: 8]);
+   +      stimulus_digest = stimulus_digest * 64'h0000_0100_0000_01B3;
+   +    end
+   +  endfunction
+   +
+   +  // Every stream from the run's seed, each with its own offset
+   +  function automatic void seed_streams(input logic [63:0] seed);
+   +    for (int stream = 0; stream < STREAMS; stream++)
+   +      rng_streams[stream] = mix_seed(RNG_BASE ^ (seed * 64'h2545_F491_4F6C_DD1D) ^ 64'(stream));
+   +  endfunction
+   +
+   +  // Starts a stream from the stimulus stream, which records its seed
+   +  function automatic void start_stream(input int stream);
+   +    logic [63:0] seed;
+   +    seed = {random_word(), random_word()};
+   +    rng_streams[stream] = mix_seed(seed ^ 64'(stream));
+   +  endfunction
+   +
+   +  // Selects the stream that random_below draws from, and returns the one
+   +  // it replaces; only functions switch, so no other process draws meanwhile
+   +  function automatic int use_stream(input int stream);
+   +    int previous;
+   +    previous = rng_stream;
+   +    rng_stream = stream;
+   +    return previous;
+   +  endfunction
+   +
+      function automatic int random_below(input int bound);
+   -    rng_state = rng_state ^ (rng_state << 13);
+   -    rng_state = rng_state ^ (rng_state >> 7);
+   -    rng_state = rng_state ^ (rng_state << 17);
+   -    return int'(rng_state[47:16] % 32'(bound));
+   +    logic [63:0] state;
+   +    int value;
+   +    state = rng_streams[rng_stream];
+   +    state = state ^ (state << 13);
+   +    state = state ^ (state >> 7);
+   +    state = state ^ (state << 17);
+   +    rng_streams[rng_stream] = state;
+   +    value = int'(state[47:16] % 32'(bound));
+   +    if (rng_stream == STREAM_STIMULUS) begin
+   +      stimulus_draws++;
+   +      digest_add({32'(bound), 32'(value)});
+   +    end
+   +    return value;
+   +  endfunction
+   +
+   +  // A draw from a given stream, for the port drivers
+   +  function automatic int stream_below(input int stream, input int bound);
+   +    int previous;
+   +    int value;
+   +    previous = use_stream(stream);
+   +    value = random_below(bound);
+   +    void'(use_stream(previous));
+   +    return value;
+   +  endfunction
+   +
+   +  function automatic logic [31:0] stream_word(input int stream);
+   +    return {16'(stream_below(stream, 65536)), 16'(stream_below(stream, 65536))};
+      endfunction
+    
+      function automatic int random_range(input int low, input int high);
+
+Hunk 4, ``@@ -298,6 +392,7 @@``. Event words enter the digest (those of a free-running feed do not, since the feed's stream is selected while it generates them; the feed's seed is in the digest).
+
+.. code-block:: diff
+
+   @@ -298,6 +392,7 @@ module hib_tb;
+        word[31:25] = 7'(ring_b);
+        word[43:32] = 12'(tof);
+        word[47:45] = 3'(random_below(8));
+   +    digest_add({16'h0, word});
+        return word;
+      endfunction
+    
+
+Hunk 5, ``@@ -305,6 +400,7 @@``. Frame markers enter the digest.
+
+.. code-block:: diff
+
+   @@ -305,6 +400,7 @@ module hib_tb;
+        logic [47:0] word;
+        word = {random_word()[15:0], random_word()};
+        word[44] = 1'b1;
+   +    digest_add({16'hFFFF, word});
+        return word;
+      endfunction
+    
+
+Hunk 6, ``@@ -582,19 +678,23 @@``. The free-running feed of a lane draws from that lane's stream, and a lane's idle data (driven while ``evt_valid`` is 0) from the idle-data stream. Both draw once per ``clk`` cycle or per accepted event, which is what made the shared stream follow the clock ratio.
+
+.. code-block:: diff
+
+   @@ -582,19 +678,23 @@ module hib_tb;
+    
+      function automatic void drive_lanes();
+        logic [48:0] item;
+   +    int previous;
+        for (int lane = 0; lane < 4; lane++) begin
+          if (checks_on && $isunknown(evt_ready[lane]))
+            fail($sformatf("evt%0d_ready is unknown", lane));
+          if (checks_on && cycle < release_cycle + 512 && evt_ready[lane] === 1'b1)
+            fail($sformatf("evt%0d_ready is 1 during the clear, %0d cycles after the core reset",
+                           lane, cycle - release_cycle));
+   -      if (feed_on[lane] && lane_queue[lane].size() == 0)
+   +      if (feed_on[lane] && lane_queue[lane].size() == 0) begin
+   +        previous = use_stream(STREAM_FEED + lane);
+            lane_queue[lane].push_back({1'b0, feed_event(lane)});
+   +        void'(use_stream(previous));
+   +      end
+          if (lane_queue[lane].size() == 0 || lane_queue[lane][0][48]) begin
+            if (lane_queue[lane].size() != 0)
+              void'(lane_queue[lane].pop_front());
+            evt_valid[lane] = 1'b0;
+   -        evt_data[lane] = {random_word()[15:0], random_word()};
+   +        evt_data[lane] = {stream_word(STREAM_IDLE_DATA)[15:0], stream_word(STREAM_IDLE_DATA)};
+          end else begin
+            item = lane_queue[lane][0];
+            evt_valid[lane] = 1'b1;
+
+Hunk 7, ``@@ -609,9 +709,12 @@``. ``ro_ready`` draws from its own stream, once per ``clk`` cycle, as before but apart from the stimulus.
+
+.. code-block:: diff
+
+   @@ -609,9 +709,12 @@ module hib_tb;
+    
+      function automatic void drive_readout();
+        bit ready;
+   +    int previous;
+        if (checks_on && $isunknown(ro_valid))
+          fail("ro_valid is unknown");
+   +    previous = use_stream(STREAM_READOUT);
+        ready = ro_ready_next();
+   +    void'(use_stream(previous));
+        ro_ready = ready;
+        if (ro_stall_pending && (ro_valid !== 1'b1 || ro_data !== ro_held_data || ro_last !== ro_held_last))
+          fail($sformatf("readout beat %0d changed while stalled", ro_beat));
+
+Hunk 8, ``@@ -676,8 +779,11 @@``. Each free-running feed starts its lane's stream from the stimulus stream, so a feed offers the same sequence of events at any period; its kind enters the digest.
+
+.. code-block:: diff
+
+   @@ -676,8 +779,11 @@ module hib_tb;
+    
+      task automatic feed_all(input int kind);
+        feed_kind = kind;
+   -    for (int lane = 0; lane < 4; lane++)
+   +    digest_add(64'(kind));
+   +    for (int lane = 0; lane < 4; lane++) begin
+   +      start_stream(STREAM_FEED + lane);
+          feed_on[lane] = 1'b1;
+   +    end
+      endtask
+    
+      task automatic stop_feed();
+
+Hunk 9, ``@@ -703,10 +809,10 @@``. The idle APB master's random address, data, write and strobe come from the APB stream. It runs once per transfer, and transfers refused or cut by resets vary in number with the clock ratio.
+
+.. code-block:: diff
+
+   @@ -703,10 +809,10 @@ module hib_tb;
+      task automatic apb_idle();
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+   -    apb_pwrite = 1'(random_below(2));
+   -    apb_paddr = 12'(random_below(4096));
+   -    apb_pwdata = random_word();
+   -    apb_pstrb = 4'(random_below(16));
+   +    apb_pwrite = 1'(stream_below(STREAM_APB, 2));
+   +    apb_paddr = 12'(stream_below(STREAM_APB, 4096));
+   +    apb_pwdata = stream_word(STREAM_APB);
+   +    apb_pstrb = 4'(stream_below(STREAM_APB, 16));
+      endtask
+    
+      // One process runs every transfer, which keeps the callers small
+
+Hunk 10, ``@@ -773,7 +879,7 @@``. ``apb_pprot`` of each transfer from the APB stream, for the same reason.
+
+.. code-block:: diff
+
+   @@ -773,7 +879,7 @@ module hib_tb;
+        apb_paddr = address;
+        apb_pwdata = wdata;
+        apb_pstrb = strobe;
+   -    apb_pprot = 3'(random_below(8));
+   +    apb_pprot = 3'(stream_below(STREAM_APB, 8));
+        apb_start_cycle = cycle;
+        apb_setup_time = now_ns();
+        @(negedge apb_pclk);
+
+Hunk 11, ``@@ -856,12 +962,14 @@``. Configurations and table words enter the digest as the script writes them.
+
+.. code-block:: diff
+
+   @@ -856,12 +962,14 @@ module hib_tb;
+      // Core set-up
+      task automatic write_config(input lane_config_t config_regs);
+        for (int index = 0; index < CFG_REGISTERS; index++) begin
+   +      digest_add({32'h0000_C000 + 32'(index), 16'h0, config_regs[index]});
+          apb_write(REG_CONFIG + 12'(4 * index), {16'h0, config_regs[index]});
+          config_shadow[index] = config_regs[index];
+        end
+      endtask
+    
+      task automatic table_write(input int crystal, input logic [31:0] word);
+   +    digest_add({32'(crystal), word});
+        apb_write(TABLE_WINDOW + 12'(4 * crystal), word);
+        table_shadow[crystal] = word;
+        table_loaded[crystal] = 1'b1;
+
+Hunk 12, ``@@ -1142,6 +1250,7 @@``. Events that the script pushes onto a lane (probes, vectors, repeat hits, frame lists) enter the digest.
+
+.. code-block:: diff
+
+   @@ -1142,6 +1250,7 @@ module hib_tb;
+      endtask
+    
+      task automatic push_event(input int lane, input logic [47:0] word);
+   +    digest_add({14'h0, 2'(lane), word});
+        lane_queue[lane].push_back({1'b0, word});
+      endtask
+    
+
+Hunk 13, ``@@ -1390,6 +1499,10 @@``. The probe search's cap, 100,000 tries, 15 times the most tries that any search needed for its first probe over 400 seeds (6,618, for S in [35 x 2^28, 36 x 2^28), run record grade-130-bench; ``make GRADE=130 probe-cap``).
+
+.. code-block:: diff
+
+   @@ -1390,6 +1499,10 @@ module hib_tb;
+    
+      localparam int PROBE_VSCALE = 32640;
+    
+   +  // Cap of one probe search, at least ten times the most tries that any
+   +  // search needed for its first probe over the measured seeds
+   +  localparam int PROBE_SEARCH_CAP = 100000;
+   +
+      function automatic longint random_long(input longint bound);
+        longint value;
+        value = (longint'(random_below(1 << 30)) << 30) | longint'(random_below(1 << 30));
+
+Hunk 14, ``@@ -1443,11 +1556,14 @@``. ``build_probe`` also returns the try that found its first probe and the tries it used, and its comment states the search's rule.
+
+.. code-block:: diff
+
+   @@ -1443,11 +1556,14 @@ module hib_tb;
+        return (target > q) ? target - q : q - target;
+      endfunction
+    
+   -  // One probe with S in [low, high), the best of a number of random tries
+   +  // One probe with S in [low, high): the first that a search finds where
+   +  // the probe must be sensitive to R, else the best of a number of random
+   +  // tries. A search that has found none by then goes on up to the cap.
+      function automatic bit build_probe(input longint low, input longint high,
+                                         input lane_config_t config_regs, input bit need_recip,
+                                         input int roles, input bit positive, input int tries,
+   -                                     output probe_t best);
+   +                                     output probe_t best, output int first_try,
+   +                                     output int tries_used);
+        longint window_base;
+        longint window_top;
+        longint direction [2];
+
+Hunk 15, ``@@ -1495,10 +1611,13 @@``. The search keeps its budget for the best of several probes (300 tries where a probe need not be sensitive to R) and ends at its first probe where it must be. A search that has found none by its budget goes on, up to the cap, instead of failing at 300 or 1,500 tries.
+
+.. code-block:: diff
+
+   @@ -1495,10 +1611,13 @@ module hib_tb;
+    
+        found = 1'b0;
+        best = '0;
+   +    first_try = 0;
+   +    tries_used = 0;
+        window_base = 2 * signed_field(config_regs[CFG_FOV_MIN_X], 16);
+        window_top = window_base + voxel_bottom(16) - 1;
+        scale = int'(config_regs[CFG_TOF_SCALE]);
+   -    for (int attempt = 0; attempt < tries; attempt++) begin
+   +    for (int attempt = 0; attempt < PROBE_SEARCH_CAP && !(found && attempt >= tries); attempt++) begin
+   +      tries_used = attempt + 1;
+    
+          // Direction: z only where S needs more than x and y can give
+          ring_a = random_below(128);
+
+Hunk 16, ``@@ -1645,6 +1764,8 @@``. The try of the first probe is recorded.
+
+.. code-block:: diff
+
+   @@ -1645,6 +1764,8 @@ module hib_tb;
+              recip_ok = 1'b0;
+            if (need_recip && !recip_ok)
+              continue;
+   +        if (!found)
+   +          first_try = attempt + 1;
+            found = 1'b1;
+            best.word = word;
+            best.word_a = word_a;
+
+Hunk 17, ``@@ -1681,10 +1802,16 @@``. The failure of a search names the tries it used, and every search prints its first try and its tries. The check itself, a failure when no probe is found, is unchanged.
+
+.. code-block:: diff
+
+   @@ -1681,10 +1802,16 @@ module hib_tb;
+      task automatic add_probe(input longint low, input longint high, input lane_config_t config_regs,
+                               input bit need_recip, input int roles, input bit positive, input int tries);
+        probe_t probe;
+   -    if (!build_probe(low, high, config_regs, need_recip, roles, positive, tries, probe)) begin
+   -      fail($sformatf("bench found no probe with S in [%0d, %0d)", low, high));
+   +    int first_try;
+   +    int tries_used;
+   +    if (!build_probe(low, high, config_regs, need_recip, roles, positive, tries, probe, first_try,
+   +                     tries_used)) begin
+   +      fail($sformatf("bench found no probe with S in [%0d, %0d) in %0d tries", low, high,
+   +                     tries_used));
+          return;
+        end
+   +    $display("probe search S in [%0d, %0d): first probe at try %0d, %0d tries", low, high,
+   +             first_try, tries_used);
+        probes.push_back(probe);
+        probe_shifts[probe.shift] = 1'b1;
+        if (probe.recip_sensitive)
+
+Hunk 18, ``@@ -2421,6 +2548,7 @@``. A variable of the MBIST test keeps the stream that the sweep below replaces.
+
+.. code-block:: diff
+
+   @@ -2421,6 +2548,7 @@ module hib_tb;
+        int outcome_runs;
+        int target;
+        string outcomes;
+   +    int stimulus_stream;
+        watchdog_ns = 3.0e6;
+        bring_up(32, no_crystals);
+        ro_policy = RO_ALWAYS;
+
+Hunk 19, ``@@ -2430,9 +2558,10 @@``. The table accesses made while MBIST runs take their data from a stream of their own, started from the stimulus stream: the loop ends when MBIST is done, after a number of accesses that follows the ratio of ``clk`` to ``apb_pclk``.
+
+.. code-block:: diff
+
+   @@ -2430,9 +2558,10 @@ module hib_tb;
+        wait_cycles(300);
+        apb_write(REG_MBIST_CTRL, 32'h1);
+        busy_seen = 1'b0;
+   +    start_stream(STREAM_MBIST_ACCESS);
+        for (int access = 0; access < 2000; access++) begin
+          crystal = 300 + (access % 100);
+   -      word = random_word();
+   +      word = stream_word(STREAM_MBIST_ACCESS);
+          apb_access(access & 1, TABLE_WINDOW + 12'(4 * crystal), word, 4'hF, data, error, completed);
+          read_status(status);
+          if (status[STATUS_MBIST_BUSY] === 1'b1)
+
+Hunk 20, ``@@ -2517,6 +2646,10 @@``. The MBIST test's sweep of starts beside a marker (design review S2) stops at the first start that runs, after a number of frames that follows the clock ratio, so its feeds and markers come from a stream of its own, started from the stimulus stream.
+
+.. code-block:: diff
+
+   @@ -2517,6 +2646,10 @@ module hib_tb;
+        // from the start's setup phase, until a start is no longer refused
+        outcome_runs = 0;
+        outcomes = "";
+   +    // The sweep stops at the first start that runs, after a number of
+   +    // frames that follows the clock ratio, so it draws from a stream of its own
+   +    start_stream(STREAM_SWEEP);
+   +    stimulus_stream = use_stream(STREAM_SWEEP);
+        for (offset = -21; offset <= 21 && outcome_runs == 0; offset += 3) begin
+          feed_all(FEED_INSIDE);
+          wait_cycles(50);
+
+Hunk 21, ``@@ -2558,6 +2691,7 @@``. The stimulus stream is selected again after that sweep.
+
+.. code-block:: diff
+
+   @@ -2558,6 +2691,7 @@ module hib_tb;
+          end
+          wait_frames(target, 8000);
+        end
+   +    void'(use_stream(stimulus_stream));
+        $display("MBIST starts by marker offset in cycles:%s", outcomes);
+        if (outcome_runs == 0)
+          fail("every start beside a marker was refused");
+
+Hunk 22, ``@@ -2896,8 +3030,9 @@``. ``+seed`` seeds every stream; with no ``+seed`` the run's seed is 0.
+
+.. code-block:: diff
+
+   @@ -2896,8 +3030,9 @@ module hib_tb;
+        int seed;
+        if (!$value$plusargs("test=%s", test_name))
+          test_name = "workload";
+   -    if ($value$plusargs("seed=%d", seed))
+   -      rng_state = rng_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+   +    seed = 0;
+   +    void'($value$plusargs("seed=%d", seed));
+   +    seed_streams(64'(seed));
+        for (int crystal = 0; crystal < 512; crystal++) begin
+          table_shadow[crystal] = 32'h0;
+          table_loaded[crystal] = 1'b0;
+
 
 Known weaknesses
 ----------------
 
-- The vectors run's probe search can run out of tries when the random stream
-  reaching it changes, as it does at 7.692 ns.
-
+- The ECO's sweep of reads across the last beat in the ``fold`` run runs a
+  number of frames that follows the clock phase, so the patched bench's
+  stimulus after it differs at 7.7 ns (above). Its lines are the ECO's and
+  stay unchanged.
+- The stimulus digest covers what the script generates, not the cycle in which
+  each item reaches the ports, which follows the handshakes. A free-running
+  feed offers the same events at every period, but how many of them the
+  design takes in a window follows its back-pressure, so the workload's
+  figures (hot-spot rate, power-virus window) still differ between periods.
+- The probe search's cap rests on 400 seeds. A seed whose search needs more
+  than 100,000 tries for one range would fail its run, as any run with no
+  probe in a range does.
 - The latency figure is an upper bound taken through the drain, since the bank
   writes are not visible at the ports.
 - The fault models inject one static fault into one memory at a time. Faults
