@@ -26,12 +26,19 @@ moved are given below in place: the top's slack and clock insertion, the
 power, the IR drop, the tap currents and the length of scan chain 16, which
 grows from 343 to 375 flops.
 
-Speed grades (release 1.2)
---------------------------
+Speed grades (releases 1.2 and 1.3)
+-----------------------------------
 
 Release 1.2 offers the block in two speed grades with the same function,
-release 1.1's. The 115 MHz grade is release 1.1 itself, unchanged
-(``build/hib_saturation`` with release 1.0's lanes). The 130 MHz grade is
+release 1.1's. Release 1.3 signs off the 130 MHz grade at every check of the
+sign-off command; in release 1.2 it was open on one testbench run (run
+record release-1.3). Only the testbench changed between the two releases, so
+the layouts, netlists, Liberty, LEF, SPEF and SDC of both grades are the same
+files, as their checksums show. The power-virus activity, power and IR maps
+come from the fixed testbench's workload run and moved by under 2%.
+
+The 115 MHz grade is release 1.1 itself, unchanged (``build/hib_saturation``
+with release 1.0's lanes). The 130 MHz grade is
 the same RTL implemented afresh at 7.692 ns (``build/hib_130`` with the lanes
 of ``build/hib_lane_130``, ``make GRADE=130 handoff``). Choose the 130 MHz
 grade when the chip runs ``clk`` faster than 115 MHz. It also runs at any
@@ -62,7 +69,7 @@ outside delays.
      - workload at 8.695 ns
      - workload at 7.692 ns
 
-Figures that moved in the 130 MHz grade (run record release-1.2 gives the
+Figures that moved in the 130 MHz grade (run record release-1.3 gives the
 runs):
 
 .. list-table::
@@ -81,20 +88,20 @@ runs):
      - +0.895 and +0.072 ns
      - +0.286 and +0.074 ns
    * - Power-virus power, block and lane (typical corner)
-     - 134.6 and 26.7 mW
-     - 153.6 and 30.5 mW
+     - 136.7 and 27.2 mW
+     - 153.8 and 30.6 mW
    * - ``clk`` at the port registers, mean, slow / fast corner
      - 2.21 / 0.94 ns
      - 2.31 / 0.98 ns
    * - Current into each rail (six taps)
-     - 112.2 mA
-     - 128.3 mA, 10.6 to 29.6 mA a tap
+     - 113.9 mA
+     - 128.2 mA
    * - Worst IR drop over a lane instance at 1.25 times the power
-     - 5.30 mV (VDD, ``u_lane2``)
-     - 5.91 mV (VDD, ``u_lane2``)
+     - 5.38 mV (VDD, ``u_lane2``)
+     - 5.92 mV (VDD, ``u_lane2``)
    * - Worst current density at 1.25 times the power
-     - 36.5% of the DC limit
-     - 41.9%, on a VDD Metal4 pin of bank 7
+     - 38.3% of the DC limit
+     - 42.7%, on a Metal4 pin of bank 7
    * - Top scan chains 16 to 21
      - 375, 343, 343, 343, 343 and 86 flops
      - 350, 350, 350, 350, 347 and 86 flops
@@ -187,16 +194,18 @@ Power
 
 The power-virus window of the workload run (50,985 to 77,073 ns) drives every
 lane at one event per cycle with random crystal pairs spread over all banks.
-On the final netlists, at the typical corner, it draws 26.7 mW in each lane and
-134.6 mW for the block (134.3 mW in release 1.0). The hand-off holds the activity (``power/activity.tcl``),
+On the final netlists, at the typical corner, it draws 27.2 mW in each lane and
+136.7 mW for the block with release 1.3's testbench (26.7 and 134.6 mW with
+release 1.2's, whose feeds drew other events). The hand-off holds the
+activity (``power/activity.tcl``),
 the power of every instance and the summary (``power/figures.txt``, which
 names the window, the workload run and the commit that was built).
 
-Static drop at that power is at most 3.7 mV at the top and 0.5 mV in a lane.
-With both levels added, the worst drop over a lane instance is 4.2 mV (VDD,
-``u_lane2``) and 4.1 mV (VSS, ``u_lane2``), or 5.3 mV at 1.25 times the power
+Static drop at that power is at most 3.8 mV at the top and 0.5 mV in a lane.
+With both levels added, the worst drop over a lane instance is 4.3 mV (VDD,
+``u_lane2``) and 4.2 mV (VSS, ``u_lane2``), or 5.4 mV at 1.25 times the power
 when the lane's worst point is added to the top's worst point at the lane's
-pins (``make ir-share``). The worst current density is 36.5% of the DC limit, on a VDD
+pins (``make ir-share``). The worst current density is 38.3% of the DC limit, on a VSS
 Metal4 supply pin of bank 7. The maps of both rails for the top and for each
 lane instance are in ``ir/``, run record hotspots lists every hot spot
 before and after its fix, and run record release-1.1 the same windows on the

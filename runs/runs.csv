@@ -31,3 +31,5 @@ grade-130-signoff,hib_lane_130 and hib_130,whole sign-off with --record: OPEN on
 grade-130-tree-leaves,hib_130,power ir and slack only (the tree builder's own leaf buffers at the banks),0.078,0.00,0.087,not read,not run,,,a9f60c3
 release-1.2,all five levels,make signoff from a clean checkout: SIGNOFF PASS for hib_lane hib and hib_saturation; OPEN for hib_lane_130 and hib_130 on the listed vectors miss; every own check and both hand-off checks pass; release 1.1 DEF checksums unchanged; --release not run,0.14,0.00,0.087,not read,0,4763152,15996,5fcf093
 release-1.2,all five levels,make signoff from a clean checkout: SIGNOFF PASS for hib_lane hib and hib_saturation; OPEN for hib_lane_130 and hib_130 on the listed vectors miss; every own check (vectors-reseeded included) and both hand-off checks pass; release 1.1 DEF checksums unchanged; --release: PASS for the three 115 MHz levels and FAIL for the two grade levels on the same items,0.14,0.00,0.087,not read,0,4763152,15996,6bb88c7
+grade-130-bench,all five levels,bench coverage mutants gatesim power ir (and the ECO's faults) with the fixed bench on release 1.2's layouts (--only with --record): every item passes; vectors passes at 7.692 ns; no mutant score lower,not run,not run,not run,not read,not run,,,6bad900 with a0f941e's bench
+release-1.3,all five levels,make signoff from a clean checkout: SIGNOFF PASS for all five; every own check and both hand-off checks pass; the five final DEFs equal to their release checksums; --release: PASS for all five,0.14,0.00,0.087,not read,0,4763152,15996,6bad900
