@@ -464,54 +464,80 @@ hotspots:
 	  --lef $(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef --lef $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef \
 	  --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --tech-lef $(TECH_LEF) --out $(HOTSPOTS) --rst $(HOTSPOTS)/hotspots.rst
 
-# Sign-off of both grades from a clean build: release 1.0's levels to GDS
-# and the ECO on its top (release 1.1), then the 130 MHz grade's levels;
-# the sign-off command on all five, the project's own checks on each
-# grade's lane and released top, release 1.1's final layouts against their
-# recorded checksums, and the check of each grade's hand-off views. Every
-# step runs, and the target fails at the end if any did.
-GRADES := 130
+# Sign-off of release 2.0 from a clean build: release 1.1's levels to GDS
+# (each grade takes their pins and outlines, and the ECO's patched sources),
+# then both grades with spare cells; the sign-off command on the grades'
+# four levels, the project's own checks on each grade's lane and top,
+# release 1.1's final layouts against their recorded checksums, and the
+# check of each grade's hand-off views. Every step runs, and the target
+# fails at the end if any did.
+GRADES := 115 130
 signoff:
 	rm -rf $(BASE_LANE) $(BASE_TOP) $(SATURATION) $(foreach grade,$(GRADES),$(BUILD)/hib_lane_$(grade) $(BUILD)/hib_$(grade))
-	$(MAKE) GRADE= layout saturation handoff
+	$(MAKE) GRADE= layout saturation
 	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) layout handoff grade-designs &&) true
 	status=0; \
-	for level in hib_lane hib hib_saturation $(foreach grade,$(GRADES),hib_lane_$(grade) hib_$(grade)); do \
+	for level in $(foreach grade,$(GRADES),hib_lane_$(grade) hib_$(grade)); do \
 	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
 	$(MAKE) GRADE= check-release || status=1; \
-	for grade in '' $(GRADES); do \
+	for grade in $(GRADES); do \
 	  $(MAKE) GRADE=$$grade -k own-checks || status=1; \
 	  $(MAKE) GRADE=$$grade handoff-power || status=1; \
 	  $(MAKE) GRADE=$$grade handoff-check || status=1; \
 	done; \
 	exit $$status
 
+# Release 1.1's three levels signed off again from a clean build, with
+# their own checks, hand-off views and the check of those views
+.PHONY: signoff-release-1.1
+signoff-release-1.1:
+	rm -rf $(BASE_LANE) $(BASE_TOP) $(SATURATION)
+	$(MAKE) GRADE= layout saturation handoff
+	status=0; \
+	for level in hib_lane hib hib_saturation; do \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+	done; \
+	$(MAKE) GRADE= check-release || status=1; \
+	$(MAKE) GRADE= -k own-checks || status=1; \
+	$(MAKE) GRADE= handoff-power || status=1; \
+	$(MAKE) GRADE= handoff-check || status=1; \
+	exit $$status
+
 # Release 1.1's final layouts must stay as released while the grades are
 # added: their DEFs against the checksums of the release run, which
-# release-checksums wrote from that run's build. The 130 MHz grade's final
-# DEFs against the checksums of release 1.2's run, where the grades' builds
-# are there (make signoff builds them before this check).
+# release-checksums wrote from that run's build. Release 1.3's layouts of
+# the 130 MHz grade, which had no spare cells, rebuild from release 1.3's
+# commit and match runs/release_1_2_grade_final_def.sha256 there; the
+# grades' final DEFs of release 2.0 are recorded by grade-checksums.
 RELEASE_DEFS := hib_lane/final.def hib/final.def hib_saturation/final.def
-GRADE_RELEASE_SUMS := runs/release_1_2_grade_final_def.sha256
-.PHONY: check-release release-checksums
+GRADE_DEFS := $(foreach grade,$(GRADES),hib_lane_$(grade)/final.def hib_$(grade)/final.def)
+.PHONY: check-release release-checksums grade-checksums
 check-release: $(BASE_LANE)/final.odb $(BASE_TOP)/final.odb $(SATURATION)/final.odb
 	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/runs/release_1_1_final_def.sha256
-	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/$(GRADE_RELEASE_SUMS)
 
 release-checksums:
 	cd $(BUILD) && sha256sum $(RELEASE_DEFS) >$(CURDIR)/runs/release_1_1_final_def.sha256
+
+grade-checksums:
+	cd $(BUILD) && sha256sum $(GRADE_DEFS) >$(CURDIR)/runs/release_2_0_grade_final_def.sha256
 
 # A grade's design, with the bench's clock at the grade's period, from
 # release 1.1's patched sources
 GRADE_DESIGNS := $(LANE)/design.json $(TOP)/design.json
 grade-designs: $(GRADE_DESIGNS)
 
-$(TOP)/design.json: $(SATURATION_SRC)/design.json signoff/$(TOP_NAME).limits.toml constraints/$(TOP_NAME).func.sdc scripts/grade_design.py
-	$(PYTHON) scripts/grade_design.py --design $< --limits signoff/$(TOP_NAME).limits.toml --sdc constraints/$(TOP_NAME).func.sdc --out $@
+# The 115 MHz grade is held to the specification's 115 MHz limits, those of
+# release 1.1's levels
+limits_grade := $(if $(filter-out 115,$(GRADE)),$(grade))
+TOP_LIMITS := signoff/hib$(limits_grade).limits.toml
+LANE_LIMITS := signoff/hib_lane$(limits_grade).limits.toml
 
-$(LANE)/design.json: designs/hib_lane.json $(SATURATION_SRC)/design.json signoff/$(LANE_NAME).limits.toml constraints/$(LANE_NAME).func.sdc scripts/grade_design.py
-	$(PYTHON) scripts/grade_design.py --design $< --limits signoff/$(LANE_NAME).limits.toml --sdc constraints/$(LANE_NAME).func.sdc --sources $(SATURATION_SRC) --out $@
+$(TOP)/design.json: $(SATURATION_SRC)/design.json $(TOP_LIMITS) constraints/$(TOP_NAME).func.sdc scripts/grade_design.py
+	$(PYTHON) scripts/grade_design.py --design $< --limits $(TOP_LIMITS) --sdc constraints/$(TOP_NAME).func.sdc --out $@
+
+$(LANE)/design.json: designs/hib_lane.json $(SATURATION_SRC)/design.json $(LANE_LIMITS) constraints/$(LANE_NAME).func.sdc scripts/grade_design.py
+	$(PYTHON) scripts/grade_design.py --design $< --limits $(LANE_LIMITS) --sdc constraints/$(LANE_NAME).func.sdc --sources $(SATURATION_SRC) --out $@
 
 # Power-virus activity, power, IR results and the parasitics of each
 # corner of the last sign-off runs, beside the other hand-off views

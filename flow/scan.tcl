@@ -105,7 +105,7 @@ proc remove_tie_net {net} {
 # into bands of equal count across that side. Each chain runs away from the
 # pins along one half of its band and back along the other, so that both
 # of its ends lie near the pins. A synchronizer's first stage never ends a
-# chain.
+# chain, nor does a spare flop, whose reset is tied off.
 proc stitch_scan_chains {clock inputs outputs side} {
   set block [ord::get_db_block]
   set flops {}
@@ -140,7 +140,7 @@ proc stitch_scan_chains {clock inputs outputs side} {
     set order [lmap flop [concat $out $home] {lindex $flop 0}]
     for {set turn 0} {$turn < [llength $order]} {incr turn} {
       set last [lindex $order end]
-      if {![string match *first_stage* [$last getName]]} {
+      if {![string match *first_stage* [$last getName]] && ![string match spare_* [$last getName]]} {
         break
       }
       set order [linsert [lreplace $order end end] 0 $last]

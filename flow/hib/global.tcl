@@ -90,6 +90,13 @@ create_blockage -region [list [expr {double($lane_east) / $dbu}] [expr {double([
 global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.65
 odb::dbRegion_destroy $region
 
+# Spare cells of a speed grade (release 2.0), before the chains are
+# stitched, so that the spare flops join them
+if {$::grade ne ""} {
+  source flow/spares.tcl
+  place_spares hib [list $::cell_lef [sram_view $::sram lef] $::lane_views/hib_lane.lef]
+}
+
 # Scan chains
 # Chains 16 to 20 take the top's clk flops and chain 21 its APB flops, all
 # ending at the north edge. Chains 0 to 15 run through the lanes.

@@ -30,6 +30,13 @@ set density [expr {$cell_area / $row_area + 0.05}]
 puts "placement: cells fill [format %.1f [expr {100.0 * $cell_area / $row_area}]]% of the rows, density target [format %.2f $density]"
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $density
 
+# Spare cells of a speed grade (release 2.0), before the chains are
+# stitched, so that the spare flops join them
+if {$::grade ne ""} {
+  source flow/spares.tcl
+  place_spares hib_lane [list $::cell_lef [sram_view $::sram lef]]
+}
+
 # Scan chains
 # Four chains on the lane's own scan ports, all of clk, stitched by the
 # places that the cells have just taken.
