@@ -98,6 +98,9 @@ $(TOP)/synth.v: $(TOP_RTL_FILES) $(TOP_SDC) constraints/$(TOP_NAME).func.sdc too
 	@$(unchanged) || { echo "$@"; $(call synthesize,hib,$(TOP_RTL),constraints/$(TOP_NAME).func.sdc,$(@D),$(CELL_LIB_SLOW) $(call sram_lib,$(SRAM_2P),slow_1p08V_125C) $(LANE)/views/hib_lane_slow_1p08V_125C.lib,hib_lane) && \
 	  $(PYTHON) scripts/cell_count.py --top $(@D)/synth_cells.txt | tee $(@D)/cell_count.txt && $(record_inputs); }
 
+# A grade's levels get spare cells after global placement (release 2.0)
+SPARE_FLOW := $(if $(GRADE),flow/spares.tcl scripts/spares.py)
+
 # Lane layout
 LANE_SETUP := flow/common.tcl tools/hooks.tcl flow/scan.tcl flow/hib_lane/setup.tcl $(LANE_SDC)
 
@@ -107,7 +110,7 @@ $(LANE)/2_floorplan.odb: $(LANE)/synth.v $(LANE_SETUP) flow/hib_lane/floorplan.t
 $(LANE)/3_grid.odb: $(LANE)/2_floorplan.odb $(LANE_SETUP) flow/hib_lane/grid.tcl
 	@$(unchanged) || { echo "$@"; $(call layout,flow/hib_lane/grid.tcl,$(LANE)/3_grid.log) && $(record_inputs); }
 
-$(LANE)/4_global.odb: $(LANE)/3_grid.odb $(LANE_SETUP) flow/hib_lane/global.tcl
+$(LANE)/4_global.odb: $(LANE)/3_grid.odb $(LANE_SETUP) flow/hib_lane/global.tcl $(SPARE_FLOW)
 	@$(unchanged) || { echo "$@"; $(call layout,flow/hib_lane/global.tcl,$(LANE)/4_global.log) && $(record_inputs); }
 
 $(LANE)/5_place.odb: $(LANE)/4_global.odb $(LANE_SETUP) flow/place.tcl
@@ -167,7 +170,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/synth.v $(LANE)/views/hib_lane.lef $(TOP_SETUP) f
 $(TOP)/3_grid.odb: $(TOP)/2_floorplan.odb $(TOP_SETUP) flow/hib/grid.tcl
 	@$(unchanged) || { echo "$@"; $(call layout,flow/hib/grid.tcl,$(TOP)/3_grid.log) && $(record_inputs); }
 
-$(TOP)/4_global.odb: $(TOP)/3_grid.odb $(TOP_SETUP) flow/hib/global.tcl
+$(TOP)/4_global.odb: $(TOP)/3_grid.odb $(TOP_SETUP) flow/hib/global.tcl $(SPARE_FLOW) $(if $(GRADE),$(BASE_TOP)/final.odb $(SATURATION)/final.odb)
 	@$(unchanged) || { echo "$@"; $(call layout,flow/hib/global.tcl,$(TOP)/4_global.log) && $(record_inputs); }
 
 $(TOP)/5_place.odb: $(TOP)/4_global.odb $(TOP_SETUP) flow/place.tcl
@@ -316,7 +319,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # The order of SRAM and read-register clocks is a rule of the grades;
 # release 1.1's is reported by make sram-clocks alone
 own-checks: check-floorplan check-floorplan-top flat-timing ir-share current-density scan-shift reset-x ir-maps tap-currents offgrid \
-  $(if $(GRADE),sram-clocks stimulus-digest vectors-seeds stimulus-digest-planted)
+  $(if $(GRADE),sram-clocks spare-check stimulus-digest vectors-seeds stimulus-digest-planted)
 
 # Both read the supply drops and currents of the last sign-off runs
 ir-share:
@@ -455,6 +458,30 @@ bench-sweeps: $(TOP)/design.json
 	  --digest-periods $(grade_period),$(base_period) --require pass --require digest --out $(BENCH_SWEEPS)/release_1_1.own.tsv
 	$(sweep) --sources $(SATURATION_SRC) --build $(BENCH_SWEEPS)/release_1_1 --skip-build --periods $(grade_period),$(base_period) \
 	  --runs +test=vectors --seeds $(SWEEP_SEEDS) --require pass --require digest --out $(BENCH_SWEEPS)/release_1_1.seeds.tsv
+
+# Spare cells of the grade's lane and top: inventory against the ceiling,
+# the tie of every spare input, place, reach from every register, the slack
+# of each path class with one inserted gate, and ECO 1 carried by the top's
+# spares. Each planted fault must fail for its own reason.
+.PHONY: spare-check
+SPARES := $(BUILD)/checks$(grade)/spares
+spare_check = $(PYTHON) scripts/spare_check.py $(1) --level $(notdir $(2)) --def $(2)/final.def --plan $(2)/4_spares.tcl \
+  --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --tech-lef $(TECH_LEF) --liberty $(CELL_LIB_SLOW) --rc $(PLATFORM)/setRC.tcl \
+  --run $(3) $(4) $(if $(5),--plant $(5)) --report $(SPARES)/$(notdir $(2))$(if $(5),_$(5)).txt
+LANE_SPARE_VIEWS := --lef $(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef --liberty $(call sram_lib,$(SRAM_1P),slow_1p08V_125C)
+TOP_SPARE_VIEWS := --lef $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef --liberty $(call sram_lib,$(SRAM_2P),slow_1p08V_125C) \
+  --lef $(LANE)/views/hib_lane.lef --liberty $(LANE)/views/hib_lane_slow_1p08V_125C.lib \
+  --eco-base $(BASE_TOP)/final.def --eco $(SATURATION)/final.def
+spare-check: $(LANE)/final.odb $(CHECK_TOP)/final.odb $(LANE)/views/hib_lane_slow_1p08V_125C.lib scripts/spare_check.py
+	rm -rf $(SPARES) && mkdir -p $(SPARES)
+	$(call spare_check,hib_lane,$(LANE),$(SIGNOFF_OUT)/$(LANE_NAME),$(LANE_SPARE_VIEWS))
+	$(call spare_check,hib,$(CHECK_TOP),$(CHECK_TOP_SIGNOFF),$(TOP_SPARE_VIEWS))
+	! $(call spare_check,hib_lane,$(LANE),$(SIGNOFF_OUT)/$(LANE_NAME),$(LANE_SPARE_VIEWS),band) >/dev/null
+	grep -h "^SPARE-CHECK FAIL .*reach: tables' band" $(SPARES)/$(LANE_NAME)_band.txt
+	! $(call spare_check,hib_lane,$(LANE),$(SIGNOFF_OUT)/$(LANE_NAME),$(LANE_SPARE_VIEWS),float) >/dev/null
+	grep -h '^SPARE-CHECK FAIL .*ties: 1 floating spare input, first spare_g00_nand2/A' $(SPARES)/$(LANE_NAME)_float.txt
+	! $(call spare_check,hib,$(CHECK_TOP),$(CHECK_TOP_SIGNOFF),$(TOP_SPARE_VIEWS),regs) >/dev/null
+	grep -h '^SPARE-CHECK FAIL .*ECO 1: .* mux at register block' $(SPARES)/$(notdir $(CHECK_TOP))_regs.txt
 
 # Drop and current density in the hot spots of both levels
 HOTSPOTS ?= $(BUILD)/hotspots$(grade)

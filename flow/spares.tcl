@@ -3,8 +3,9 @@
 # Created after global placement, before the scan chains are stitched, and
 # legalized with the rest by the placement stage. scripts/spares.py draws
 # the plan from the placed DEF: groups on a grid over the rows, a row of
-# groups in each band between macros, clusters of capacity where ECO 1
-# worked, and the tie of every input. This file carries the plan out.
+# groups in each band between macros and beside the thinnest classes'
+# endpoints, clusters of capacity where ECO 1 worked (read from its routed
+# top), and the tie of every input. This file carries the plan out.
 #
 # Every spare's name starts with spare_. Gate inputs are tied through the
 # plan's tie cells and outputs left open; gates and ties are dont_touch,
@@ -73,7 +74,7 @@ proc spare_set {name kind x y cells args} {
 }
 
 # Writes the placed DEF, draws the plan and carries it out
-proc place_spares {level lefs} {
+proc place_spares {level lefs {options {}}} {
   write_def $::build/4_spares_input.def
   set plan $::build/4_spares.tcl
   set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
@@ -81,8 +82,12 @@ proc place_spares {level lefs} {
   foreach lef $lefs {
     lappend command --lef $lef
   }
+  lappend command {*}$options
   puts [exec {*}$command]
   source $plan
+  # The supply pins of the new cells join the grid's nets by the rules that
+  # the grid stage recorded
+  global_connect
   set gates {}
   set flops 0
   foreach inst [[ord::get_db_block] getInsts] {

@@ -61,12 +61,15 @@ TIE_FANOUT = 8
 
 # Sizes of the capacity clusters. The top's are sized against ECO 1 (design
 # review S1): at the register block 16 flops, 16 multiplexers and 40
-# AND-OR-capable gates with NANDs, NORs and inverters for a decode; at each
-# bank's add stage 2 flops and 6 gates and more. A lane gets the same kind
-# at its configuration registers, half the size, and a small one at its
-# request clock gate.
+# AND-OR-capable gates, with NANDs, NORs and inverters for an address decode
+# beside the APB slave's request address; at each bank's add stage, for
+# each of its two views, a flop, an AND-OR-invert, three NORs and an
+# inverter (2 flops and 10 gates a bank), each beside that view's clip flag.
+# A lane gets the same kind at its configuration registers, half the size,
+# and a small one at its request clock gate.
 REGISTER_CLUSTER = {"flop": 16, "mux": 16, "aoi": 20, "oai": 20, "nand": 4, "nor": 4, "inv": 4}
-BANK_CLUSTER = {"flop": 2, "aoi": 2, "nor": 4}
+DECODE_CLUSTER = {"nand": 4, "nor": 4, "inv": 2}
+VIEW_CLUSTER = {"flop": 1, "aoi": 1, "nor": 3, "inv": 1}
 LANE_CONFIG_CLUSTER = {"flop": 8, "mux": 8, "aoi": 10, "oai": 10, "nand": 4, "nor": 4, "inv": 4}
 LANE_REQUEST_CLUSTER = {"flop": 2, "aoi": 2, "oai": 1, "nor": 2, "nand": 2, "inv": 2}
 CLUSTER_MASTERS = {"flop": "sg13g2_sdfrbpq_1", "mux": "sg13g2_mux2_1", "aoi": "sg13g2_a21oi_1",
@@ -83,16 +86,29 @@ LEVELS = {
     "hib_lane": {
         "pitch": (156.0, 132.0), "reach": 150.0, "band_pitch": 156.0, "keepout": {"macro": 14.0}, "channel": 40.0,
         "clusters": [
-            ("cfg", r"^u_regs\.(g_axis\.)?u_\w+\.value", LANE_CONFIG_CLUSTER),
-            ("req", r"^u_regs\.(request_|csr_ack|valid_seen|state)", LANE_REQUEST_CLUSTER),
+            ("cfg", r"^u_regs\.(g_axis\.)?u_\w+\.value", LANE_CONFIG_CLUSTER, "registers"),
+            ("req", r"^u_regs\.(request_|csr_ack|valid_seen|state)", LANE_REQUEST_CLUSTER, "registers"),
         ],
+        # a complete group beside the endpoints of the thinnest classes at
+        # 130 MHz: each table's read registers, the ingress's handshake
+        # registers behind evt_valid, and the MBIST engine behind mbist_*
+        # (design review S2)
+        "anchors": [r"^u_table_a\.read_data", r"^u_table_b\.read_data",
+                    r"^u_ingress\.(skid_valid|head_valid|hold|evt_ready)", r"^u_mbist\."],
         "buffers": None,
     },
     "hib": {
         "pitch": (225.0, 240.0), "reach": 250.0, "band_pitch": 395.0, "keepout": {"macro": 12.0, "block": 24.0}, "channel": 40.0,
-        "clusters": [("regs", r"^u_regs\.", REGISTER_CLUSTER)]
-        + [(f"bank{bank}", rf"^u_bin\.gen_bank\[{bank}\]\.u_bank\.(adding_|clip_flags)", BANK_CLUSTER)
-           for bank in range(8)],
+        # at the places where ECO 1 added its cells, which release 2.0 must
+        # be able to make again in metal alone: its SATURATED flops, its
+        # read decode and each bank's clip flag of each view
+        "clusters": [("regs", r"^u_regs\.saturated\[", REGISTER_CLUSTER, "eco"),
+                     ("decode", r"^u_regs\.saturated_(word|select|local|upper|read_hit|error)$", DECODE_CLUSTER, "eco")]
+        + [(f"bank{bank}v{view}", rf"^u_bin\.gen_bank\[{bank}\]\.u_bank\.clip_flags\[{view}\]", VIEW_CLUSTER, "eco")
+           for bank in range(8) for view in range(2)],
+        # a complete group beside the read registers of each bank pair,
+        # the endpoints of the bank read class (design review S2)
+        "anchors": [rf"^u_bin\.gen_bank\[[{2 * pair}{2 * pair + 1}]\]\.u_bank\.read_data" for pair in range(4)],
         # long-net buffers every 400 um along the crossbar band, the free
         # span between the lanes and the banks
         "buffers": 400.0,
@@ -305,10 +321,15 @@ def plan_points(design, free, settings, registers):
     def taken(x, y, least):
         return any(abs(x - a) + abs(y - b) < least for a, b, _ in points)
 
+    # A group beside the endpoints of each of the thinnest path classes
+    for pattern in settings["anchors"]:
+        point, _ = cluster_point(free, registers, pattern)
+        points.append((*point, "class"))
     # A row of groups at mid-height in each band between macros, evenly
     # at the band's pitch (design review S3)
     columns = centred(bx0, bx1, px)
-    for x0, x1, y in free.bands(2 * GROUP_HALF[1] + 8.0, 2.5 * py):
+    bands = free.bands(2 * GROUP_HALF[1] + 8.0, 2.5 * py)
+    for x0, x1, y in bands:
         count = max(1, int(math.ceil((x1 - x0) / settings["band_pitch"])))
         for x in [x0 + (k + 0.5) * (x1 - x0) / count for k in range(count)]:
             point = free.nearest(x, y)
@@ -320,6 +341,9 @@ def plan_points(design, free, settings, registers):
     rows = centred(by0, by1, py)
     for y in rows:
         for x in columns:
+            if any(x0 <= x <= x1 and abs(y - yb) <= py / 2.0 and free.free(x, yb) for x0, x1, yb in bands):
+                # the band's own row serves it
+                continue
             if free.free(x, y):
                 if not taken(x, y, min(px, py) / 2.0):
                     points.append((x, y, "grid"))
@@ -356,7 +380,7 @@ def plan_points(design, free, settings, registers):
 def cluster_point(free, registers, pattern):
     chosen = [(x, y) for name, x, y in registers if re.search(pattern, name.replace("\\", ""))]
     if not chosen:
-        sys.exit(f"no register matches {pattern}")
+        sys.exit(f"no cell matches {pattern}")
     x = sum(p[0] for p in chosen) / len(chosen)
     y = sum(p[1] for p in chosen) / len(chosen)
     return free.nearest(x, y), len(chosen)
@@ -442,11 +466,23 @@ def emit_set(out, prefix, kinds, x, y, sizes, registers, complete):
     return len(cells) + len(ties)
 
 
+def eco_cells(args):
+    """ECO 1's added cells, by name with their centres: the components of
+    its layout that release 1.0's routed top lacks."""
+    if not args.eco or not args.eco_base:
+        sys.exit("the clusters at ECO 1's places need --eco and --eco-base")
+    before = {c[0] for c in Def(args.eco_base).components}
+    return [(name, x, y) for name, master, x, y, _ in Def(args.eco).components
+            if name not in before and not re.match(r"sg13g2_(fill|decap)", master)]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=sorted(LEVELS))
     parser.add_argument("--def", dest="def_file", required=True, help="the level after global placement")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--eco-base", help="release 1.0's routed top, before ECO 1")
+    parser.add_argument("--eco", help="release 1.1's routed top, ECO 1 on release 1.0's")
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 
@@ -472,11 +508,11 @@ def main():
     for index, (x, y, origin) in enumerate(points):
         total += emit_set(out, f"spare_g{index:02d}", GROUP, x, y, sizes, registers, True)
         out[-1] += f" {origin}"
-    for name, pattern, counts in settings["clusters"]:
-        (x, y), count = cluster_point(free, registers, pattern)
+    for name, pattern, counts, source in settings["clusters"]:
+        (x, y), count = cluster_point(free, registers if source == "registers" else eco_cells(args), pattern)
         kinds = [(kind, CLUSTER_MASTERS[kind]) for kind, n in counts.items() for _ in range(n)]
         total += emit_set(out, f"spare_{name}", kinds, x, y, sizes, registers, False)
-        out[-1] += f" {count}_registers"
+        out[-1] += f" {count}_{'registers' if source == 'registers' else 'eco_cells'}"
     if settings["buffers"]:
         for index, (x, y) in enumerate(buffer_points(free, design, settings["buffers"])):
             total += emit_set(out, f"spare_xbar{index}", [("buf", "sg13g2_buf_8")], x, y, sizes, registers, False)

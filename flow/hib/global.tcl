@@ -94,7 +94,8 @@ odb::dbRegion_destroy $region
 # stitched, so that the spare flops join them
 if {$::grade ne ""} {
   source flow/spares.tcl
-  place_spares hib [list $::cell_lef [sram_view $::sram lef] $::lane_views/hib_lane.lef]
+  place_spares hib [list $::cell_lef [sram_view $::sram lef] $::lane_views/hib_lane.lef] \
+    [list --eco-base $::env(BUILD)/hib/final.def --eco $::env(BUILD)/hib_saturation/final.def]
 }
 
 # Scan chains
