@@ -483,6 +483,29 @@ spare-check: $(LANE)/final.odb $(CHECK_TOP)/final.odb $(LANE)/views/hib_lane_slo
 	! $(call spare_check,hib,$(CHECK_TOP),$(CHECK_TOP_SIGNOFF),$(TOP_SPARE_VIEWS),regs) >/dev/null
 	grep -h '^SPARE-CHECK FAIL .*ECO 1: .* mux at register block' $(SPARES)/$(notdir $(CHECK_TOP))_regs.txt
 
+# The spare check's wire estimate against sign-off (design review S2): on a
+# scratch copy of the grade's routed lane, the spare NAND2 that the check
+# names for a class's worst endpoint is inserted in metal before it, and
+# sign-off times the copy. TRIAL_CLASS picks the class from the check's
+# table (make spare-check first).
+.PHONY: spare-trial
+SPARE_TRIAL := $(BUILD)/spare_trial$(grade)
+TRIAL_CLASS ?= TOF stage
+trial_field = $$(awk -F'\t' -v class='$(TRIAL_CLASS)' '$$1 == class {print $$$(1)}' $(SPARES)/$(LANE_NAME).timing.tsv)
+spare-trial: $(LANE)/final.odb
+	test -n "$(call trial_field,4)"
+	rm -rf $(SPARE_TRIAL) && mkdir -p $(SPARE_TRIAL)/hib_saturation
+	cp -a $(LANE) $(SPARE_TRIAL)/ && cp -a $(SATURATION_SRC) $(SPARE_TRIAL)/hib_saturation/
+	TRIAL_ENDPOINT="$(call trial_field,4)" TRIAL_SPARE="$(call trial_field,6)" BUILD=$(SPARE_TRIAL) ECO_LEVEL=hib_lane \
+	  ECO_EDITS=eco/spare_trial.tcl $(call layout,flow/eco.tcl,$(SPARE_TRIAL)/eco.log)
+	signoff run signoff/$(LANE_NAME).toml -D build=$(SPARE_TRIAL) -D stage=eco --only slack --out $(SIGNOFF_OUT)/$(LANE_NAME).spare_trial \
+	  >$(SPARE_TRIAL)/signoff.log 2>&1; test -f $(SIGNOFF_OUT)/$(LANE_NAME).spare_trial/report.json
+	endpoint="$(call trial_field,4)"; \
+	measured=$$(awk -F'\t' -v e="$$endpoint" '$$1 == "slack" && $$3 == "setup" && $$6 == e {print $$5}' \
+	  $(SIGNOFF_OUT)/$(LANE_NAME).spare_trial/timing/*/slow_1p08V_125C/sta.tsv | sort -g | head -n 1); \
+	test -n "$$measured" && echo "spare trial, $(TRIAL_CLASS): $$endpoint slack $(call trial_field,3) ns, with $(call trial_field,6) \
+	  at $(call trial_field,7) um estimated $(call trial_field,9) ns, sign-off $$measured ns" | tee $(SPARE_TRIAL)/result.txt
+
 # Drop and current density in the hot spots of both levels
 HOTSPOTS ?= $(BUILD)/hotspots$(grade)
 hotspots:

@@ -15,6 +15,9 @@ set gate [$block findInst $::env(TRIAL_SPARE)]
 if {$endpoint eq "NULL" || $gate eq "NULL"} {
   error "spare trial: no pin $::env(TRIAL_ENDPOINT) or no spare $::env(TRIAL_SPARE)"
 }
+# A spare put to use is released from dont_touch, as any metal-only change
+# that uses it must do
+$gate setDoNotTouch false
 set input [$gate findITerm A]
 set tie [[[$gate findITerm B] getNet] getName]
 if {![string match *tiehi* $tie]} {

@@ -1178,6 +1178,7 @@ def check_timing(report, layout, liberty, found, groups, kind, run, rc):
         rows.append([name, path["mode"], f"{path['slack']:+.3f}", path["endpoint"], driver, nands[group],
                      f"{d:.0f}" + ("*" if d > reach else ""), f"{added:.3f}", f"{after:+.3f}", "yes" if after >= 0 else "no"])
     report.table(["class", "mode", "slack", "endpoint", "driver", "spare", "d um", "added", "with gate", "closes"], rows)
+    report.timing = rows
     if any(row[6].endswith("*") for row in rows):
         report(f"* beyond the reach of {reach:g} um: no group of this level serves the endpoint")
     if missing:
@@ -1385,6 +1386,10 @@ def main():
         report(f"SPARE-CHECK PASS {args.level}")
     args.report.parent.mkdir(parents=True, exist_ok=True)
     args.report.write_text("\n".join(report.lines) + "\n")
+    # The class table as tab-separated values, for the trial of one spare
+    if getattr(report, "timing", None):
+        args.report.with_suffix(".timing.tsv").write_text(
+            "".join("\t".join(str(field) for field in row) + "\n" for row in report.timing))
     sys.exit(1 if report.failures else 0)
 
 
