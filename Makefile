@@ -616,10 +616,11 @@ hotspot-before: $(TOP)/5_place.odb $(LANE)/final.gds $(LANE_VIEWS) $(if $(GRADE)
 	rm -rf $(TREE_LEAVES) && mkdir -p $(TREE_LEAVES)
 	cp -a $(LANE) $(TOP) $(TREE_LEAVES)/
 	$(if $(GRADE),mkdir -p $(TREE_LEAVES)/hib_lane $(TREE_LEAVES)/hib $(TREE_LEAVES)/hib_saturation && \
-	  cp $(BASE_LANE)/2_outline.def $(TREE_LEAVES)/hib_lane/ && cp $(BASE_TOP)/2_outline.def $(TREE_LEAVES)/hib/ && \
-	  cp -a $(SATURATION_SRC) $(TREE_LEAVES)/hib_saturation/)
+	  cp $(BASE_LANE)/2_outline.def $(TREE_LEAVES)/hib_lane/ && cp $(BASE_TOP)/2_outline.def $(BASE_TOP)/final.odb $(TREE_LEAVES)/hib/ && \
+	  cp $(SATURATION)/final.odb $(TREE_LEAVES)/hib_saturation/ && cp -a $(SATURATION_SRC) $(TREE_LEAVES)/hib_saturation/)
 	rm -f $(TREE_LEAVES)/$(TOP_NAME)/[6-9]_* $(TREE_LEAVES)/$(TOP_NAME)/10_* $(TREE_LEAVES)/$(TOP_NAME)/final*
-	LEAF_BUFFERS=tree $(MAKE) BUILD=$(TREE_LEAVES) $(TREE_LEAVES)/$(TOP_NAME)/final.gds
+	LEAF_BUFFERS=tree $(MAKE) BUILD=$(TREE_LEAVES) $(if $(GRADE),-o $(TREE_LEAVES)/hib/final.odb -o $(TREE_LEAVES)/hib_saturation/final.odb) \
+	  $(TREE_LEAVES)/$(TOP_NAME)/final.gds
 	signoff run signoff/$(TOP_NAME).toml -D build=$(TREE_LEAVES) --only power,ir$(if $(GRADE),$(comma)slack) --out $(SIGNOFF_OUT)/$(TOP_NAME).tree_leaves
 
 # Hand-off views against the last sign-off runs: the slack of every mode
@@ -712,6 +713,10 @@ images: $(LANE)/5_place.odb $(TOP)/5_place.odb $(LANE)/final.odb $(TOP)/final.od
 	$(call picture,$(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef $(LANE)/views/hib_lane.lef,$(TOP)/5_place.def,$(IMAGES)/hib_place.png,3)
 	$(call picture,$(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef,$(LANE)/final.def,$(IMAGES)/hib_lane_route.png,2.5)
 	$(call picture,$(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef $(LANE)/views/hib_lane.lef,$(TOP)/final.def,$(IMAGES)/hib_route.png,4)
+	$(if $(GRADE),$(PYTHON) scripts/spare_map.py --def $(LANE)/final.def $(CELL_LEFS) --lef $(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef \
+	  --reach 150 --title "$(LANE_NAME): spare cells" --out $(IMAGES)/spares_hib_lane.png && \
+	  $(PYTHON) scripts/spare_map.py --def $(TOP)/final.def $(CELL_LEFS) --lef $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef \
+	  --lef $(LANE)/views/hib_lane.lef --reach 250 --width 800 --title "$(TOP_NAME): spare cells" --out $(IMAGES)/spares_hib.png)
 
 # The ECO's routed top with its new cells marked, for its run record
 ECO_PICTURE ?= runs/eco_saturation.png

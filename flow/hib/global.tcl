@@ -91,8 +91,9 @@ global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.65
 odb::dbRegion_destroy $region
 
 # Spare cells of a speed grade (release 2.0), before the chains are
-# stitched, so that the spare flops join them
-if {$::grade ne ""} {
+# stitched, so that the spare flops join them. SPARE_CELLS=none leaves them
+# out, for the comparison in the run records.
+if {$::grade ne "" && !([info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) eq "none")} {
   source flow/spares.tcl
   place_spares hib [list $::cell_lef [sram_view $::sram lef] $::lane_views/hib_lane.lef] \
     [list --eco-base $::env(BUILD)/hib/final.def --eco $::env(BUILD)/hib_saturation/final.def]

@@ -31,8 +31,9 @@ puts "placement: cells fill [format %.1f [expr {100.0 * $cell_area / $row_area}]
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $density
 
 # Spare cells of a speed grade (release 2.0), before the chains are
-# stitched, so that the spare flops join them
-if {$::grade ne ""} {
+# stitched, so that the spare flops join them. SPARE_CELLS=none leaves them
+# out, for the comparison in the run records.
+if {$::grade ne "" && !([info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) eq "none")} {
   source flow/spares.tcl
   place_spares hib_lane [list $::cell_lef [sram_view $::sram lef]]
 }
