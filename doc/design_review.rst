@@ -386,3 +386,94 @@ grade's first sign-off run found, is fixed in release 1.3.
        grade-130-bench, ``make GRADE=130 bench-sweeps``); coverage and
        mutants of all five levels; the grade's sign-off (run record
        release-1.3).
+
+Review of the spare cells (release 2.0)
+---------------------------------------
+
+The plan's spare cells for release 2.0 had the same review before the flow
+was changed. The review worked ECO 1's change, the lane's rows and the 130 MHz
+grade's thin paths through the plan. The reach away from the tables, the
+top's grid, the chains' lengths with spare flops, the spare flops' clock power
+and the IR and current-density margins were recomputed and stood. Its
+faults are numbered S1 to S4 within this review; they are not the S1 to S5 of
+the second review above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ECO 1 added 32 flops and 102 gates (2 flops, 2 AND-OR-inverts and 4
+       NORs at each bank's add stage; 16 flops, 16 hold multiplexers, 32
+       AND-ORs and a decode at the register block, with flag nets up to
+       2,600 um). A group has one flop, one multiplexer and one buffer, so
+       the change needs about 48 groups, 32 of them at the register block,
+       where only 3 to 5 grid groups lie within reach, and the planned 3%
+       ceiling holds about 33 for the whole top.
+     - serious
+     - Capacity clusters at ECO 1's places, read from release 1.1's routed
+       top: ``spare_regs`` at the SATURATED flops (16 flops, 16 MUX2, 40
+       AND-OR-capable gates and a few NANDs, NORs and inverters),
+       ``spare_decode`` at the read decode, a cluster per bank and view at
+       its clip flag (2 flops and 10 gates a bank), long-net buffers every
+       400 um along the crossbar band; a 5% ceiling.
+     - ``make GRADE=115 spare-check`` and ``make GRADE=130 spare-check``:
+       ECO 1's 136 added cells (less repair buffers) mapped by function onto
+       unused spares of each grade's top within 250 um, none left over; the
+       planted removal of ``spare_regs`` leaves 56 needs over and fails. Run
+       record spare-cells.
+   * - S2
+     - One spare gate 150 um away adds 0.45 to 0.6 ns in a lane (0.65 to
+       0.85 ns at the top's 250 um). At 130 MHz the event ingress (+0.172
+       ns), the top's event link (+0.141 ns), the TOF stage and the request
+       gate (about +0.39 ns) end at -0.05 to -0.7 ns, while at 115 MHz the
+       same fix closes; a distance alone does not show it.
+     - serious
+     - The reach is also stated as timing: the spare check gives, per path
+       class and grade, the slack left with one NAND2 of the nearest group
+       inserted before the worst endpoint, with a wire of twice the
+       Manhattan distance. Complete groups stand beside the endpoints of the
+       thinnest classes (each table's read registers, the ingress handshake,
+       the MBIST engine, each bank pair's read registers). The integration
+       notes list the classes that a metal-only change cannot close at
+       130 MHz.
+     - The spare check's class table at both grades; ``make GRADE=130
+       spare-trial``, the estimate against sign-off's slack on a scratch copy
+       of ``hib_lane_130`` with one spare NAND2 inserted in metal before the
+       TOF stage's worst endpoint. Run record spare-cells.
+   * - S3
+     - The tables fill the lane's northwest and southwest corners, so west
+       of x = 428.6 um rows exist only at y = 203.3 to 318.3 um. The grid's
+       rows at 66, 198, 330 and 462 um put all 12 western points on a table
+       or its halo, and the ingress skid register near (5, 261) is about
+       604 um from the nearest group.
+     - serious
+     - Grid points on a macro, halo or channel move to the nearest free
+       rows and stay where a register needs them; every band of rows
+       between two macros gets a row of groups at mid-height; any register
+       still beyond reach gets a group beside it; the groups beside the
+       tables' read registers, the ingress and the MBIST engine stand in the
+       band too.
+     - The spare check's worst register-to-group distance per lane region,
+       on both grades' routed lanes (tables' band at most 135.1 um at
+       130 MHz); the planted removal of the band's groups leaves a register
+       564 um away and fails.
+   * - S4
+     - A group is 12 cells and two ties, so 30 top groups are 2.75% of the
+       130 MHz top's placed cells and the named extra groups bring it to 3.3
+       to 4.0%, over the planned 3%; utilization was measured before spares
+       exist, while the placed top already stood at 53.8 to 54.0%.
+     - moderate
+     - About 2.5% of a lane's placed cells and 4% of the top's, ceiling 5%.
+       The 52% plus or minus 2 points stays the floorplan's starting
+       figure, and the spares' area is reported beside the placed
+       utilization.
+     - The spare check's share and area per level against the ceiling
+       (lane 2.71 to 2.79%, top 4.52 to 4.62%); ``make check-floorplan``'s
+       utilization at the floorplan (51.9% lane, 51.2% top). Run record
+       spare-cells.

@@ -1038,3 +1038,187 @@ The power virus is the same workload at the grade's period (the bench's
 release 1.1's 134.6 mW. The IR limit and its split between the levels, the
 1.25 times factor and the 70% current-density bar are unchanged and are
 measured again on the grade.
+
+Spare cells in the base layers (release 2.0)
+--------------------------------------------
+
+Release 2.0 puts spare cells into the base layers of every level of both
+grades, so that a later functional change can be made by rewiring spares in
+metal alone. The function is release 1.1's (the RTL with ECO 1's patch, and
+release 1.3's testbench and model). Both grades are built by the one grade
+flow from those sources: the 115 MHz grade as ``hib_lane_115`` and
+``hib_115`` (``make GRADE=115``, held to the specification's 115 MHz limits,
+those of release 1.1's levels) and the 130 MHz grade as ``hib_lane_130`` and
+``hib_130`` (``make GRADE=130``). Module, clock, mode, port and instance
+names are unchanged; every spare's name starts with ``spare_``. Both grades
+are drop-in replacements for release 1.1's views, held to release 1.1's die,
+core, rows, pins and pin order, lane outline, macro places and orientations,
+power grid and taps by ``make check-floorplan check-floorplan-top``.
+
+Constraints of the 115 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``constraints/hib_115.sdc`` and ``constraints/hib_lane_115.sdc`` set
+release 1.1's figures as literals (``core_period`` 8.695 ns, the lane's
+``operation_budget`` 5.5 ns) and source the common files, so the grade meets
+the 115 MHz limits as they stand, ``rst_n`` under the 8 ns budget of the test
+ports included. Its clock tree follows the 130 MHz grade's rule: each bank's
+read registers get leaf buffers of their own, so no SRAM clock pin is later
+than the registers that capture its read data (``make GRADE=115
+sram-clocks``); this ends release 1.1's late bank 4 clock.
+
+A group
+~~~~~~~
+
+A group is one fixed set of cells, chosen from the kinds that the control
+logic uses most: two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two
+``sg13g2_nor2_1``, one ``sg13g2_a21oi_1`` (AND-OR-invert), one
+``sg13g2_o21ai_1`` (OR-AND-invert), one ``sg13g2_mux2_1``, one
+``sg13g2_xor2_1``, one ``sg13g2_buf_8`` (the drive that repair uses for long
+nets) and one ``sg13g2_sdfrbpq_1`` (the chains' scan flop with asynchronous
+reset), with one ``sg13g2_tiehi`` and two ``sg13g2_tielo``: 15 cells. The plan
+has one tie of each kind, 14 cells; but a group has 24 inputs to tie, and the
+kit's Liberty gives every output, the tie cells' too, a fan-out limit of 8,
+which sign-off's electrical check holds. The tie-high takes the flop's reset,
+both NANDs' inputs, the XOR's and the buffer's (8 pins), and the two
+tie-lows take the rest, the flop's D among them (16 pins).
+
+Every spare gate input is tied through its set's tie cells, never straight to
+a rail, and every output is open. Gates and ties are ``dont_touch``, so repair
+neither removes nor resizes them. A spare flop is left free for the tree
+builder (a ``dont_touch`` flop stops it): it is clocked from the clock port of
+the register nearest to it, ``clk`` or, beside the APB slave, ``apb_pclk``,
+never ``tap_tck``, ungated, and the tree balances it like any other sink. Its
+D is tied low, its reset high (inactive), its scan enable is ``scan_en``, and
+stitching by place puts it into the nearest chain of its domain, never at a
+chain's end, where its state, which no reset clears, would reach a scan
+output. Repair may resize a spare flop's drive (two at each top are
+``sg13g2_sdfrbpq_2``).
+
+Placement
+~~~~~~~~~
+
+``scripts/spares.py`` draws the plan from the level's DEF after global
+placement, and ``flow/spares.tcl`` creates the cells there, before the chains
+are stitched; the placement stage legalizes them with the rest. The plan
+takes the rows less the macros' and lanes' halos with a margin (14 um at the
+tables, 12 um at the banks, 24 um beside the lanes), and takes any span of
+free rows narrower than 40 um as a channel, which gets no spare. In that
+area it puts:
+
+- a complete group beside the endpoints of each of the thinnest 130 MHz path
+  classes (design review S2): in a lane each table's read registers, the
+  ingress's handshake registers behind ``evt_valid`` and the MBIST engine
+  behind ``mbist_*``; at the top the read registers of each bank pair;
+- a row of groups at mid-height in each band of rows between two macros
+  (design review S3): the lane's rows between its tables, the top's four pair
+  bands and the readout gap;
+- groups on a grid over the rest, 156 by 132 um in a lane and 225 by 240 um
+  at the top, centred on the free rows; a grid point on a macro, halo or
+  channel moves to the nearest free rows and stays only if a register needs
+  it, and a point inside a band is left to the band's row;
+- a group beside any register that would still lie beyond the level's reach
+  (150 um in a lane, 250 um at the top, Manhattan, less 5 um for
+  legalization).
+
+The lane's grid gives points at about x = 80 + 156 k and y = 66 + 132 j; the three
+westmost columns lie on the tables, so the band between them is served by its
+own row and by the groups beside the tables' read registers, the ingress and
+MBIST. At the top the lanes take the west of the core and the crossbar band
+(about 436 um of free rows between the lanes' keep-out and the banks') gets
+two columns; the banks' column is served by the pair bands' rows.
+
+Clusters of capacity
+~~~~~~~~~~~~~~~~~~~~
+
+The spares are sized against the one change the block has seen (design
+review S1). ECO 1 added 32 flops and 104 gates besides its repair buffers. At
+the top, clusters stand at the places where ECO 1 put its cells, which the
+plan reads from release 1.1's routed top: ``spare_regs`` at the SATURATED
+flops (16 flops, 16 MUX2, 20 AND-OR-invert, 20 OR-AND-invert, 4 NAND2, 4
+NOR2, 4 inverters and their ties), ``spare_decode`` at ECO 1's read decode
+beside the APB slave (4 NAND2, 4 NOR2, 2 inverters), and for each bank and
+view a cluster ``spare_bankKvV`` at that view's clip flag (1 flop, 1
+AND-OR-invert, 3 NOR2, 1 inverter): 2 flops and 10 gates a bank. Long-net
+buffers ``spare_xbarN`` (``sg13g2_buf_8``, each with its own tie) stand every
+400 um along the crossbar band. A lane gets ``spare_cfg`` at its
+configuration registers (8 flops, 8 MUX2, 10 AND-OR-invert, 10
+OR-AND-invert, 4 NAND2, 4 NOR2, 4 inverters) and ``spare_req`` at its
+request handshake and clock gate (2 flops, 2 AND-OR-invert, 1
+OR-AND-invert, 2 NOR2, 2 NAND2, 2 inverters).
+
+Budget
+~~~~~~
+
+The plan aims at about 2.5% of a lane's placed cells and 4% of the top's,
+with a ceiling of 5% at any level. The 52% utilization (plus or minus 2
+points) is the floorplan's figure, before spares exist, and stays met (51.9%
+in a lane, 51.2% at the top); the spares' own area is reported beside the
+placed utilization.
+
+.. list-table:: Spares of the first closed build (make spare-check on commit 19a0909's layouts)
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Share of placed cells
+     - Spare area (um2)
+     - Placed utilization with (without) spares
+   * - ``hib_lane_115``
+     - 36
+     - 617
+     - 2.79%
+     - 8,424
+     - 59.3% (58.2%)
+   * - ``hib_115``
+     - 34
+     - 773
+     - 4.62%
+     - 10,812
+     - 54.3% (53.9%)
+   * - ``hib_lane_130``
+     - 35
+     - 602
+     - 2.71%
+     - 8,225
+     - 59.1% (58.1%)
+   * - ``hib_130``
+     - 34
+     - 773
+     - 4.52%
+     - 10,816
+     - 54.4% (54.0%)
+
+The lane is above the plan's 2.5% and the top above its 4%, both under the
+ceiling: the third tie of a group, the groups beside the thin classes'
+endpoints and the per-view bank clusters (which ECO 1's places need) add to
+the plan's count.
+
+The spare check
+~~~~~~~~~~~~~~~
+
+``make GRADE=N spare-check`` (``scripts/spare_check.py``, among each grade's
+own checks) reads each final DEF and reports spares by kind and region with
+their area and share against the ceiling; the tie of every spare input (a
+spare tie of the same set, at most 8 pins a tie, D low and reset high on the
+flops) and each spare flop's clock and scan enable; that no spare stands in a
+halo, a channel, outside the core or under a tap rail, and that no supply
+shape on Metal2 or Metal3 lies over a spare's signal pin; the worst distance
+from a register to a complete group, by region (a lane's tables' band,
+arithmetic and egress; the top's register block, crossbar band, each pair
+band and the readout gap); and, for each path class of the level, the slack
+left with one spare NAND2 of the nearest group inserted before the class's
+worst endpoint, with a wire of twice the Manhattan distance, its delay from
+the slow Liberty's tables and the kit's wire values with the late derate. At
+the top it maps ECO 1's added cells, by function and place, onto unused
+spares within reach and fails on any cell left over. It fails on a bare or
+unread input, and on each of three planted faults: the groups of the lane's
+tables' band removed, one spare input left floating, and the top's
+register-block cluster removed.
+
+``make GRADE=130 spare-trial`` compares the estimate with sign-off once: on a
+scratch copy of the 130 MHz lane's routed database it inserts, in metal only,
+the spare NAND2 that the check names for the TOF stage's worst endpoint, and
+sign-off times the copy. The estimate is conservative (run record
+spare-cells).
