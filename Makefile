@@ -316,10 +316,13 @@ $(CHECK_TOP)/flat/%/summary.txt: $(LANE)/final.odb $(CHECK_TOP)/final.odb script
 SIGNOFF_OUT := $(BUILD)/signoff
 
 # The project's own checks beside the sign-off command
-# The order of SRAM and read-register clocks is a rule of the grades;
-# release 1.1's is reported by make sram-clocks alone
+# The order of SRAM and read-register clocks is a rule of the grades, and
+# spare cells are in the grades alone; release 1.1's clocks are reported by
+# make sram-clocks alone. The checks of the bench's random streams compare
+# a grade's period with release 1.1's, so the 115 MHz grade, which runs at
+# release 1.1's period, has none.
 own-checks: check-floorplan check-floorplan-top flat-timing ir-share current-density scan-shift reset-x ir-maps tap-currents offgrid \
-  $(if $(GRADE),sram-clocks spare-check stimulus-digest vectors-seeds stimulus-digest-planted)
+  $(if $(GRADE),sram-clocks spare-check) $(if $(filter-out 115,$(GRADE)),stimulus-digest vectors-seeds stimulus-digest-planted)
 
 # Both read the supply drops and currents of the last sign-off runs
 ir-share:

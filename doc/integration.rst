@@ -109,6 +109,128 @@ runs):
      - 4 x 21,512 + 15,923
      - 4 x 21,640 + 15,996
 
+Release 2.0: spare cells in both grades
+---------------------------------------
+
+Release 2.0 is release 1.1's function in both grades, each built afresh by
+the one grade flow with spare cells in its base layers, so that a later
+change can be made in metal alone: ``hib_lane_115`` and ``hib_115``
+(``make GRADE=115``, in ``build/hib_lane_115`` and ``build/hib_115``) and
+``hib_lane_130`` and ``hib_130`` (``make GRADE=130``). Both are drop-in
+replacements for release 1.1's views: the outline, pins and their order,
+supply pins, straps and taps, the lanes' outline and pins, and every SRAM's
+and lane's place and orientation are release 1.1's, and so are the
+interface, registers, scan chains' count, port budgets and modes. The
+module, instance, clock, mode and port names are unchanged.
+
+What changed in the views
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against release 1.1 (115 MHz) and 1.3 (130 MHz)
+   * - LEF (``hib.lef``, ``hib_lane.lef``)
+     - outline and pins the same; obstructions follow the new placement
+   * - GDS, netlists, SPEF
+     - standard cells placed and routed anew, with the spares; every spare
+       instance named ``spare_*``
+   * - Liberty
+     - the new layout's arcs; ports the same
+   * - SDC
+     - the same constraints; the 115 MHz grade's are release 1.1's figures
+       as literals (``constraints/hib_115*.sdc``)
+   * - Scan chains
+     - the same 22 chains of the top's netlist and four of each lane, each
+       longer by its spare flops (lane chains up to 498 flops, top chains
+       16 to 20 up to 363 flops and chain 21 88 flops, at both grades)
+   * - Clock tree
+     - the spare flops are clock sinks like any other; at 115 MHz the
+       banks' read registers now get leaf buffers of their own, so no SRAM
+       clock pin is later than its read registers (release 1.1's bank 4
+       clock was 0.159 ns late)
+
+Spare inventory
+~~~~~~~~~~~~~~~
+
+A complete group is ``spare_gNN_*``: two ``inv_1``, two ``nand2_1``, two
+``nor2_1``, one ``a21oi_1``, one ``o21ai_1``, one ``mux2_1``, one
+``xor2_1``, one ``buf_8``, one ``sdfrbpq_1`` and three ties (``tiehi0``,
+``tielo0``, ``tielo1``). Clusters add capacity where ECO 1 worked. Figures
+from ``make GRADE=130 spare-check`` on the layouts of run record
+spare-cells; the 115 MHz grade's lane has 36 groups and 617 cells.
+
+.. list-table:: Spares of the 130 MHz grade by region
+   :header-rows: 1
+
+   * - Level and region
+     - Complete groups
+     - Clusters
+     - Cells
+   * - lane, tables' band (west of the tables' east edge)
+     - 6, beside each table's read registers, the ingress handshake and
+       the MBIST engine, and at mid-height
+     - none
+     - 90
+   * - lane, east of the tables
+     - 29 on a 156 by 132 um grid
+     - ``spare_cfg`` (configuration registers: 8 flops, 8 MUX2, 20
+       AND-OR-invert or OR-AND-invert, 4 NAND2, 4 NOR2, 4 inverters),
+       ``spare_req`` (request handshake and clock gate: 2 flops, 7 gates)
+     - 512
+   * - top, crossbar band
+     - 20 on a 225 by 240 um grid
+     - ``spare_regs`` (16 flops, 16 MUX2, 40 AND-OR-capable, 4 NAND2, 4 NOR2,
+       4 inverters), ``spare_decode`` (4 NAND2, 4 NOR2, 2 inverters),
+       ``spare_xbar0`` to ``spare_xbar4`` (``buf_8`` every 400 um)
+     - 435
+   * - top, each pair band
+     - 3, one beside the pair's read registers
+     - ``spare_bankKvV`` for both banks and both views (1 flop, 1
+       AND-OR-invert, 3 NOR2, 1 inverter each)
+     - 77
+   * - top, readout gap
+     - 2
+     - none
+     - 30
+
+Every register lies within 150 um (Manhattan) of a complete group in a lane
+and 250 um at the top; the spares are 2.7 to 2.8% of a lane's placed cells
+and 4.5 to 4.6% of the top's, under the ceiling of 5%.
+
+State of an unused spare: gate inputs on the set's tie cells, outputs open,
+``dont_touch``; flops clocked by ``clk`` (two at each top by ``apb_pclk``)
+from the tree, D low, reset high, in a scan chain. A spare flop shifts with
+its chain and captures 0 in any capture cycle; no reset clears it, so its
+state after power-up is unknown until the first clock edge.
+
+Asking for a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A functional change after the base masks are made is asked for as a change
+to the RTL (a patch against release 1.1's sources, as ECO 1's), naming the
+grade or grades. The change is mapped onto unused spares within reach of the
+logic it touches, by function (an AND-OR function on an AND-OR-invert or
+OR-AND-invert with its polarity moved into the next stage, wider gates as
+two-input ones), with ``make GRADE=N spare-check`` showing what stays free.
+A used spare is released from ``dont_touch`` and taken off its tie, and
+only the wiring layers change; the base layers are held by sign-off's
+``[frozen]`` table. A spare flop that takes logic stays in its chain, so the
+chains keep their order. The masks that a change needs are those of the
+metal and via layers it reroutes, which its run record lists.
+
+At 130 MHz one inserted gate costs more than the thinnest classes have.
+With one NAND2 from the nearest group on the worst endpoint (run record
+spare-cells), these classes do not close: the lane's table read (-0.109 ns),
+TOF stage (-0.311 ns) and reciprocal stages (-0.083 ns); the top's bank read
+(-0.116 ns), readout inputs (-0.111 ns) and event links in and out (no group
+of the top within reach of the west-edge ports). A change on those paths at
+130 MHz needs either logic that shortens the path it joins, or new base
+masks. At 115 MHz every class of the lane and the top closes with one gate
+but the top's event links, which only the lanes' own spares reach. The
+estimate was 0.18 ns pessimistic against sign-off on one trial.
+
 Outline and pins
 ----------------
 
