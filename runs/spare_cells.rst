@@ -337,3 +337,89 @@ from the nearest group are the lane's table read, TOF stage and reciprocal,
 and the top's bank read, readout inputs and event links (no group of the top
 within reach of the west-edge ports: the rows beside the lanes' west edge are
 a channel). The integration notes list them.
+
+The banks' leaf buffers at 115 MHz
+----------------------------------
+
+The spread of the banks' clock leaf buffers along the pair bands was decided
+again for the 115 MHz grade. ``make GRADE=115 hotspot-before`` rebuilt the
+grade's top from the clock tree on with the tree builder's own leaf buffers
+(``build/tree_leaves_115``, the same placement and spares), and sign-off
+solved its power and IR drop and timed it
+(``build/signoff/hib_115.tree_leaves``, after the lane's run, so that the
+lanes' power is counted). ``make hotspots`` read both layouts
+(``build/hotspots_115`` against ``build/signoff/hib_115``, and
+``build/hotspots_115_tree``).
+
+.. list-table:: Pair bands and bank 0 at 115 MHz: worst drop at 1.25 times the power (mV) and current density (% of the DC limit)
+   :header-rows: 1
+
+   * - Window, rail
+     - Spread
+     - Tree's own
+   * - pair 0/1, VDD
+     - 2.34, 17.3% Metal1
+     - 2.27, 13.5% Metal1
+   * - pair 2/3, VDD
+     - 2.75, 12.0%
+     - 3.17, 19.0%
+   * - pair 2/3, VSS
+     - 2.76, 14.3%
+     - 3.06, 11.5%
+   * - pair 4/5, VDD
+     - 3.00, 17.0%
+     - 2.87, 15.3%
+   * - pair 4/5, VSS
+     - 2.61, 14.0%
+     - 2.72, 25.7%
+   * - pair 6/7, VDD
+     - 2.37, 26.0%
+     - 2.29, 22.2%
+   * - bank 0 worst piece, VDD
+     - 2.25, 38.5% Metal4
+     - 2.27, 38.4% Metal4
+   * - worst setup of the top (sign-off, slow corner)
+     - +1.151 ns
+     - +1.109 ns
+
+As at 130 MHz, neither is better everywhere: the tree's own buffers drop up
+to 0.13 mV less in three bands, the spread up to 0.42 mV less in pair 2/3
+and keeps pair 4/5's VSS density at 14.0% against 25.7%. Every figure is far
+inside the limits (24 mV and 70%). The grade keeps the spread, for its
+0.042 ns of setup and so that both grades build one tree.
+
+What the spares cost in power
+-----------------------------
+
+Sign-off's power of the power-virus window, by instance
+(``build/signoff/hib_lane_115/power/instances.tsv`` against release 1.1's
+lane in release 1.3's run, the same netlist without spares, both at
+8.695 ns):
+
+.. list-table:: Lane power by kind of cell (mW)
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.1's lane
+     - ``hib_lane_115``
+   * - clock buffers
+     - 3.699
+     - 4.122
+   * - spare flops (46)
+     - 0
+     - 0.243
+   * - other spares (gates and ties, leakage only)
+     - 0
+     - under 0.001
+   * - flops, clock gates, logic, SRAMs
+     - 23.508
+     - 23.513
+   * - total
+     - 27.208
+     - 27.879
+
+The spare flops cost 0.67 mW a lane, 2.5%: their own clock pins (5.3 uW
+each) and the tree's buffers that drive them. The plan's estimate of about
+0.2 mW for the whole chip's spare flops counted the flops' pins alone; the
+block's power-virus power grows from 136.7 to 140.5 mW at 115 MHz. The idle
+gates and ties only leak.

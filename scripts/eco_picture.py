@@ -4,10 +4,8 @@
 import argparse
 import sys
 
-from ir_maps import BLACK, Picture, Unreadable, read_def, read_sizes
+from ir_maps import BLACK, Unreadable, layout_picture, read_def, read_sizes
 
-GREY = (150, 150, 150)
-SHADE = (215, 215, 215)
 NEW = (220, 30, 30)
 CLOCK = (30, 60, 220)
 
@@ -30,28 +28,10 @@ def main():
     except Unreadable as error:
         sys.exit(f"eco picture: {error}")
 
-    x0, y0, x1, y1 = die
-    scale = args.width / (x1 - x0)
-    height = int((y1 - y0) * scale)
-    margin = 40
-    picture = Picture(args.width + 2 * margin, height + 2 * margin)
-
-    def pixel(x, y):
-        return margin + int((x - x0) * scale), margin + height - int((y - y0) * scale)
-
     # Standing cells as a shade, macros as outlines
+    picture, pixel, height = layout_picture(die, after, sizes, args.width)
+    margin = 40
     added = [name for name in after if name not in before and not name.startswith("FILLER")]
-    for name, (master, x, y, _) in after.items():
-        if name.startswith("FILLER") or master not in sizes:
-            continue
-        width, tall = sizes[master]
-        if width > 50:
-            left, top = pixel(x, y + tall)
-            right, bottom = pixel(x + width, y)
-            picture.frame(left, top, right, bottom, GREY, 2)
-        else:
-            px, py = pixel(x, y)
-            picture.dot(px, py, SHADE)
 
     # New cells, clock buffers apart
     clocks = [name for name in added if name.startswith(args.clock)]
@@ -63,9 +43,6 @@ def main():
         px, py = pixel(*after[name][1:3])
         picture.fill(px - 5, py - 5, px + 6, py + 6, CLOCK)
     clock = len(clocks)
-    left, top = pixel(x0, y1)
-    right, bottom = pixel(x1, y0)
-    picture.frame(left, top, right, bottom, BLACK, 2)
 
     removed = [name for name in before if name not in after and not name.startswith("FILLER")]
     picture.text(margin, 10, args.title)

@@ -102,6 +102,35 @@ class Picture:
             output.write(chunk(b"IEND", b""))
 
 
+def layout_picture(die, cells, sizes, width, below=0):
+    """A picture of a placed level: standing cells as a grey shade, macros
+    outlined, filler left out, the die framed. Returns the picture, the function from um to
+    pixels and the die's height in pixels; below adds room under the die."""
+    x0, y0, x1, y1 = die
+    scale = width / (x1 - x0)
+    height = int((y1 - y0) * scale)
+    margin = 40
+    picture = Picture(width + 2 * margin, height + 2 * margin + below)
+
+    def pixel(x, y):
+        return margin + int((x - x0) * scale), margin + height - int((y - y0) * scale)
+
+    for name, (master, x, y, _) in cells.items():
+        if name.startswith("FILLER") or master not in sizes:
+            continue
+        cell_width, tall = sizes[master]
+        if cell_width > 50:
+            left, top = pixel(x, y + tall)
+            right, bottom = pixel(x + cell_width, y)
+            picture.frame(left, top, right, bottom, (150, 150, 150), 2)
+        else:
+            picture.dot(*pixel(x, y), (215, 215, 215))
+    left, top = pixel(x0, y1)
+    right, bottom = pixel(x1, y0)
+    picture.frame(left, top, right, bottom, BLACK, 2)
+    return picture, pixel, height
+
+
 def colour_of(fraction):
     fraction = min(max(fraction, 0.0), 1.0) * (len(RAMP) - 1)
     index = min(int(fraction), len(RAMP) - 2)

@@ -11,10 +11,8 @@ import argparse
 import re
 import sys
 
-from ir_maps import BLACK, Picture, Unreadable, read_def, read_sizes
+from ir_maps import BLACK, Unreadable, layout_picture, read_def, read_sizes
 
-SHADE = (215, 215, 215)
-GREY = (150, 150, 150)
 GROUP = (220, 30, 30)
 CLUSTER = (30, 60, 220)
 BUFFER = (20, 150, 40)
@@ -37,28 +35,11 @@ def main():
     except Unreadable as error:
         sys.exit(f"spare map: {error}")
 
-    x0, y0, x1, y1 = die
-    scale = args.width / (x1 - x0)
-    height = int((y1 - y0) * scale)
-    margin = 40
-    picture = Picture(args.width + 2 * margin, height + 2 * margin + 30)
-
-    def pixel(x, y):
-        return margin + int((x - x0) * scale), margin + height - int((y - y0) * scale)
-
     spares = {name: cell for name, cell in cells.items() if name.startswith("spare_")}
     if not spares:
         sys.exit(f"spare map: {args.def_file} has no spare cells")
-    for name, (master, x, y, _) in cells.items():
-        if name.startswith("FILLER") or name in spares or master not in sizes:
-            continue
-        width, tall = sizes[master]
-        if width > 50:
-            left, top = pixel(x, y + tall)
-            right, bottom = pixel(x + width, y)
-            picture.frame(left, top, right, bottom, GREY, 2)
-        else:
-            picture.dot(*pixel(x, y), SHADE)
+    picture, pixel, height = layout_picture(die, cells, sizes, args.width, below=30)
+    margin = 40
 
     # Sets by name: spare_gNN_* are complete groups
     sets = {}
@@ -85,9 +66,6 @@ def main():
             px, py = pixel(x, y)
             picture.fill(px - 2, py - 2, px + 3, py + 3, colour)
 
-    left, top = pixel(x0, y1)
-    right, bottom = pixel(x1, y0)
-    picture.frame(left, top, right, bottom, BLACK, 2)
     clusters = len(sets) - len(groups)
     picture.text(margin, 10, args.title)
     picture.text(margin, height + margin + 10,
