@@ -16,23 +16,40 @@ hib,setup_slack_ns,0.870828
 hib,synth_cells,10403
 hib,timed_endpoints,16166
 hib,wire_length_um,1.50696e+06
+hib_115,bench_event_latency_cycles,18
+hib_115,bench_hotspot_events_per_cycle,3.861
+hib_115,bench_virus_end_ns,77073
+hib_115,bench_virus_start_ns,50985
+hib_115,cell_area_um2,258819
+hib_115,core_area_um2,6.00382e+06
+hib_115,die_area_um2,6.3591e+06
+hib_115,excepted_endpoints,1570
+hib_115,exceptions,22
+hib_115,hold_slack_ns,0.076062
+hib_115,max_delays_ns,68.695
+hib_115,period_ns,8.695
+hib_115,power_mw,140.478
+hib_115,setup_slack_ns,1.15122
+hib_115,synth_cells,10629
+hib_115,timed_endpoints,16652
+hib_115,wire_length_um,1.57272e+06
 hib_130,bench_event_latency_cycles,18
-hib_130,bench_hotspot_events_per_cycle,3.866
+hib_130,bench_hotspot_events_per_cycle,3.868
 hib_130,bench_virus_end_ns,72320
 hib_130,bench_virus_start_ns,49244
-hib_130,cell_area_um2,249647
+hib_130,cell_area_um2,261350
 hib_130,core_area_um2,6.00382e+06
 hib_130,die_area_um2,6.3591e+06
 hib_130,excepted_endpoints,1570
 hib_130,exceptions,22
-hib_130,hold_slack_ns,0.08674
+hib_130,hold_slack_ns,0.067867
 hib_130,max_delays_ns,67.692
 hib_130,period_ns,7.692
-hib_130,power_mw,154.11
-hib_130,setup_slack_ns,0.141276
-hib_130,synth_cells,10544
-hib_130,timed_endpoints,16454
-hib_130,wire_length_um,1.52233e+06
+hib_130,power_mw,158.172
+hib_130,setup_slack_ns,0.264793
+hib_130,synth_cells,11145
+hib_130,timed_endpoints,16652
+hib_130,wire_length_um,1.4944e+06
 hib_lane,bench_event_latency_cycles,18
 hib_lane,bench_hotspot_events_per_cycle,3.866
 hib_lane,bench_virus_end_ns,77073
@@ -50,23 +67,40 @@ hib_lane,setup_slack_ns,0.7517
 hib_lane,synth_cells,19241
 hib_lane,timed_endpoints,13457
 hib_lane,wire_length_um,951320
+hib_lane_115,bench_event_latency_cycles,18
+hib_lane_115,bench_hotspot_events_per_cycle,3.861
+hib_lane_115,bench_virus_end_ns,77073
+hib_lane_115,bench_virus_start_ns,50985
+hib_lane_115,cell_area_um2,320741
+hib_lane_115,core_area_um2,810253
+hib_lane_115,die_area_um2,827076
+hib_lane_115,excepted_endpoints,680
+hib_lane_115,exceptions,8
+hib_lane_115,hold_slack_ns,0.083201
+hib_lane_115,max_delays_ns,48.695
+hib_lane_115,period_ns,8.695
+hib_lane_115,power_mw,27.8789
+hib_lane_115,setup_slack_ns,1.02824
+hib_lane_115,synth_cells,19241
+hib_lane_115,timed_endpoints,13595
+hib_lane_115,wire_length_um,965979
 hib_lane_130,bench_event_latency_cycles,18
-hib_lane_130,bench_hotspot_events_per_cycle,3.866
+hib_lane_130,bench_hotspot_events_per_cycle,3.868
 hib_lane_130,bench_virus_end_ns,72320
 hib_lane_130,bench_virus_start_ns,49244
-hib_lane_130,cell_area_um2,310025
+hib_lane_130,cell_area_um2,319763
 hib_lane_130,core_area_um2,810253
 hib_lane_130,die_area_um2,827076
 hib_lane_130,excepted_endpoints,680
 hib_lane_130,exceptions,8
-hib_lane_130,hold_slack_ns,0.091653
+hib_lane_130,hold_slack_ns,0.081842
 hib_lane_130,max_delays_ns,47.692
 hib_lane_130,period_ns,7.692
-hib_lane_130,power_mw,30.6418
-hib_lane_130,setup_slack_ns,0.17224
+hib_lane_130,power_mw,31.6386
+hib_lane_130,setup_slack_ns,0.226724
 hib_lane_130,synth_cells,19369
-hib_lane_130,timed_endpoints,13457
-hib_lane_130,wire_length_um,979515
+hib_lane_130,timed_endpoints,13592
+hib_lane_130,wire_length_um,1.00123e+06
 hib_saturation,bench_event_latency_cycles,18
 hib_saturation,bench_hotspot_events_per_cycle,3.866
 hib_saturation,bench_virus_end_ns,77073
