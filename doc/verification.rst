@@ -822,6 +822,45 @@ Hunk 22, ``@@ -2896,8 +3030,9 @@``. ``+seed`` seeds every stream; with no ``+see
           table_loaded[crystal] = 1'b0;
 
 
+Spare cells (release 2.0)
+-------------------------
+
+The spare cells change no function, and the testbench, model and RTL are
+release 1.3's. What the spares could break is covered on each grade's final
+layouts: sign-off's equivalence proves each final netlist equal to the RTL
+with the spares in it (their outputs are open and their flops reach only the
+scan chains); the bench, coverage, mutants and netlist simulations (MBIST
+with the faulty memories among them) run as before; ``make scan-shift``
+shifts through every chain with the spare flops in it (lane chains up to 498
+flops, top chains up to 363); ``make reset-x`` sees no unknown output after
+each reset, since no chain ends on a spare flop, whose state no reset
+clears; and flat timing, crossings and the SRAM clock order are judged as
+before.
+
+``make GRADE=N spare-check`` is the project's own check of the spares
+themselves (specification, section Spare cells in the base layers). It is
+seen to fail on three planted faults, each for its own reason: the complete
+groups of the lane's tables' band removed (a register of the ingress then
+lies 564 um from a group at 130 MHz, 573 um at 115 MHz), one spare input left
+floating (``spare_g00_nand2/A``), and the top's register-block cluster
+removed (56 of ECO 1's needs left over). Its slack estimate was compared once
+with sign-off (``make GRADE=130 spare-trial``): estimated -0.311 ns, sign-off
+-0.130 ns on the TOF stage's worst endpoint (run record spare-cells).
+
+Weaknesses of the spare check, found by reasoning:
+
+- ECO 1's cells are mapped by the function class of their master, with
+  polarity taken as free. A real change may need inverters that the mapping
+  does not count, or gates that a wider cell does not decompose into.
+- The mapping uses ECO 1's places on release 1.0's layout. Release 2.0 places
+  the same logic elsewhere (its clip flags sit in the crossbar band at global
+  placement), so the clusters at ECO 1's places serve a change of ECO 1's
+  size at those places, not necessarily ECO 1's own logic in release 2.0.
+- The slack estimate takes the class's worst endpoint only; a less critical
+  endpoint farther from a group can end worse with one gate.
+- The reach is measured from register centres to a group's mean place, not
+  to the spare that a change would use.
+
 Known weaknesses
 ----------------
 
