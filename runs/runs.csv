@@ -33,3 +33,11 @@ release-1.2,all five levels,make signoff from a clean checkout: SIGNOFF PASS for
 release-1.2,all five levels,make signoff from a clean checkout: SIGNOFF PASS for hib_lane hib and hib_saturation; OPEN for hib_lane_130 and hib_130 on the listed vectors miss; every own check (vectors-reseeded included) and both hand-off checks pass; release 1.1 DEF checksums unchanged; --release: PASS for the three 115 MHz levels and FAIL for the two grade levels on the same items,0.14,0.00,0.087,not read,0,4763152,15996,6bb88c7
 grade-130-bench,all five levels,bench coverage mutants gatesim power ir (and the ECO's faults) with the fixed bench on release 1.2's layouts (--only with --record): every item passes; vectors passes at 7.692 ns; no mutant score lower,not run,not run,not run,not read,not run,,,6bad900 with a0f941e's bench
 release-1.3,all five levels,make signoff from a clean checkout: SIGNOFF PASS for all five; every own check and both hand-off checks pass; the five final DEFs equal to their release checksums; --release: PASS for all five,0.14,0.00,0.087,not read,0,4763152,15996,6bad900
+spares-first-build,all four grade levels,routed; slack and electrical pass at every mode and corner; the floorplan check failed on the spares' open supply pins (fixed by global_connect),0.17,0.00,0.067,0,not run,,,6677c80
+spares-final-plan,hib_lane_115,signed off with --record: SIGNOFF PASS; spare check PASS (36 groups; 2.79% of placed cells),1.028,0.00,0.083,0,0,320741,22083,19a0909 layouts (runs at 1983ddb)
+spares-final-plan,hib_115,signed off with --record: every check passes but levels (run before its lane's record); spare check PASS (34 groups; 4.62%; ECO 1 146 of 146),1.151,0.00,0.076,0,0,258819,16723,19a0909 layouts (runs at 1983ddb)
+spares-final-plan,hib_lane_130,signed off with --record: SIGNOFF PASS; spare check PASS (35 groups; 2.71%),0.227,0.00,0.082,0,0,319763,22219,19a0909 layouts (runs at 1983ddb)
+spares-final-plan,hib_130,signed off with --record: SIGNOFF PASS; spare check PASS (34 groups; 4.52%; ECO 1 146 of 146),0.265,0.00,0.068,0,0,261350,17114,19a0909 layouts (runs at 1983ddb)
+no-spares,all four grade levels,routed without spares (SPARE_CELLS=none) and timed by sign-off --only slack: 130 MHz lane +0.172 and top +0.141 ns (release 1.3's); 115 MHz lane +0.752 and top +0.891 ns,0.141,0.00,0.077,0,not run,,,ab27c2a
+spare-trial,hib_lane_130,scratch copy with spare_g28_nand2 inserted in metal before the TOF stage's worst endpoint: slack +0.235 to -0.130 ns (estimate -0.311 ns); no router or antenna violation,-0.130,,,0,0,,,7381696
+leaf-buffers-115,hib_115,top from the tree on with the tree's own leaf buffers: setup +1.109 ns against +1.151; pair-band drops mixed; spread kept,1.109,0.00,0.085,0,not run,,,ab27c2a
