@@ -3,7 +3,11 @@ Nashira-HIB integration notes
 
 Nashira-HIB is delivered as one hard block, ``hib``, with its four lane
 partitions inside. Ports, registers and behavior are defined in the interface
-specification, and the design in the design specification. Release 1.1 is
+specification, and the design in the design specification. Release 2.0, the
+current release, delivers both speed grades with spare cells in their base
+layers (section Release 2.0 below, run record release-2.0); the sections
+after it describe release 1.1's views, which release 2.0's replace with the
+same outline, pins, supplies and budgets. Release 1.1 is
 release 1.0's lanes with the top of ECO 1 (``build/hib_saturation``), which
 adds the saturation status. Unless a figure is marked as an estimate, it comes
 from that layout and from the run named beside it: the sign-off runs of
