@@ -1,0 +1,110 @@
+Release 2.0
+===========
+
+Release 2.0 is commit 5e179e9: both speed grades, ``hib_lane_115`` and
+``hib_115`` at 115 MHz and ``hib_lane_130`` and ``hib_130`` at 130 MHz, built
+afresh from release 1.1's sources with spare cells in their base layers (run
+record spare-cells). The commits after it change documents, run records and
+the recorded checksums of the grades' final DEFs only.
+
+Clean-checkout run
+------------------
+
+``THREADS=8 make signoff`` ran on a fresh clone of 5e179e9 in
+``/var/cache/release20/main`` from 17:39 UTC on (a
+local run of ``.ci/run`` on another clone, at low priority, shared the first
+28 minutes, and the ``--release`` runs below shared the end). It rebuilt
+release 1.1's levels to GDS and ECO 1 on release 1.0's top, then both
+grades with their spares and hand-off views, signed off the four grade
+levels, checked release 1.1's final DEFs against their checksums, and ran
+each grade's own checks and hand-off check. At 21:01 UTC, when this record
+was written, it had not ended: the last step, the 130 MHz grade's hand-off
+check, had compared the views' timing in every mode and corner and was
+comparing the top's abstract with its GDS, so the run's final status is not
+known and that check's verdict is open.
+
+.. list-table:: Sign-off of the four grade levels in the clean-checkout run (``build/signoff/NAME``)
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup / hold (ns)
+     - Power (mW)
+     - Placed cells
+   * - ``hib_lane_115``
+     - SIGNOFF PASS, 29 checks
+     - +1.028 / +0.083
+     - 27.88
+     - 22,083
+   * - ``hib_115``
+     - SIGNOFF PASS, 30 checks
+     - +1.151 / +0.076
+     - 140.48
+     - 16,723
+   * - ``hib_lane_130``
+     - SIGNOFF PASS, 29 checks
+     - +0.227 / +0.082
+     - 31.64
+     - 22,219
+   * - ``hib_130``
+     - SIGNOFF PASS, 30 checks
+     - +0.265 / +0.068
+     - 158.17
+     - 17,114
+
+Sign-off's ``lock`` check is not applicable in a clone with no specification
+folder beside it; ``signoff lock`` passes in the project. Every own check
+of both grades passed: floorplan targets and the drop-in comparison with
+release 1.1 (30 and 38 targets at each level), flat timing over the four
+lanes (115 MHz +1.086 / +0.094 ns, 130 MHz +0.260 / +0.084 ns), IR drop per
+lane instance at 1.25 times the power (at most 5.88 and 6.31 mV), current
+density, tap currents, scan shift through every chain with the spare flops
+in it, the four-state reset check, the grid check, the SRAM clock order,
+the spare check with its three planted faults, and at 130 MHz the bench's
+stimulus digests at three periods, ten seeds at two periods and the
+planted release 1.2 bench (which fails as it must). The hand-off check
+passed for the 115 MHz grade (0 faults); the 130 MHz grade's had not ended
+(above).
+
+The four grade final DEFs of this run are byte for byte those of the build
+that the run record spare-cells measured and that recorded
+``runs/signoff.csv``; their checksums are in
+``runs/release_2_0_grade_final_def.sha256``. Release 1.1's three final DEFs
+matched ``runs/release_1_1_final_def.sha256``. Release 1.3's 130 MHz
+layouts were rebuilt from release 1.3's commit 6bad900 in a work tree of
+their own (``make layout saturation``, ``make GRADE=130 layout``) and
+matched ``runs/release_1_2_grade_final_def.sha256``.
+
+Not run in this session: ``make signoff-release-1.1`` (release 1.1's three
+levels signed off again); their final DEFs are release 1.3's run's, which
+signed them off.
+
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release --out build/signoff_release/NAME``
+on the same clean build, one level at a time once the four sign-off runs of
+``make signoff`` had ended (the own checks and hand-off checks still
+running beside them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Time (UTC)
+   * - ``hib_lane_115``
+     - SIGNOFF PASS, 29 checks
+     - 19:20 to 19:31
+   * - ``hib_115``
+     - SIGNOFF PASS, 30 checks
+     - 19:31 to 19:46
+   * - ``hib_lane_130``
+     - SIGNOFF PASS, 29 checks
+     - 19:46 to 19:57
+   * - ``hib_130``
+     - SIGNOFF PASS, 30 checks
+     - 19:57 to 20:10
+
+As in earlier releases the ``--release`` runs leave out the kit's extra DRC
+rules (over 10,000 cells); the runs of ``make signoff`` ran them and passed.
