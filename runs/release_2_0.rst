@@ -17,11 +17,20 @@ local run of ``.ci/run`` on another clone, at low priority, shared the first
 release 1.1's levels to GDS and ECO 1 on release 1.0's top, then both
 grades with their spares and hand-off views, signed off the four grade
 levels, checked release 1.1's final DEFs against their checksums, and ran
-each grade's own checks and hand-off check. At 21:01 UTC, when this record
-was written, it had not ended: the last step, the 130 MHz grade's hand-off
-check, had compared the views' timing in every mode and corner and was
-comparing the top's abstract with its GDS, so the run's final status is not
-known and that check's verdict is open.
+each grade's own checks and hand-off check. The run was stopped (about 21:27
+UTC) in its last step, the 130 MHz grade's hand-off check, which had
+compared the views' timing in every mode and corner and was comparing the
+top's abstract with its GDS. Every earlier step had passed (the log's only
+FAIL lines are the planted faults, each failing as it must). On the same
+clean build, ``make GRADE=130 THREADS=8 handoff-check`` then redid the
+unfinished step from 21:29 to 21:39 UTC and ended HANDOFF-CHECK PASS with 0
+faults. The end of its summary (``build/handoff-check_130/summary.txt``)::
+
+    Abstracts against the GDS
+      HANDOFF-LAYOUT PASS hib_lane: 0 faults
+      HANDOFF-LAYOUT PASS hib: 0 faults
+
+    HANDOFF-CHECK PASS: 0 faults
 
 .. list-table:: Sign-off of the four grade levels in the clean-checkout run (``build/signoff/NAME``)
    :header-rows: 1
@@ -63,8 +72,8 @@ in it, the four-state reset check, the grid check, the SRAM clock order,
 the spare check with its three planted faults, and at 130 MHz the bench's
 stimulus digests at three periods, ten seeds at two periods and the
 planted release 1.2 bench (which fails as it must). The hand-off check
-passed for the 115 MHz grade (0 faults); the 130 MHz grade's had not ended
-(above).
+passed for both grades (0 faults each; the 130 MHz grade's finished in a
+later call, above).
 
 The four grade final DEFs of this run are byte for byte those of the build
 that the run record spare-cells measured and that recorded
