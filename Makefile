@@ -321,7 +321,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # make sram-clocks alone. The checks of the bench's random streams compare
 # a grade's period with release 1.1's, so the 115 MHz grade, which runs at
 # release 1.1's period, has none.
-own-checks: check-floorplan check-floorplan-top flat-timing ir-share current-density scan-shift reset-x ir-maps tap-currents offgrid \
+own-checks: check-floorplan check-floorplan-top flat-timing ir-share current-density scan-shift reset-x ir-maps tap-currents offgrid antenna-strict \
   $(if $(GRADE),sram-clocks spare-check) $(if $(filter-out 115,$(GRADE)),stimulus-digest vectors-seeds stimulus-digest-planted)
 
 # Both read the supply drops and currents of the last sign-off runs
@@ -386,6 +386,33 @@ offgrid: $(LANE)/final.gds $(CHECK_TOP)/final.gds scripts/offgrid.py
 	$(PYTHON_EXE) scripts/offgrid.py $(LANE)/final.gds $(KIT_SRAM_GDS)
 	$(PYTHON_EXE) scripts/offgrid.py $(CHECK_TOP)/final.gds $(KIT_SRAM_GDS)
 	! $(PYTHON_EXE) scripts/offgrid.py $(LANE)/final.gds $(KIT_SRAM_GDS) --plant >/dev/null
+
+# Antenna ratios of the whole top, the lanes inside it, under a stricter
+# reading of the kit's antenna deck, which counts a driver's diffusion only
+# on the layers that already join it (sign-off's antenna check and the kit's
+# own deck both pass a gate whose net a higher metal joins to its driver,
+# as at a partition's edge). About 25 minutes a top on one core. The kit's
+# inverter with a long Metal1 wire on its input must fail it.
+KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_STRICT := $(BUILD)/checks$(grade)/antenna_strict
+.PHONY: antenna-strict
+antenna-strict: $(CHECK_TOP)/final.gds scripts/antenna_strict.py
+	rm -rf $(ANTENNA_STRICT) && mkdir -p $(ANTENNA_STRICT)
+	$(PYTHON_EXE) scripts/antenna_strict.py --gds $(CHECK_TOP)/final.gds --cell hib --kit-deck $(KIT_ANTENNA_DECK) \
+	  --work $(ANTENNA_STRICT) --threads $(THREADS)
+	! $(PYTHON_EXE) scripts/antenna_strict.py --plant --kit-deck $(KIT_ANTENNA_DECK) --cell-gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	  --work $(ANTENNA_STRICT)/plant --threads 2 >$(ANTENNA_STRICT)/plant.txt
+	grep '^ANTENNA-STRICT FAIL antenna_plant: 14 faults' $(ANTENNA_STRICT)/plant.txt
+
+# The same on a copy of the top without its own antenna cells, which must
+# fail: what the cells beside the lanes' pins protect (not in own-checks)
+.PHONY: antenna-strict-without-diodes
+antenna-strict-without-diodes: $(CHECK_TOP)/final.gds scripts/antenna_strict.py
+	rm -rf $(ANTENNA_STRICT)_without_diodes && mkdir -p $(ANTENNA_STRICT)_without_diodes
+	$(PYTHON_EXE) scripts/antenna_strict.py --gds $(CHECK_TOP)/final.gds --cell hib --without-diodes --kit-deck $(KIT_ANTENNA_DECK) \
+	  --work $(ANTENNA_STRICT)_without_diodes --threads $(THREADS) >$(ANTENNA_STRICT)_without_diodes/result.txt; \
+	  status=$$?; cat $(ANTENNA_STRICT)_without_diodes/result.txt; test $$status -ne 0
+	grep -q '^ANTENNA-STRICT FAIL hib: [1-9]' $(ANTENNA_STRICT)_without_diodes/result.txt
 
 # Each SRAM clock pin no later than the registers that capture its read
 # data, in both routed levels at the slow and fast corners. A planted
