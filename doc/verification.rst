@@ -861,6 +861,27 @@ Weaknesses of the spare check, found by reasoning:
 - The reach is measured from register centres to a group's mean place, not
   to the spare that a change would use.
 
+Antenna ratios at the partitions' edges
+---------------------------------------
+
+Sign-off's antenna check reads the router's figures, and the kit's antenna
+deck takes a gate as protected once any diffusion joins its net, on any
+layer. A gate joined to its driver only through a higher metal, as at every
+lane pin, passes both. ``make GRADE=N antenna-strict`` runs the kit's deck
+with a stricter reading, in which a diffusion protects a gate only on the
+layers that already join them, over the top's whole GDS with its lanes (run
+record antenna-strict). It is seen to fail on a planted inverter with a
+300 um Metal1 wire on its input (14 faults, ratio 410), and on release 2.0's
+130 MHz top with its 724 top-level antenna cells taken out
+(``antenna-strict-without-diodes``: 442 faults, worst ratio 1,363). Both
+grades' final tops gave no item.
+
+Weaknesses, found by reasoning: the check reads the deck's report, so a
+rule that the kit's deck does not state is not judged; it lets a ratio up
+to 1.1 times the limit stand; and it runs only on the top's GDS, so a
+lane's GDS handed off alone, whose pins are open, is not judged by it
+(inside the top every lane net is whole).
+
 Known weaknesses
 ----------------
 

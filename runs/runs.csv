@@ -42,3 +42,6 @@ no-spares,all four grade levels,routed without spares (SPARE_CELLS=none) and tim
 spare-trial,hib_lane_130,scratch copy with spare_g28_nand2 inserted in metal before the TOF stage's worst endpoint: slack +0.235 to -0.130 ns (estimate -0.311 ns); no router or antenna violation,-0.130,,,0,0,,,7381696
 leaf-buffers-115,hib_115,top from the tree on with the tree's own leaf buffers: setup +1.109 ns against +1.151; pair-band drops mixed; spread kept,1.109,0.00,0.085,0,not run,,,ab27c2a
 release-2.0,all four grade levels,make signoff from a clean checkout: SIGNOFF PASS for hib_lane_115 hib_115 hib_lane_130 and hib_130; every own check of both grades and both hand-off checks pass (the 130 MHz hand-off check finished in a second call); release 1.1 DEF checksums unchanged; --release: PASS for all four; worst setup and hold over the four levels,0.227,0.00,0.068,not read,0,,,5e179e9
+antenna-strict,hib_115,release 2.0's final GDS (lanes inside) under the stricter antenna reading: ANTENNA-STRICT PASS with no item; the planted inverter fails,,,,,,,,6e89f7c script on 5e179e9 layouts
+antenna-strict,hib_130,release 2.0's final GDS (lanes inside) under the stricter antenna reading: ANTENNA-STRICT PASS with no item; the planted inverter fails,,,,,,,,6e89f7c script on 5e179e9 layouts
+antenna-strict-without-diodes,hib_130,the same with the top's 724 antenna cells taken out: FAIL as it must (442 faults; worst ratio 1363),,,,,,,,6e89f7c on 5e179e9 layouts
