@@ -84,9 +84,28 @@ layouts were rebuilt from release 1.3's commit 6bad900 in a work tree of
 their own (``make layout saturation``, ``make GRADE=130 layout``) and
 matched ``runs/release_1_2_grade_final_def.sha256``.
 
-Not run in this session: ``make signoff-release-1.1`` (release 1.1's three
-levels signed off again); their final DEFs are release 1.3's run's, which
-signed them off.
+Release 1.1 signed off again
+----------------------------
+
+``THREADS=8 make signoff-release-1.1`` ran afterwards on the same clean
+clone of 5e179e9, from 21:39 to 23:19 UTC, and ended with status 0. It
+removed and rebuilt release 1.1's three levels (release 1.0's lane and top,
+ECO 1 on the top) and their hand-off, signed them off, checked their final
+DEFs against ``runs/release_1_1_final_def.sha256`` and ran their own checks
+and hand-off check::
+
+    SIGNOFF PASS hib_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS hib: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    SIGNOFF PASS hib_saturation: 32 passed; not applicable: lock, rebuilt
+    hib_lane/final.def: OK
+    hib/final.def: OK
+    hib_saturation/final.def: OK
+    HANDOFF-CHECK PASS: 0 faults
+
+Its figures are release 1.1's (worst over every mode and corner, from each
+run's ``report.json``): setup +0.752 ns (lane), +0.871 ns (release 1.0's
+top) and +0.864 ns (ECO 1's top), hold +0.077, +0.068 and +0.066 ns, power
+27.21, 136.40 and 136.74 mW.
 
 Release runs
 ------------
