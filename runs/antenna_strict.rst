@@ -41,9 +41,9 @@ Results
 -------
 
 On the final GDS of both grades of release 2.0 (byte for byte those of the
-clean-checkout run of run record release-2.0), with the script of commit
-6e89f7c (the two grades' runs used it before its ``--without-diodes``
-option was added, which changes nothing else):
+clean-checkout run of run record release-2.0) and of release 1.1's ECO top,
+with the script of commit 6e89f7c (the two grades' runs used it before its
+``--without-diodes`` option was added, which changes nothing else):
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +60,11 @@ option was added, which changes nothing else):
      - ANTENNA-STRICT PASS
      - 0
      - 27 min
+   * - ``hib_saturation`` final GDS (release 1.1, ECO 1's top; the same
+       bytes as rebuilt by ``make signoff-release-1.1``)
+     - ANTENNA-STRICT PASS
+     - 0
+     - 26 min
    * - planted inverter
      - ANTENNA-STRICT FAIL, as it must
      - 14 faults, ratio 410.3
@@ -87,7 +92,6 @@ nets climb to Metal4, and up to 1,363 cumulative with the higher layers.
 With the cells in place no gate of either grade reaches the rule's limit,
 so no ratio of 200 to 220 had to be let stand.
 
-Not run: release 1.1's levels (``make antenna-strict`` with no grade reads
-the ECO's top, ``build/hib_saturation``) and release 1.3's layouts. The
+Not run: release 1.3's layouts. The
 deck's Ant.g to Ant.i rules (diode size, diodes in NWell) are read as faults
 on any item; none came.

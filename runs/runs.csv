@@ -46,3 +46,4 @@ antenna-strict,hib_115,release 2.0's final GDS (lanes inside) under the stricter
 antenna-strict,hib_130,release 2.0's final GDS (lanes inside) under the stricter antenna reading: ANTENNA-STRICT PASS with no item; the planted inverter fails,,,,,,,,6e89f7c script on 5e179e9 layouts
 antenna-strict-without-diodes,hib_130,the same with the top's 724 antenna cells taken out: FAIL as it must (442 faults; worst ratio 1363),,,,,,,,6e89f7c on 5e179e9 layouts
 release-1.1-again,hib_lane hib hib_saturation,make signoff-release-1.1 on release 2.0's clean checkout: SIGNOFF PASS for all three; final DEF checksums OK; own checks and hand-off check pass,0.752,0.00,0.066,not read,0,,,5e179e9
+antenna-strict,hib_saturation,release 1.1's ECO top (final GDS with its lanes) under the stricter antenna reading: ANTENNA-STRICT PASS with no item,,,,,,,,6e89f7c script on 5b5c0d9 layouts rebuilt
