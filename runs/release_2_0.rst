@@ -136,3 +136,18 @@ running beside them):
 
 As in earlier releases the ``--release`` runs leave out the kit's extra DRC
 rules (over 10,000 cells); the runs of ``make signoff`` ran them and passed.
+
+Read after the release
+----------------------
+
+The lane's timing views are written one corner a session
+(``flow/hib_lane/views.tcl``), so that the fast view does not take the slow
+corner's clock-to-output and hide hold misses at the top. Read in the
+130 MHz grade's views of this build: over the lane's 57 outputs launched by
+a clock edge, the clock-to-output tables span 1.94 to 4.39 ns in the slow
+view, 1.24 to 2.88 ns in the typical view and 0.83 to 1.95 ns in the fast
+view (``csr_ack`` at least 1.94, 1.24 and 0.83 ns), so each view carries its
+own corner's delays.
+
+The stricter antenna check, added after this run, found no item on either
+grade's top (run record antenna-strict).
