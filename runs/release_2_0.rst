@@ -144,10 +144,10 @@ The lane's timing views are written one corner a session
 (``flow/hib_lane/views.tcl``), so that the fast view does not take the slow
 corner's clock-to-output and hide hold misses at the top. Read in the
 130 MHz grade's views of this build: over the lane's 57 outputs launched by
-a clock edge, the clock-to-output tables span 1.94 to 4.39 ns in the slow
-view, 1.24 to 2.88 ns in the typical view and 0.83 to 1.95 ns in the fast
-view (``csr_ack`` at least 1.94, 1.24 and 0.83 ns), so each view carries its
-own corner's delays.
+a clock edge, the rising clock-to-output tables span 1.56 to 4.39 ns in the
+slow view, 1.00 to 2.88 ns in the typical view and 0.68 to 1.95 ns in the
+fast view (the least each time at ``inc_data[13]``), so each view carries
+its own corner's delays.
 
 The stricter antenna check, added after this run, found no item on either
 grade's top (run record antenna-strict).
