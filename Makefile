@@ -258,6 +258,27 @@ $(SATURATION)/final.gds: $(SATURATION)/final.odb $(BASE_LANE)/final.gds flow/str
 .PHONY: saturation
 saturation: $(SATURATION)/final.gds $(SATURATION)/synth.v
 
+# ECO 2, the delayed-coincidence filter (release 2.1), made in metal alone
+# on a grade's routed levels of release 2.0. Its RTL, model and testbench
+# changes are patches in eco/delayed against release 2.0's sources (ECO 1's
+# patches applied first), so that release 2.0 still rebuilds by checksum.
+# The sources are the same for both grades; each grade's ECO levels have a
+# design.json of their own with the grade's period.
+DELAYED_PATCHES := $(sort $(wildcard eco/delayed/*.patch))
+DELAYED_SRC := $(BUILD)/eco_delayed/src
+DELAYED_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DELAYED_SRC)/design.json"))["files"]))')
+DELAYED_LANE := $(LANE)_delayed
+DELAYED_TOP := $(TOP)_delayed
+
+.PHONY: delayed-sources delayed-model-test delayed-designs
+delayed-sources: $(DELAYED_SRC)/design.json
+delayed-model-test: $(DELAYED_SRC)/design.json
+	$(PYTHON) $(DELAYED_SRC)/model/test_model.py
+delayed-designs: $(DELAYED_LANE)/design.json $(DELAYED_TOP)/design.json
+
+$(DELAYED_SRC)/design.json: $(SATURATION_PATCHES) $(DELAYED_PATCHES) design.json $(RTL) $(wildcard tb/*.sv tb/*.txt tb/*.sh tb/models/* model/*.py tests/cases/*.hex) scripts/eco_sources.py
+	@$(unchanged) || { echo "$@"; $(PYTHON) scripts/eco_sources.py --out $(DELAYED_SRC) $(SATURATION_PATCHES) $(DELAYED_PATCHES) && $(record_inputs); }
+
 # Constraints of each mode as the routed level resolves them
 $(LANE)/final_%.sdc: $(LANE)/final.odb $(LANE_SDC) flow/sdc.tcl
 	SDC_LEVEL=hib_lane SDC_MODE=$* $(call layout,flow/sdc.tcl,$(LANE)/final_$*_sdc.log)
@@ -618,6 +639,15 @@ $(TOP)/design.json: $(SATURATION_SRC)/design.json $(TOP_LIMITS) constraints/$(TO
 
 $(LANE)/design.json: designs/hib_lane.json $(SATURATION_SRC)/design.json $(LANE_LIMITS) constraints/$(LANE_NAME).func.sdc scripts/grade_design.py
 	$(PYTHON) scripts/grade_design.py --design $< --limits $(LANE_LIMITS) --sdc constraints/$(LANE_NAME).func.sdc --sources $(SATURATION_SRC) --out $@
+
+# The ECO 2 levels of a grade, from the patched sources
+$(DELAYED_TOP)/design.json: $(DELAYED_SRC)/design.json $(TOP_LIMITS) constraints/$(TOP_NAME).func.sdc scripts/grade_design.py
+	test -n "$(GRADE)"
+	$(PYTHON) scripts/grade_design.py --design $< --limits $(TOP_LIMITS) --sdc constraints/$(TOP_NAME).func.sdc --out $@
+
+$(DELAYED_LANE)/design.json: designs/hib_lane.json $(DELAYED_SRC)/design.json $(LANE_LIMITS) constraints/$(LANE_NAME).func.sdc scripts/grade_design.py
+	test -n "$(GRADE)"
+	$(PYTHON) scripts/grade_design.py --design $< --limits $(LANE_LIMITS) --sdc constraints/$(LANE_NAME).func.sdc --sources $(DELAYED_SRC) --patched-rtl --out $@
 
 # Power-virus activity, power, IR results and the parasitics of each
 # corner of the last sign-off runs, beside the other hand-off views

@@ -22,10 +22,14 @@ def main():
     parser.add_argument("--limits", required=True, type=Path, help="the grade's limits")
     parser.add_argument("--sources", type=Path,
                         help="patched copy of rtl/, tb/ and model/ that the bench and model take")
+    parser.add_argument("--patched-rtl", action="store_true",
+                        help="the design's own RTL is taken from --sources too (a change of the lane)")
     parser.add_argument("--sdc", required=True, type=Path,
                         help="the grade's SDC of the operating mode, which its flow reads")
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
+    if args.patched_rtl and not args.sources:
+        sys.exit("--patched-rtl needs --sources")
 
     design = json.loads(args.design.read_text())
     period = core_period(args.limits)
@@ -49,7 +53,9 @@ def main():
 
         design["bench"]["files"] = [patched(path) for path in design["bench"]["files"]]
         design["model"] = patched(design["model"])
-        for path in design["bench"]["files"] + [design["model"]]:
+        if args.patched_rtl:
+            design["files"] = [patched(path) for path in design["files"]]
+        for path in design["files"] + design["bench"]["files"] + [design["model"]]:
             if not Path(path).is_file():
                 sys.exit(f"{path}: missing")
 
