@@ -318,10 +318,14 @@ Event word
      - TOF difference tA - tB in bins, signed
    * - ``[44]``
      - frame marker
-   * - ``[47:45]``
+   * - ``[45]``
+     - delayed-window coincidence (from release 2.1)
+   * - ``[47:46]``
      - ignored
 
 A word with the marker set carries no event, and its other fields are ignored.
+Releases before 2.1 ignore bit 45, and so does release 2.1 while
+``EVENT_FILTER.DISCARD_DELAYED`` is 0 (`Delayed coincidences`_).
 
 A link can be offered one word in every cycle. ``evtN_ready`` is registered and
 may be 1 before ``evtN_valid`` rises. It is 0 while ``CTRL.RUN`` is 0, during
@@ -334,6 +338,33 @@ ingress register and admits it into the pipeline when all of these hold:
 a frame boundary, no table access takes the cycle, and the lane's output queue
 has room for every event already in flight. Under no back-pressure and with no
 register traffic, each lane admits one word per cycle.
+
+Delayed coincidences
+~~~~~~~~~~~~~~~~~~~~
+
+From release 2.1 the coincidence processor may also send delayed-window
+coincidences, from which randoms are estimated elsewhere, and flags each of
+them in bit 45. With ``EVENT_FILTER.DISCARD_DELAYED`` set, a lane discards an
+event word with bit 45 set in place of admitting it. The word is taken from the
+link like any other and leaves the ingress under the same conditions as an
+admitted event (``CTRL.RUN``, no clear or MBIST, no frame hold, no table
+access in the cycle, room in the output queue). It takes no room in the output
+queue, makes no increment and is counted in neither ``EVENTS`` nor
+``DROPPED``. A discard takes no more link cycles than an admission, so a lane
+still takes one word per cycle whatever share of the words is delayed.
+
+A marker is handled as before whatever bit 45 holds. With ``DISCARD_DELAYED``
+clear, bit 45 is ignored and the block behaves exactly as release 2.0.
+``DISCARD_DELAYED`` is applied when a word leaves the ingress, so after a
+write of ``EVENT_FILTER`` the words already in a lane's ingress (up to two) may
+be judged with either value, and every later word with the new one.
+
+As an example, with ``DISCARD_DELAYED`` set, lane 0 takes the words E1, D2,
+E3, M4 on four successive cycles, where D2 has bit 45 set and M4 is a marker
+with bit 45 set. E1 and E3 are admitted and binned, D2 leaves the ingress in
+the cycle between them, and M4 ends the frame as any marker does. ``EVENTS``
+of lane 0 grows by 2, ``DROPPED`` by the number of E1 and E3 that fall outside
+the field of view, and ``MARKERS`` by 1.
 
 Increment word
 --------------
@@ -619,6 +650,12 @@ A read that completes with ``apb_pslverr`` returns 0.
      - RW
      - 0
      - [15:0] unsigned
+   * - 0x124
+     - ``EVENT_FILTER``
+     - RW
+     - 0
+     - [0] ``DISCARD_DELAYED``, discard event words with bit 45 set (from
+       release 2.1)
    * - 0x200 + 0x40 n
      - ``EVENTS`` of lane n
      - RO
@@ -641,12 +678,15 @@ A read that completes with ``apb_pslverr`` returns 0.
      - word ``apb_paddr[10:2]`` of the crystal table
 
 Unused bits read as 0 and are ignored on writes. The configuration registers
-(0x100 to 0x120) are held in every lane. A write goes to all four lanes and a
+(0x100 to 0x124) are held in every lane. A write goes to all four lanes and a
 read returns lane 0's copy. A configuration write while events flow takes
 effect for later events, and an event in flight may be computed with either
 value.
 
-``STATUS`` reads 1 after reset because the clear starts at once.
+``STATUS`` reads 1 after reset because the clear starts at once. A core reset
+clears ``EVENT_FILTER`` like the other configuration registers, and MBIST
+leaves it as it is. In releases before 2.1 the offset 0x124 is outside the map,
+and an access completes with ``apb_pslverr``. 0x128 stays outside the map.
 ``MARKER_PENDING`` is 1 from the first marker's arrival at the top until the
 drain starts.
 
@@ -668,7 +708,8 @@ The top turns each register or table access into a request on the lanes'
 ``csr_addr[9]`` names the table for a read (0 for A) and ``csr_addr[8:0]`` the
 word. A table write goes to both tables. Otherwise ``csr_addr[4:0]`` is a
 register index: 0 ``RING_PITCH``, 1 ``AXIAL_ORIGIN``, 2 ``TOF_SCALE``, 3 to 5
-``FOV_MIN_X`` to ``_Z``, 6 to 8 ``VSCALE_X`` to ``_Z``, 16 ``EVENTS``, 17
+``FOV_MIN_X`` to ``_Z``, 6 to 8 ``VSCALE_X`` to ``_Z``, 9 ``EVENT_FILTER``
+(from release 2.1), 16 ``EVENTS``, 17
 ``DROPPED`` and 18 ``MARKERS``. The lane answers every request with one
 ``csr_ack`` pulse, at least one cycle after ``csr_valid`` rises, and ignores
 writes to other indices. The top lowers ``csr_valid`` in the cycle after

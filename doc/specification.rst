@@ -1222,3 +1222,92 @@ scratch copy of the 130 MHz lane's routed database it inserts, in metal only,
 the spare NAND2 that the check names for the TOF stage's worst endpoint, and
 sign-off times the copy. The estimate is conservative (run record
 spare-cells).
+
+ECO 2: delayed-coincidence filter (release 2.1)
+-----------------------------------------------
+
+Release 2.1 adds ``EVENT_FILTER.DISCARD_DELAYED``, which keeps delayed-window
+coincidences (bit 45 of the event word) out of the prompt image (interface
+specification, section Delayed coincidences). Release 2.0's base layers are
+held, so the change is made at both grades by rewiring release 2.0's spare
+cells in Metal1 to Metal3 alone. With the bit clear the block is release 2.0.
+
+Logic
+~~~~~
+
+The ingress keeps bit 45 of the head and skid words on two flops of their
+own. They load without regard to ``take``, which is the 130 MHz lane's
+thinnest path (``evt_valid`` through the handshake to the head word's clock
+gate enable, +0.26 ns), so nothing new joins it (design review D1). The head's
+flag loads whenever the head is free, from the skid's flag if the skid holds a
+word and from ``evt_data[45]`` otherwise. The skid's flag loads whenever the
+head is blocked and the skid is empty. A flag loaded without a word is never
+read, because a word and its flag always load together. ``evt_data[45]``
+passes one multiplexer before its flop, like the word's other bits.
+
+The discard is applied at admission, where every input is a register::
+
+  discard      = DISCARD_DELAYED & head_flag & !head_word[44]
+  admit_event  = admit & !head_word[44] & !discard
+  credit taken = admit & !discard
+
+``admit`` itself is unchanged, so a discarded word leaves the head under
+exactly the conditions of an admitted one, and ``head_valid``,
+``skid_valid``, ``evt_ready``, the clock gate enables, the frame hold and
+``admit_marker`` keep their logic. A discarded word never reaches the tables
+or the pipeline, so it is counted in neither ``EVENTS`` nor ``DROPPED``, and
+it takes no credit.
+
+``EVENT_FILTER`` is register index 9 of the lane. Its flop is written by a
+register write of index 9 and reset by the lane's core reset, like the other
+configuration registers, and the read multiplexer returns it at index 9. The
+top's decode lets the configuration range run to index 9, so 0x124 is served
+and 0x128 still ends with ``apb_pslverr``.
+
+The change is kept as patches (``eco/delayed/rtl.patch``, ``model.patch``
+and ``tb.patch``) against release 2.0's sources, the RTL with ECO 1's patch.
+``make delayed-sources`` copies the sources to ``build/eco_delayed/src`` and
+applies ECO 1's patches, then ECO 2's, with no fuzz. The RTL writes the new
+registers as plain flops with an enable on ``clk``, which is what the spare
+flops with a hold multiplexer on D are.
+
+Mapping onto the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/eco_delayed_map.py`` reads a grade's routed lane or top and writes
+the edits of the ECO stage. It finds each net that the new logic reads by its
+function, evaluated over every value of the registers that feed it: in the
+lane ``admit``, its complement, ``head_free``, ``admit_event``, the decode of
+a register write and of the data state; at the top the term of the
+configuration range. Synthesis names these nets differently at each grade, so
+no name is taken from a netlist.
+
+The new logic is built from spare kinds alone. In the lane, 3 flops, 5
+multiplexers and 17 gates carry it:
+
+- the flags: an AOI21 (head free and skid empty), two multiplexers for the
+  head flag and one for the skid flag, and a NOR2 (head blocked and skid
+  empty);
+- the discard: a NAND2 and a NOR2 form ``discard``, an AOI21 and an inverter
+  form ``head_word[44] | (DISCARD_DELAYED & head_flag)``, which takes the
+  marker bit's pin of the gate that forms ``admit_event``, so the event
+  enable gains no gate level at all; a NOR2, a NAND2 and an inverter form
+  the kept admission and its complement for the three pins of the credit
+  count's adder that read ``admit``;
+- the register: six gates decode a write of index 9 and a multiplexer holds
+  the flop; two gates and a multiplexer put the flop at index 9 of
+  ``csr_rdata[0]``'s input.
+
+At the top one standing pin moves: the OAI21 that forms ``!word[3] |
+(word[2:0] == 0)`` reads ``word[1]`` in place of ``word[1] | word[0]``, and
+then forms ``!word[3] | (word[2:1] == 0)``, the range to index 9. No spare
+is used.
+
+The spares are chosen to keep the touched nets short. The two flags and their
+multiplexers stand among the flops of the head word, so that bit 45 has the
+wire and the setup and hold margins of the word's other bits, and
+``EVENT_FILTER`` stands beside the configuration registers. The script then
+proves each edited cone against the patched function over every value of its
+inputs (the flags, the register's write and read, ``admit_event``, and the
+four credit bits with ``credit_ok``, where ``admit`` is replaced by the kept
+admission), and fails on a planted swap of the head flag's hold inputs.
