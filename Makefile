@@ -279,6 +279,37 @@ delayed-designs: $(DELAYED_LANE)/design.json $(DELAYED_TOP)/design.json
 $(DELAYED_SRC)/design.json: $(SATURATION_PATCHES) $(DELAYED_PATCHES) design.json $(RTL) $(wildcard tb/*.sv tb/*.txt tb/*.sh tb/models/* model/*.py tests/cases/*.hex) scripts/eco_sources.py
 	@$(unchanged) || { echo "$@"; $(PYTHON) scripts/eco_sources.py --out $(DELAYED_SRC) $(SATURATION_PATCHES) $(DELAYED_PATCHES) && $(record_inputs); }
 
+# The patched RTL synthesized as its level is: the netlist that the ECO's
+# layout must equal
+DELAYED_LANE_RTL = $(addprefix $(DELAYED_SRC)/,$(LANE_RTL))
+$(DELAYED_LANE)/synth.v: $(DELAYED_SRC)/design.json $(LANE_SDC) constraints/$(LANE_NAME).func.sdc tools/synth.tcl
+	test -n "$(GRADE)" && mkdir -p $(@D)
+	@$(unchanged) || { echo "$@"; $(call synthesize,hib_lane,$(DELAYED_LANE_RTL),constraints/$(LANE_NAME).func.sdc,$(@D),$(CELL_LIB_SLOW) $(call sram_lib,$(SRAM_1P),slow_1p08V_125C)) && \
+	  $(PYTHON) scripts/cell_count.py --lane $(@D)/synth_cells.txt | tee $(@D)/cell_count.txt && $(record_inputs); }
+
+$(DELAYED_TOP)/synth.v: $(DELAYED_SRC)/design.json $(TOP_SDC) constraints/$(TOP_NAME).func.sdc tools/synth.tcl $(DELAYED_LANE)/views/hib_lane_slow_1p08V_125C.lib
+	test -n "$(GRADE)" && mkdir -p $(@D)
+	@$(unchanged) || { echo "$@"; $(call synthesize,hib,$(DELAYED_RTL),constraints/$(TOP_NAME).func.sdc,$(@D),$(CELL_LIB_SLOW) $(call sram_lib,$(SRAM_2P),slow_1p08V_125C) $(DELAYED_LANE)/views/hib_lane_slow_1p08V_125C.lib,hib_lane) && \
+	  $(PYTHON) scripts/cell_count.py --top $(@D)/synth_cells.txt | tee $(@D)/cell_count.txt && $(record_inputs); }
+
+# The ECO's edits on a routed level of release 2.0, proved against the
+# patched function; DELAYED_MAP_OPTIONS=--flag-buffer puts two spare
+# inverters on bit 45 beside the lane's port
+DELAYED_MAP_OPTIONS ?=
+delayed_map = $(PYTHON) scripts/eco_delayed_map.py --level $(1) --netlist $(2)/final.v --def $(2)/final.def --lib $(CELL_LIB_SLOW) \
+  --edits $(3)/eco_edits.tcl --record $(3)/eco_map.json $(4) >$(3)/eco_map.txt 2>&1 || { tail -n 5 $(3)/eco_map.txt; exit 1; }
+$(DELAYED_LANE)/eco_edits.tcl: $(LANE)/final.odb scripts/eco_delayed_map.py scripts/netlist_function.py
+	test -n "$(GRADE)" && mkdir -p $(@D)
+	$(call delayed_map,hib_lane,$(LANE),$(@D),$(DELAYED_MAP_OPTIONS))
+	! $(PYTHON) scripts/eco_delayed_map.py --level hib_lane --netlist $(LANE)/final.v --def $(LANE)/final.def --lib $(CELL_LIB_SLOW) \
+	  --edits $(@D)/eco_planted.tcl --record $(@D)/eco_planted.json --plant >$(@D)/eco_planted.txt 2>&1
+	grep -q 'head flag: the edited net .* does not have the patched function' $(@D)/eco_planted.txt
+
+$(DELAYED_TOP)/eco_edits.tcl: $(TOP)/final.odb scripts/eco_delayed_map.py scripts/netlist_function.py
+	test -n "$(GRADE)" && mkdir -p $(@D)
+	$(call delayed_map,hib,$(TOP),$(@D))
+
+
 # Constraints of each mode as the routed level resolves them
 $(LANE)/final_%.sdc: $(LANE)/final.odb $(LANE_SDC) flow/sdc.tcl
 	SDC_LEVEL=hib_lane SDC_MODE=$* $(call layout,flow/sdc.tcl,$(LANE)/final_$*_sdc.log)

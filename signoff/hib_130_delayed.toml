@@ -100,3 +100,10 @@ sources.VSS = [["TopMetal2", 536.0, 2266.82], ["TopMetal2", 1456.8, 2266.82], ["
 what = "unread_input"
 names = ["apb_penable", "apb_pprot", "apb_paddr[0]", "apb_paddr[1]"]
 reason = "the slave starts a transfer on apb_psel and answers only in the access phase, so apb_penable is not needed; apb_pprot and the byte offset of apb_paddr are ignored, as the interface specification says"
+
+# Release 2.0's routed top, which the metal-only change may only rewire
+[frozen]
+start = "$build/hib_130/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "ECO 2 rewires spare cells in Metal1 to Metal3 with Via1 and Via2 alone, so every cell, fill cell, pin and the outline stay as in release 2.0 and the wiring layers above Metal3 are held"

@@ -88,3 +88,10 @@ reason = "bits 47 and 46 of the event word carry nothing, and the lane ignores t
 workload = "test=workload,period_ns=8.695"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
+
+# Release 2.0's routed lane, which the metal-only change may only rewire
+[frozen]
+start = "$build/hib_lane_115/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "ECO 2 rewires spare cells in Metal1 to Metal3 with Via1 and Via2 alone, so every cell, fill cell, pin and the outline stay as in release 2.0 and the wiring layers above Metal3 are held"

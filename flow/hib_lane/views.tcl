@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 
-set ::build $::env(BUILD)/[graded hib_lane]
+set ::build [expr {[info exists ::env(VIEW_LANE)] ? $::env(VIEW_LANE) : "$::env(BUILD)/[graded hib_lane]"}]
 set corner $::env(VIEW_CORNER)
 set sram RM_IHPSG13_1P_512x32_c2_bm_bist
 
