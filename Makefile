@@ -309,6 +309,76 @@ $(DELAYED_TOP)/eco_edits.tcl: $(TOP)/final.odb scripts/eco_delayed_map.py script
 	test -n "$(GRADE)" && mkdir -p $(@D)
 	$(call delayed_map,hib,$(TOP),$(@D))
 
+# The metal-only stage on release 2.0's routed lane and top: only the
+# edits, routed on Metal1 to Metal3; the lane's views are written again and
+# the top is timed with them
+ECO_METAL_SETUP := flow/common.tcl tools/hooks.tcl flow/scan.tcl flow/eco_metal.tcl
+DELAYED_LANE_VIEWS := $(foreach corner,$(CORNERS),$(DELAYED_LANE)/views/hib_lane_$(corner).lib)
+
+$(DELAYED_LANE)/final.odb: $(LANE)/final.odb $(DELAYED_LANE)/eco_edits.tcl $(ECO_METAL_SETUP) flow/hib_lane/setup.tcl $(LANE_SDC)
+	test -n "$(GRADE)"
+	@$(unchanged) || { echo "$@"; ECO_LEVEL=hib_lane ECO_BASE=$(LANE) ECO_OUT=$(@D) ECO_EDITS=$(@D)/eco_edits.tcl \
+	  $(call layout,flow/eco_metal.tcl,$(@D)/eco.log) && $(record_inputs); }
+
+$(DELAYED_LANE)/final.gds: $(DELAYED_LANE)/final.odb flow/stream.py
+	@$(unchanged) || { echo "$@"; $(call stream,$(DELAYED_LANE)/final.def,$(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef,$(KIT)/sg13g2_sram/gds/$(SRAM_1P).gds,$@) && $(record_inputs); }
+
+# One session for each corner, as for release 2.0's lane. The abstract must
+# come out as release 2.0's.
+$(DELAYED_LANE)/views/hib_lane_%.lib: $(DELAYED_LANE)/final.odb $(LANE_SDC) flow/hib_lane/views.tcl
+	mkdir -p $(@D)
+	@$(unchanged) || { echo "$@"; VIEW_LANE=$(DELAYED_LANE) VIEW_CORNER=$* $(call layout,flow/hib_lane/views.tcl,$(@D)/$*.log) && $(record_inputs); }
+
+$(DELAYED_LANE)/views/hib_lane.lef: $(DELAYED_LANE)/views/hib_lane_typ_1p20V_25C.lib $(LANE)/views/hib_lane.lef
+	grep -v '^# ' $(LANE)/views/hib_lane.lef >$(@D)/release_2_0.lef.txt
+	grep -v '^# ' $@ | diff -q $(@D)/release_2_0.lef.txt - && touch $@
+
+$(DELAYED_TOP)/final.odb: $(TOP)/final.odb $(DELAYED_TOP)/eco_edits.tcl $(ECO_METAL_SETUP) flow/hib/setup.tcl $(TOP_SDC) $(DELAYED_LANE_VIEWS) $(DELAYED_LANE)/views/hib_lane.lef
+	test -n "$(GRADE)"
+	@$(unchanged) || { echo "$@"; ECO_LEVEL=hib ECO_BASE=$(TOP) ECO_OUT=$(@D) ECO_EDITS=$(@D)/eco_edits.tcl ECO_LANE_VIEWS=$(DELAYED_LANE)/views \
+	  $(call layout,flow/eco_metal.tcl,$(@D)/eco.log) && $(record_inputs); }
+
+$(DELAYED_TOP)/final.gds: $(DELAYED_TOP)/final.odb $(DELAYED_LANE)/final.gds flow/stream.py
+	@$(unchanged) || { echo "$@"; $(call stream,$(DELAYED_TOP)/final.def,$(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef $(DELAYED_LANE)/views/hib_lane.lef,$(KIT)/sg13g2_sram/gds/$(SRAM_2P).gds $(DELAYED_LANE)/final.gds,$@) && $(record_inputs); }
+
+$(DELAYED_TOP)/views/hib_%.lib: $(DELAYED_TOP)/final.odb $(TOP_SDC) flow/hib/views.tcl
+	mkdir -p $(@D)
+	@$(unchanged) || { echo "$@"; VIEW_TOP=$(DELAYED_TOP) VIEW_CORNER=$* $(call layout,flow/hib/views.tcl,$(@D)/$*.log) && $(record_inputs); }
+
+$(DELAYED_TOP)/views/hib.lef: $(DELAYED_TOP)/views/hib_typ_1p20V_25C.lib
+
+.PHONY: delayed
+delayed: $(DELAYED_LANE)/final.gds $(DELAYED_LANE_VIEWS) $(DELAYED_TOP)/final.gds $(DELAYED_LANE)/synth.v $(DELAYED_TOP)/synth.v \
+  $(DELAYED_LANE)/design.json $(DELAYED_TOP)/design.json
+
+# Masks that ECO 2 changes, from each level's GDS against release 2.0's of
+# the same grade. Metal1 to Metal3 with Via1 and Via2 may differ; a held
+# wiring layer or any base layer that differs fails it. A box planted on a
+# base and on a held layer must fail it, one on Metal2 must pass.
+MASK_CHANGEABLE := Metal1,Via1,Metal2,Via2,Metal3
+MASK_HELD := Via3,Metal4,Via4,Metal5,TopVia1,TopMetal1,TopVia2,TopMetal2
+MASK_COMPARE := $(BUILD)/checks$(grade)/mask_compare
+mask_compare = $(PYTHON_EXE) scripts/mask_compare.py --layer-names $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+  --changeable $(MASK_CHANGEABLE) --held $(MASK_HELD) --threads $(THREADS)
+.PHONY: mask-compare
+mask-compare: $(LANE)/final.gds $(DELAYED_LANE)/final.gds $(TOP)/final.gds $(DELAYED_TOP)/final.gds scripts/mask_compare.py
+	test -n "$(GRADE)"
+	rm -rf $(MASK_COMPARE) && mkdir -p $(MASK_COMPARE)
+	$(mask_compare) --before $(LANE)/final.gds --after $(DELAYED_LANE)/final.gds --cell hib_lane >$(MASK_COMPARE)/hib_lane.txt; \
+	  status=$$?; cat $(MASK_COMPARE)/hib_lane.txt; test $$status -eq 0
+	$(mask_compare) --before $(TOP)/final.gds --after $(DELAYED_TOP)/final.gds --cell hib >$(MASK_COMPARE)/hib.txt; \
+	  status=$$?; cat $(MASK_COMPARE)/hib.txt; test $$status -eq 0
+	! $(mask_compare) --before $(LANE)/final.gds --after $(DELAYED_LANE)/final.gds --cell hib_lane \
+	  --plant base --work $(MASK_COMPARE)/plant >$(MASK_COMPARE)/plant_base.txt
+	grep '^MASK-COMPARE FAIL hib_lane: .*Activ\.drawing 1/0' $(MASK_COMPARE)/plant_base.txt
+	! $(mask_compare) --before $(LANE)/final.gds --after $(DELAYED_LANE)/final.gds --cell hib_lane \
+	  --plant held --work $(MASK_COMPARE)/plant >$(MASK_COMPARE)/plant_held.txt
+	grep '^MASK-COMPARE FAIL hib_lane: .*Metal4\.drawing 50/0' $(MASK_COMPARE)/plant_held.txt
+	$(mask_compare) --before $(LANE)/final.gds --after $(DELAYED_LANE)/final.gds --cell hib_lane \
+	  --plant changeable --work $(MASK_COMPARE)/plant >$(MASK_COMPARE)/plant_changeable.txt
+	grep '^MASK-COMPARE PASS hib_lane: masks changed .*Metal2' $(MASK_COMPARE)/plant_changeable.txt
+	rm -rf $(MASK_COMPARE)/plant
+
 
 # Constraints of each mode as the routed level resolves them
 $(LANE)/final_%.sdc: $(LANE)/final.odb $(LANE_SDC) flow/sdc.tcl

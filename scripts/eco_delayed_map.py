@@ -719,17 +719,20 @@ def main():
     spares = edits.spares()
     record = {"level": args.level, "netlist": args.netlist, "spares": spares, "moves": edits.moves, "notes": notes}
     args.record.write_text(json.dumps(record, indent=1) + "\n")
-    lines = [f"# ECO 2 on {args.level}, written by scripts/eco_delayed_map.py from {args.netlist}", ""]
+    lines = [f"# ECO 2 on {args.level}, written by scripts/eco_delayed_map.py from {args.netlist}", "",
+             "# Spares put to use, each gate's output on a net of its own"]
     for entry in spares:
-        lines.append(f"# {entry['role']}: {entry['purpose']}")
-        lines.append(f"eco_use_spare {entry['instance']}")
-        for pin, net in entry["inputs"].items():
-            lines.append(f"eco_connect {entry['instance']} {pin} {{{net}}}")
+        lines.append(f"use_spare {{{entry['instance']}}}")
         if entry["master"] != FLOP:
-            lines.append(f"eco_connect {entry['instance']} {OUTPUT[design.kind_of(entry['master'])]} {{{entry['output']}}}")
+            lines.append(f"connect_new_net {{{entry['instance']}/{OUTPUT[design.kind_of(entry['master'])]}}} "
+                         f"{{{entry['output']}}}")
+    for entry in spares:
+        lines += ["", f"# {entry['role']}: {entry['purpose']}"]
+        for pin, net in entry["inputs"].items():
+            lines.append(f"connect_pin {{{entry['instance']}/{pin}}} {{{net}}}")
     for move in edits.moves:
-        lines.append(f"# {move['purpose']}")
-        lines.append(f"eco_connect {move['instance']} {move['pin']} {{{edits.net(move['to'])}}}")
+        lines += ["", f"# {move['purpose']}"]
+        lines.append(f"connect_pin {{{move['instance']}/{move['pin']}}} {{{edits.net(move['to'])}}}")
     args.edits.write_text("\n".join(lines) + "\n")
     print(f"{len(spares)} spares used, {len(edits.moves)} standing pins moved")
 
