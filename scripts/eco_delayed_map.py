@@ -47,12 +47,46 @@ def read_places(def_path):
     return places, pins
 
 
+def shut_in(def_path, lefs, tech_lef):
+    """Spares with a signal pin under the Metal2 wire of a net that has wire on
+    a held layer. Such a net stays as it is while the ECO is routed, and
+    Metal2 runs across the cells' Metal1 pins, so a pin under it has no via
+    left to reach it."""
+    import spare_check
+    layout = spare_check.Layout(def_path, spare_check.Library(lefs, tech_lef))
+    text = Path(def_path).read_text()
+    units = layout.dbu
+    half = float(re.search(r"LAYER Metal2\b.*?WIDTH\s+([\d.]+)", Path(tech_lef).read_text(), re.S).group(1)) / 2
+    wires = []
+    nets = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    for entry in nets.split("\n    - ")[1:]:
+        if not re.search(r"(?:ROUTED|FIXED|NEW) (?:Metal4|Metal5|TopMetal1|TopMetal2)\b|\b(?:Via3|Via4|TopVia)", entry):
+            continue
+        for statement in re.findall(r"(?:ROUTED|FIXED|NEW) Metal2 ([^\n]*)", entry):
+            points = []
+            for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", statement.split("RECT")[0]):
+                last = points[-1] if points else (0, 0)
+                points.append((last[0] if x == "*" else int(x) / units, last[1] if y == "*" else int(y) / units))
+            for (x0, y0), (x1, y1) in zip(points, points[1:]):
+                wires.append((min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half))
+    shut = {}
+    for instance, component in layout.components.items():
+        if not SPARE.match(instance):
+            continue
+        for pin in layout.library.signal_pins(component["master"]):
+            box = layout.pin_box(instance, pin)
+            if box and any(w[0] < box[2] and box[0] < w[2] and w[1] < box[3] and box[1] < w[3] for w in wires):
+                shut.setdefault(instance, []).append(pin)
+    return shut
+
+
 class Design:
     """The level's netlist with places, loads and the free spares."""
 
-    def __init__(self, netlist_path, def_path, liberty):
+    def __init__(self, netlist_path, def_path, liberty, shut=None):
         self.netlist = Netlist(netlist_path, Library(liberty))
         self.places, self.port_places = read_places(def_path)
+        self.shut = shut or {}
         self.loads = {}
         for instance, pins in self.netlist.pins.items():
             for pin, net in pins.items():
@@ -64,7 +98,7 @@ class Design:
                 continue
             output = self.netlist.pins[instance].get(OUTPUT[self.kind_of(cell)])
             functional = [load for load in self.loads.get(output, []) if load[1] != "SCD"]
-            if not functional:
+            if not functional and instance not in self.shut:
                 self.free.setdefault(cell, set()).add(instance)
         self.used = []
 
@@ -703,6 +737,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lib", required=True, action="append")
+    parser.add_argument("--lef", required=True, action="append", help="cell and macro LEFs")
+    parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--flag-buffer", action="store_true",
                         help="two spare inverters beside the port on bit 45 of the link")
     parser.add_argument("--plant", action="store_true", help="swap the head flag's hold inputs, which must fail")
@@ -710,7 +746,10 @@ def main():
     parser.add_argument("--record", required=True, type=Path)
     args = parser.parse_args()
 
-    design = Design(args.netlist, args.def_path, args.lib)
+    shut = shut_in(args.def_path, args.lef, args.tech_lef)
+    print(f"{len(shut)} spares have a pin under held Metal2 wire and are not used: "
+          + " ".join(f"{name}/{','.join(pins)}" for name, pins in sorted(shut.items())))
+    design = Design(args.netlist, args.def_path, args.lib, shut)
     if args.level == "hib_lane":
         edits, notes = lane(design, args.flag_buffer, args.plant)
     else:
