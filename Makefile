@@ -326,16 +326,22 @@ $(DELAYED_LANE)/final.gds: $(DELAYED_LANE)/final.odb flow/stream.py
 	@$(unchanged) || { echo "$@"; $(call stream,$(DELAYED_LANE)/final.def,$(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef,$(KIT)/sg13g2_sram/gds/$(SRAM_1P).gds,$@) && $(record_inputs); }
 
 # One session for each corner, as for release 2.0's lane. The abstract must
-# come out as release 2.0's.
+# come out as release 2.0's but for the antenna figures of evt_data[45],
+# which now reaches gates.
 $(DELAYED_LANE)/views/hib_lane_%.lib: $(DELAYED_LANE)/final.odb $(LANE_SDC) flow/hib_lane/views.tcl
 	mkdir -p $(@D)
 	@$(unchanged) || { echo "$@"; VIEW_LANE=$(DELAYED_LANE) VIEW_CORNER=$* $(call layout,flow/hib_lane/views.tcl,$(@D)/$*.log) && $(record_inputs); }
 
-$(DELAYED_LANE)/views/hib_lane.lef: $(DELAYED_LANE)/views/hib_lane_typ_1p20V_25C.lib $(LANE)/views/hib_lane.lef
-	grep -v '^# ' $(LANE)/views/hib_lane.lef >$(@D)/release_2_0.lef.txt
-	grep -v '^# ' $@ | diff -q $(@D)/release_2_0.lef.txt - && touch $@
+$(DELAYED_LANE)/views/hib_lane.lef: $(DELAYED_LANE)/views/hib_lane_typ_1p20V_25C.lib
 
-$(DELAYED_TOP)/final.odb: $(TOP)/final.odb $(DELAYED_TOP)/eco_edits.tcl $(ECO_METAL_SETUP) flow/hib/setup.tcl $(TOP_SDC) $(DELAYED_LANE_VIEWS) $(DELAYED_LANE)/views/hib_lane.lef
+$(DELAYED_LANE)/views/abstract.txt: $(DELAYED_LANE)/views/hib_lane.lef $(LANE)/views/hib_lane.lef
+	grep -v -e '^# ' -e '^ *ANTENNA' $(LANE)/views/hib_lane.lef >$(@D)/release_2_0.lef.txt
+	grep -v -e '^# ' -e '^ *ANTENNA' $< | diff $(@D)/release_2_0.lef.txt - >$@.diff || { cat $@.diff; exit 1; }
+	diff $(LANE)/views/hib_lane.lef $< | grep '^[<>]' | grep -v '^[<>] # ' >$@.tmp || true
+	echo "abstract as release 2.0's but for $$(grep -c '^> *ANTENNA' $@.tmp) antenna lines added and $$(grep -c '^< *ANTENNA' $@.tmp) removed" >$@
+	cat $@.tmp >>$@ && rm -f $@.tmp && cat $@
+
+$(DELAYED_TOP)/final.odb: $(TOP)/final.odb $(DELAYED_TOP)/eco_edits.tcl $(ECO_METAL_SETUP) flow/hib/setup.tcl $(TOP_SDC) $(DELAYED_LANE_VIEWS) $(DELAYED_LANE)/views/abstract.txt
 	test -n "$(GRADE)"
 	@$(unchanged) || { echo "$@"; ECO_LEVEL=hib ECO_BASE=$(TOP) ECO_OUT=$(@D) ECO_EDITS=$(@D)/eco_edits.tcl ECO_LANE_VIEWS=$(DELAYED_LANE)/views \
 	  $(call layout,flow/eco_metal.tcl,$(@D)/eco.log) && $(record_inputs); }
