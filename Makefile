@@ -293,16 +293,14 @@ $(DELAYED_TOP)/synth.v: $(DELAYED_SRC)/design.json $(TOP_SDC) constraints/$(TOP_
 	  $(PYTHON) scripts/cell_count.py --top $(@D)/synth_cells.txt | tee $(@D)/cell_count.txt && $(record_inputs); }
 
 # The ECO's edits on a routed level of release 2.0, proved against the
-# patched function; DELAYED_MAP_OPTIONS=--flag-buffer puts two spare
-# inverters on bit 45 beside the lane's port
-DELAYED_MAP_OPTIONS ?=
+# patched function
 DELAYED_MAP_LEFS = --tech-lef $(TECH_LEF) --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --lef $(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef \
   --lef $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef --lef $(LANE)/views/hib_lane.lef
 delayed_map = $(PYTHON) scripts/eco_delayed_map.py --level $(1) --netlist $(2)/final.v --def $(2)/final.def --lib $(CELL_LIB_SLOW) $(DELAYED_MAP_LEFS) \
   --edits $(3)/eco_edits.tcl --record $(3)/eco_map.json $(4) >$(3)/eco_map.txt 2>&1 || { tail -n 5 $(3)/eco_map.txt; exit 1; }
 $(DELAYED_LANE)/eco_edits.tcl: $(LANE)/final.odb scripts/eco_delayed_map.py scripts/netlist_function.py
 	test -n "$(GRADE)" && mkdir -p $(@D)
-	$(call delayed_map,hib_lane,$(LANE),$(@D),$(DELAYED_MAP_OPTIONS))
+	$(call delayed_map,hib_lane,$(LANE),$(@D))
 	! $(PYTHON) scripts/eco_delayed_map.py --level hib_lane --netlist $(LANE)/final.v --def $(LANE)/final.def --lib $(CELL_LIB_SLOW) $(DELAYED_MAP_LEFS) \
 	  --edits $(@D)/eco_planted.tcl --record $(@D)/eco_planted.json --plant >$(@D)/eco_planted.txt 2>&1
 	grep -q 'head flag: the edited net .* does not have the patched function' $(@D)/eco_planted.txt

@@ -22,6 +22,7 @@ MASTERS = {"inv": "sg13g2_inv_1", "nand2": "sg13g2_nand2_1", "nor2": "sg13g2_nor
            "buf": "sg13g2_buf_8", "flop": FLOP}
 OUTPUT = {"inv": "Y", "nand2": "Y", "nor2": "Y", "a21oi": "Y", "o21ai": "Y", "mux2": "X", "buf": "X", "flop": "Q"}
 NET_PREFIX = "eco_delayed_"
+MAX_FANOUT = 8
 CREDIT_REGISTERS = re.compile(r"^u_ingress\.(in_flight\[\d+\]|credit_ok)\$")
 
 
@@ -460,7 +461,7 @@ def output_of(design, instance):
             if pin in netlist.pins[instance] and netlist.library.combinational(cell, pin)]
 
 
-def lane(design, flag_buffer, plant):
+def lane(design, plant):
     netlist = design.netlist
     edits = Edits(design)
 
@@ -495,10 +496,8 @@ def lane(design, flag_buffer, plant):
                     polarity="complement")
 
     # Flags of the head and skid words, stored raw
-    flag_in = "evt_data[45]"
-    if flag_buffer:
-        inverted = edits.use("flag in inverted", "inv", {"A": flag_in}, "bit 45 of the link, first stage")
-        flag_in = edits.use("flag in", "inv", {"A": inverted}, "bit 45 of the link, second stage")
+    # Bit 45 of the link, buffered beside its port like the word's other bits
+    flag_in = edits.use("flag in", "buf", {"A": "evt_data[45]"}, "bit 45 of the link, port buffer")
     head_flag = edits.use("head flag", "flop", {}, "bit 45 of the head word")
     skid_flag = edits.use("skid flag", "flop", {}, "bit 45 of the skid word")
     head_load = edits.use("head flag load", "a21oi", {"A1": q["head_valid"], "A2": not_admit, "B1": q["skid_valid"]},
@@ -572,6 +571,7 @@ def lane(design, flag_buffer, plant):
     # hold margins of the word's other bits; the filter sits beside the
     # configuration registers
     word_flop = design.place(design.register("u_ingress.head_word[44]"))
+    edits.anchors["flag in"] = (design.port_places["evt_data[45]"], 4.0)
     for role in ("head flag", "skid flag", "head flag next", "skid flag next"):
         edits.anchors[role] = (word_flop, 4.0)
     edits.anchors["DISCARD_DELAYED"] = (design.place(design.register("u_regs.u_ring_pitch.value[0]")), 2.0)
@@ -580,7 +580,10 @@ def lane(design, flag_buffer, plant):
     # The filter flop takes the reset of its nearest configuration register
     filter_flop = edits.assigned["DISCARD_DELAYED"]
     filter_place = design.places[filter_flop][1:]
-    configs = [instance for instance in netlist.cells if re.match(r"u_regs\..*value\[\d+\]\$", instance)]
+    configs = [instance for instance in netlist.cells if re.match(r"u_regs\..*value\[\d+\]\$", instance)
+               and len(design.loads.get(netlist.pins[instance]["RESET_B"], [])) < MAX_FANOUT]
+    if not configs:
+        fail(f"no configuration register's reset net has room for another load (fanout {MAX_FANOUT})")
     nearest = min(configs, key=lambda name: abs(design.places[name][1] - filter_place[0])
                   + abs(design.places[name][2] - filter_place[1]))
     config_reset = netlist.pins[nearest]["RESET_B"]
@@ -739,8 +742,6 @@ def main():
     parser.add_argument("--lib", required=True, action="append")
     parser.add_argument("--lef", required=True, action="append", help="cell and macro LEFs")
     parser.add_argument("--tech-lef", required=True)
-    parser.add_argument("--flag-buffer", action="store_true",
-                        help="two spare inverters beside the port on bit 45 of the link")
     parser.add_argument("--plant", action="store_true", help="swap the head flag's hold inputs, which must fail")
     parser.add_argument("--edits", required=True, type=Path)
     parser.add_argument("--record", required=True, type=Path)
@@ -751,11 +752,24 @@ def main():
           + " ".join(f"{name}/{','.join(pins)}" for name, pins in sorted(shut.items())))
     design = Design(args.netlist, args.def_path, args.lib, shut)
     if args.level == "hib_lane":
-        edits, notes = lane(design, args.flag_buffer, args.plant)
+        edits, notes = lane(design, args.plant)
     else:
         edits, notes = top(design)
 
     spares = edits.spares()
+
+    # No net may pass the library's fanout limit with its new loads
+    loads = {net: len(pins) for net, pins in design.loads.items()}
+    for entry in spares:
+        for net in entry["inputs"].values():
+            loads[net] = loads.get(net, 0) + 1
+    for move in edits.moves:
+        loads[move["from"]] -= 1
+        target = edits.net(move["to"])
+        loads[target] = loads.get(target, 0) + 1
+    over = sorted(net for net, count in loads.items() if count > MAX_FANOUT and count > len(design.loads.get(net, [])))
+    if over:
+        fail(f"fanout over {MAX_FANOUT} after the edits: " + ", ".join(f"{net} ({loads[net]})" for net in over))
     record = {"level": args.level, "netlist": args.netlist, "spares": spares, "moves": edits.moves, "notes": notes}
     args.record.write_text(json.dumps(record, indent=1) + "\n")
     lines = [f"# ECO 2 on {args.level}, written by scripts/eco_delayed_map.py from {args.netlist}", "",
