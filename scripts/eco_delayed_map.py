@@ -49,10 +49,10 @@ def read_places(def_path):
 
 
 def shut_in(def_path, lefs, tech_lef):
-    """Spares with a signal pin under the Metal2 wire of a net that has wire on
-    a held layer. Such a net stays as it is while the ECO is routed, and
-    Metal2 runs across the cells' Metal1 pins, so a pin under it has no via
-    left to reach it."""
+    """Spares with an unconnected signal pin (a gate's output) under the Metal2
+    wire of a net that has wire on a held layer. Such a net stays as it is
+    while the ECO is routed, and Metal2 runs across the cells' Metal1 pins,
+    so a pin under it has no via left to reach it."""
     import spare_check
     layout = spare_check.Layout(def_path, spare_check.Library(lefs, tech_lef))
     text = Path(def_path).read_text()
@@ -75,6 +75,10 @@ def shut_in(def_path, lefs, tech_lef):
         if not SPARE.match(instance):
             continue
         for pin in layout.library.signal_pins(component["master"]):
+            # A pin already on a net was reached by its old route, whose
+            # access stays free once that route is taken up
+            if (instance, pin) in layout.net_of:
+                continue
             box = layout.pin_box(instance, pin)
             if box and any(w[0] < box[2] and box[0] < w[2] and w[1] < box[3] and box[1] < w[3] for w in wires):
                 shut.setdefault(instance, []).append(pin)
