@@ -353,6 +353,28 @@ $(DELAYED_TOP)/views/hib_%.lib: $(DELAYED_TOP)/final.odb $(TOP_SDC) flow/hib/vie
 
 $(DELAYED_TOP)/views/hib.lef: $(DELAYED_TOP)/views/hib_typ_1p20V_25C.lib
 
+# The ECO lane's routed netlist proved equal to the patched RTL by the
+# equivalence checker, without its fill and decoupling cells
+$(DELAYED_LANE)/equiv/passed: $(DELAYED_LANE)/final.odb $(DELAYED_SRC)/design.json tools/equiv.yaml.in scripts/strip_ports.py
+	mkdir -p $(@D)
+	grep -v -E '^ *sg13g2_(fill|decap)_[0-9]+ ' $(DELAYED_LANE)/final.v >$(DELAYED_LANE)/final_logic.v
+	$(call equivalence,hib_lane,$(DELAYED_LANE)/final_logic.v,$(DELAYED_LANE)/equiv,$(LANE_LIBS),clk,$(DELAYED_LANE_RTL))
+	touch $@
+
+# The own checks of both ECO levels of a grade: those of release 2.0's
+# levels on the ECO's layouts and sign-off runs, with release 2.0's scan
+# report (the chains do not change), the masks changed and the ECO lane's
+# equivalence with the patched RTL
+DELAYED_CHECKS = CHECK_LANE=$(DELAYED_LANE) CHECK_LANE_NAME=$(LANE_NAME)_delayed CHECK_TOP=$(DELAYED_TOP) \
+  RELEASE_TOP_NAME=$(TOP_NAME)_delayed CHECK_SCAN_REPORT=$(TOP)/4_global.log CHECKS=$(BUILD)/checks$(grade)_delayed \
+  IR_MAPS=runs/grade_$(GRADE)_delayed BENCH_SOURCES=$(DELAYED_SRC)
+.PHONY: delayed-own-checks
+delayed-own-checks:
+	test -n "$(GRADE)"
+	$(MAKE) $(DELAYED_CHECKS) -k check-floorplan-top flat-timing ir-share current-density scan-shift reset-x ir-maps tap-currents \
+	  offgrid antenna-strict sram-clocks spare-check mask-compare $(DELAYED_LANE)/equiv/passed \
+	  $(if $(filter-out 115,$(GRADE)),stimulus-digest vectors-seeds stimulus-digest-planted)
+
 .PHONY: delayed
 delayed: $(DELAYED_LANE)/final.gds $(DELAYED_LANE_VIEWS) $(DELAYED_TOP)/final.gds $(DELAYED_LANE)/synth.v $(DELAYED_TOP)/synth.v \
   $(DELAYED_LANE)/design.json $(DELAYED_TOP)/design.json
@@ -363,7 +385,7 @@ delayed: $(DELAYED_LANE)/final.gds $(DELAYED_LANE_VIEWS) $(DELAYED_TOP)/final.gd
 # base and on a held layer must fail it, one on Metal2 must pass.
 MASK_CHANGEABLE := Metal1,Via1,Metal2,Via2,Metal3
 MASK_HELD := Via3,Metal4,Via4,Metal5,TopVia1,TopMetal1,TopVia2,TopMetal2
-MASK_COMPARE := $(BUILD)/checks$(grade)/mask_compare
+MASK_COMPARE = $(CHECKS)/mask_compare
 mask_compare = $(PYTHON_EXE) scripts/mask_compare.py --layer-names $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
   --changeable $(MASK_CHANGEABLE) --held $(MASK_HELD) --threads $(THREADS)
 .PHONY: mask-compare
@@ -427,6 +449,9 @@ equiv: $(LANE)/equiv/passed
 # The routed top that the own checks judge, with its sign-off run and the
 # log that reports its scan chains
 CHECK_TOP ?= $(RELEASE_TOP)
+CHECKS ?= $(BUILD)/checks$(grade)
+CHECK_LANE ?= $(LANE)
+CHECK_LANE_NAME ?= $(LANE_NAME)
 CHECK_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/$(RELEASE_TOP_NAME)
 CHECK_SCAN_REPORT ?= $(if $(filter $(TOP),$(CHECK_TOP)),$(TOP)/4_global.log,$(CHECK_TOP)/eco.log)
 
@@ -436,9 +461,9 @@ TIMING_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 FLAT_RESULTS := $(foreach mode,$(MODES),$(foreach corner,$(TIMING_CORNERS),$(CHECK_TOP)/flat/$(mode)/$(corner)/summary.txt))
 flat-timing: $(FLAT_RESULTS)
 
-$(CHECK_TOP)/flat/%/summary.txt: $(LANE)/final.odb $(CHECK_TOP)/final.odb scripts/flat_timing.tcl $(TOP_SDC)
+$(CHECK_TOP)/flat/%/summary.txt: $(CHECK_LANE)/final.odb $(CHECK_TOP)/final.odb scripts/flat_timing.tcl $(TOP_SDC)
 	mkdir -p $(@D)
-	FLAT_TOP=$(CHECK_TOP) FLAT_MODE=$(word 1,$(subst /, ,$*)) FLAT_CORNER=$(word 2,$(subst /, ,$*)) \
+	FLAT_LANE=$(CHECK_LANE) FLAT_TOP=$(CHECK_TOP) FLAT_MODE=$(word 1,$(subst /, ,$*)) FLAT_CORNER=$(word 2,$(subst /, ,$*)) \
 	  $(call layout,scripts/flat_timing.tcl,$(@D)/flat.log)
 
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -454,18 +479,17 @@ own-checks: check-floorplan check-floorplan-top flat-timing ir-share current-den
 
 # Both read the supply drops and currents of the last sign-off runs
 ir-share:
-	$(PYTHON) scripts/ir_share.py --top $(CHECK_TOP_SIGNOFF) --lane $(SIGNOFF_OUT)/$(LANE_NAME)
+	$(PYTHON) scripts/ir_share.py --top $(CHECK_TOP_SIGNOFF) --lane $(SIGNOFF_OUT)/$(CHECK_LANE_NAME)
 
 current-density:
-	$(PYTHON) scripts/current_density.py --signoff $(SIGNOFF_OUT)/$(LANE_NAME) --def $(LANE)/final.def --lef $(TECH_LEF)
+	$(PYTHON) scripts/current_density.py --signoff $(SIGNOFF_OUT)/$(CHECK_LANE_NAME) --def $(CHECK_LANE)/final.def --lef $(TECH_LEF)
 	$(PYTHON) scripts/current_density.py --signoff $(CHECK_TOP_SIGNOFF) --def $(CHECK_TOP)/final.def --lef $(TECH_LEF)
 
 # Shift through every chain, and the outputs after each reset, on the final
 # netlists in four states from X. A copy of a netlist can be given instead:
 #   make scan-shift LANE_NETLIST=FILE
 .PHONY: scan-shift reset-x ir-maps tap-currents hotspots
-CHECKS := $(BUILD)/checks$(grade)
-LANE_NETLIST ?= $(LANE)/final.v
+LANE_NETLIST ?= $(CHECK_LANE)/final.v
 TOP_NETLIST ?= $(CHECK_TOP)/final.v
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 LANE_SIM := $(CELL_MODELS) $(KIT)/sg13g2_sram/verilog/$(SRAM_1P).v \
@@ -494,14 +518,14 @@ reset-x: $(LANE_NETLIST) $(TOP_NETLIST) scripts/reset_x_tb.sv
 # Static IR drop of both levels, drawn from the last sign-off runs
 IR_MAPS ?= runs$(if $(GRADE),/grade_$(GRADE))
 ir-maps:
-	$(PYTHON) scripts/ir_maps.py --top $(CHECK_TOP_SIGNOFF) --lane $(SIGNOFF_OUT)/$(LANE_NAME) \
-	  --top-def $(CHECK_TOP)/final.def --lane-def $(LANE)/final.def --lef $(LANE)/views/hib_lane.lef \
+	$(PYTHON) scripts/ir_maps.py --top $(CHECK_TOP_SIGNOFF) --lane $(SIGNOFF_OUT)/$(CHECK_LANE_NAME) \
+	  --top-def $(CHECK_TOP)/final.def --lane-def $(CHECK_LANE)/final.def --lef $(CHECK_LANE)/views/hib_lane.lef \
 	  --lef $(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef --lef $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef --tech-lef $(TECH_LEF) --out $(IR_MAPS)
 
 # Current into each supply tap, from the last sign-off runs
 tap-currents:
 	$(PYTHON) scripts/tap_currents.py --signoff $(CHECK_TOP_SIGNOFF) --def $(CHECK_TOP)/final.def
-	$(PYTHON) scripts/tap_currents.py --signoff $(SIGNOFF_OUT)/$(LANE_NAME) --def $(LANE)/final.def
+	$(PYTHON) scripts/tap_currents.py --signoff $(SIGNOFF_OUT)/$(CHECK_LANE_NAME) --def $(CHECK_LANE)/final.def
 
 # Every shape and placement on the manufacturing grid, but the shapes that
 # the kit's SRAMs draw off it, in both levels' whole GDS. Sign-off's DRC
@@ -510,10 +534,10 @@ tap-currents:
 # A planted off-grid box must fail it.
 KIT_SRAM_GDS := $(foreach sram,$(SRAM_1P) $(SRAM_2P),--kit $(KIT)/sg13g2_sram/gds/$(sram).gds)
 .PHONY: offgrid
-offgrid: $(LANE)/final.gds $(CHECK_TOP)/final.gds scripts/offgrid.py
-	$(PYTHON_EXE) scripts/offgrid.py $(LANE)/final.gds $(KIT_SRAM_GDS)
+offgrid: $(CHECK_LANE)/final.gds $(CHECK_TOP)/final.gds scripts/offgrid.py
+	$(PYTHON_EXE) scripts/offgrid.py $(CHECK_LANE)/final.gds $(KIT_SRAM_GDS)
 	$(PYTHON_EXE) scripts/offgrid.py $(CHECK_TOP)/final.gds $(KIT_SRAM_GDS)
-	! $(PYTHON_EXE) scripts/offgrid.py $(LANE)/final.gds $(KIT_SRAM_GDS) --plant >/dev/null
+	! $(PYTHON_EXE) scripts/offgrid.py $(CHECK_LANE)/final.gds $(KIT_SRAM_GDS) --plant >/dev/null
 
 # Antenna ratios of the whole top, the lanes inside it, under a stricter
 # reading of the kit's antenna deck, which counts a driver's diffusion only
@@ -522,7 +546,7 @@ offgrid: $(LANE)/final.gds $(CHECK_TOP)/final.gds scripts/offgrid.py
 # as at a partition's edge). About 25 minutes a top on one core. The kit's
 # inverter with a long Metal1 wire on its input must fail it.
 KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
-ANTENNA_STRICT := $(BUILD)/checks$(grade)/antenna_strict
+ANTENNA_STRICT := $(CHECKS)/antenna_strict
 .PHONY: antenna-strict
 antenna-strict: $(CHECK_TOP)/final.gds scripts/antenna_strict.py
 	rm -rf $(ANTENNA_STRICT) && mkdir -p $(ANTENNA_STRICT)
@@ -546,12 +570,12 @@ antenna-strict-without-diodes: $(CHECK_TOP)/final.gds scripts/antenna_strict.py
 # data, in both routed levels at the slow and fast corners. A planted
 # delay on one clock pin must fail it.
 .PHONY: sram-clocks
-SRAM_CLOCKS := $(BUILD)/checks$(grade)/sram_clocks
-sram_clocks = SRAM_LEVEL=$(1) SRAM_BUILD=$(2) SRAM_CORNER=$(3) SRAM_PLANT=$(4) \
+SRAM_CLOCKS := $(CHECKS)/sram_clocks
+sram_clocks = SRAM_LEVEL=$(1) SRAM_BUILD=$(2) SRAM_CORNER=$(3) SRAM_PLANT=$(4) SRAM_LANE_VIEWS=$(CHECK_LANE)/views \
   $(call layout,scripts/sram_clocks.tcl,$(SRAM_CLOCKS)/$(1)_$(3)$(if $(filter 1,$(4)),_planted).log)
-sram-clocks: $(LANE)/final.odb $(CHECK_TOP)/final.odb scripts/sram_clocks.tcl
+sram-clocks: $(CHECK_LANE)/final.odb $(CHECK_TOP)/final.odb scripts/sram_clocks.tcl
 	rm -rf $(SRAM_CLOCKS) && mkdir -p $(SRAM_CLOCKS)
-	$(foreach corner,$(TIMING_CORNERS),$(call sram_clocks,hib_lane,$(LANE),$(corner),0) && $(call sram_clocks,hib,$(CHECK_TOP),$(corner),0) &&) true
+	$(foreach corner,$(TIMING_CORNERS),$(call sram_clocks,hib_lane,$(CHECK_LANE),$(corner),0) && $(call sram_clocks,hib,$(CHECK_TOP),$(corner),0) &&) true
 	grep -h '^sram-clocks' $(SRAM_CLOCKS)/*.log
 	! ( $(call sram_clocks,hib,$(CHECK_TOP),slow_1p08V_125C,1) ) >/dev/null 2>&1
 	grep -h '^LATE' $(SRAM_CLOCKS)/hib_slow_1p08V_125C_planted.log
@@ -566,16 +590,17 @@ sram-clocks: $(LANE)/final.odb $(CHECK_TOP)/final.odb scripts/sram_clocks.tcl
 # The same digest added to release 1.2's bench must differ between periods
 # (stimulus-digest-planted), so the comparison is seen to fail.
 .PHONY: stimulus-digest vectors-seeds stimulus-digest-planted bench-sweeps
-BENCH_SWEEPS := $(BUILD)/checks$(grade)/bench_sweeps
+BENCH_SWEEPS := $(CHECKS)/bench_sweeps
+BENCH_SOURCES ?= $(SATURATION_SRC)
 SWEEP_SEEDS := 1,2,3,4,5,6,7,8,9,10
 grade_period = $(shell $(PYTHON) -c 'import json; print([c for c in json.load(open("$(TOP)/design.json"))["clocks"] if c["port"] == "clk"][0]["period_ns"])')
 base_period = $(shell $(PYTHON) -c 'import json; print([c for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"][0]["period_ns"])')
 sweep = $(PYTHON) scripts/bench_sweep.py --jobs $(THREADS)
 stimulus-digest: $(TOP)/design.json
-	$(sweep) --sources $(SATURATION_SRC) --build $(BENCH_SWEEPS)/digest --periods $(grade_period),7.7,$(base_period) \
+	$(sweep) --sources $(BENCH_SOURCES) --build $(BENCH_SWEEPS)/digest --periods $(grade_period),7.7,$(base_period) \
 	  --digest-periods $(grade_period),$(base_period) --require pass --require digest --out $(BENCH_SWEEPS)/digest.tsv
 vectors-seeds: $(TOP)/design.json
-	$(sweep) --sources $(SATURATION_SRC) --build $(BENCH_SWEEPS)/seeds --periods $(grade_period),$(base_period) \
+	$(sweep) --sources $(BENCH_SOURCES) --build $(BENCH_SWEEPS)/seeds --periods $(grade_period),$(base_period) \
 	  --runs +test=vectors --seeds $(SWEEP_SEEDS) --require pass --require digest --out $(BENCH_SWEEPS)/seeds.tsv
 RELEASE_1_2 := 6bb88c7
 PLANTED_BENCH := $(BENCH_SWEEPS)/release_1_2_bench
@@ -622,21 +647,21 @@ bench-sweeps: $(TOP)/design.json
 # of each path class with one inserted gate, and ECO 1 carried by the top's
 # spares. Each planted fault must fail for its own reason.
 .PHONY: spare-check
-SPARES := $(BUILD)/checks$(grade)/spares
-spare_check = $(PYTHON) scripts/spare_check.py $(1) --level $(notdir $(2)) --def $(2)/final.def --plan $(2)/4_spares.tcl \
+SPARES := $(CHECKS)/spares
+spare_check = $(PYTHON) scripts/spare_check.py $(1) --level $(notdir $(2)) --def $(2)/final.def --plan $(patsubst %_delayed,%,$(2))/4_spares.tcl \
   --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --tech-lef $(TECH_LEF) --liberty $(CELL_LIB_SLOW) --rc $(PLATFORM)/setRC.tcl \
   --run $(3) $(4) $(if $(5),--plant $(5)) --report $(SPARES)/$(notdir $(2))$(if $(5),_$(5)).txt
 LANE_SPARE_VIEWS := --lef $(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef --liberty $(call sram_lib,$(SRAM_1P),slow_1p08V_125C)
 TOP_SPARE_VIEWS := --lef $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef --liberty $(call sram_lib,$(SRAM_2P),slow_1p08V_125C) \
-  --lef $(LANE)/views/hib_lane.lef --liberty $(LANE)/views/hib_lane_slow_1p08V_125C.lib \
+  --lef $(CHECK_LANE)/views/hib_lane.lef --liberty $(CHECK_LANE)/views/hib_lane_slow_1p08V_125C.lib \
   --eco-base $(BASE_TOP)/final.def --eco $(SATURATION)/final.def
-spare-check: $(LANE)/final.odb $(CHECK_TOP)/final.odb $(LANE)/views/hib_lane_slow_1p08V_125C.lib scripts/spare_check.py
+spare-check: $(CHECK_LANE)/final.odb $(CHECK_TOP)/final.odb $(CHECK_LANE)/views/hib_lane_slow_1p08V_125C.lib scripts/spare_check.py
 	rm -rf $(SPARES) && mkdir -p $(SPARES)
-	$(call spare_check,hib_lane,$(LANE),$(SIGNOFF_OUT)/$(LANE_NAME),$(LANE_SPARE_VIEWS))
+	$(call spare_check,hib_lane,$(CHECK_LANE),$(SIGNOFF_OUT)/$(CHECK_LANE_NAME),$(LANE_SPARE_VIEWS))
 	$(call spare_check,hib,$(CHECK_TOP),$(CHECK_TOP_SIGNOFF),$(TOP_SPARE_VIEWS))
-	! $(call spare_check,hib_lane,$(LANE),$(SIGNOFF_OUT)/$(LANE_NAME),$(LANE_SPARE_VIEWS),band) >/dev/null
+	! $(call spare_check,hib_lane,$(CHECK_LANE),$(SIGNOFF_OUT)/$(CHECK_LANE_NAME),$(LANE_SPARE_VIEWS),band) >/dev/null
 	grep -h "^SPARE-CHECK FAIL .*reach: tables' band" $(SPARES)/$(LANE_NAME)_band.txt
-	! $(call spare_check,hib_lane,$(LANE),$(SIGNOFF_OUT)/$(LANE_NAME),$(LANE_SPARE_VIEWS),float) >/dev/null
+	! $(call spare_check,hib_lane,$(CHECK_LANE),$(SIGNOFF_OUT)/$(CHECK_LANE_NAME),$(LANE_SPARE_VIEWS),float) >/dev/null
 	grep -h '^SPARE-CHECK FAIL .*ties: 1 floating spare input, first spare_g00_nand2/A' $(SPARES)/$(LANE_NAME)_float.txt
 	! $(call spare_check,hib,$(CHECK_TOP),$(CHECK_TOP_SIGNOFF),$(TOP_SPARE_VIEWS),regs) >/dev/null
 	grep -h '^SPARE-CHECK FAIL .*ECO 1: .* mux at register block' $(SPARES)/$(notdir $(CHECK_TOP))_regs.txt
@@ -864,7 +889,7 @@ check-floorplan-top: $(CHECK_TOP)/final.odb
 	$(PYTHON) scripts/check_floorplan.py hib --outline $(TOP)/2_outline.def --placed $(CHECK_TOP)/final.def \
 	  $(CELL_LEFS) --lef $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef --lef $(LANE)/views/hib_lane.lef --settings flow/hib/setup.tcl \
 	  --signoff signoff/$(RELEASE_TOP_NAME).toml $(TOP_REFERENCE)
-	$(if $(GRADE),$(PYTHON) scripts/check_floorplan.py hib_lane --outline $(LANE)/2_outline.def --placed $(LANE)/final.def \
+	$(if $(GRADE),$(PYTHON) scripts/check_floorplan.py hib_lane --outline $(LANE)/2_outline.def --placed $(CHECK_LANE)/final.def \
 	  $(CELL_LEFS) --lef $(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef --settings flow/hib_lane/setup.tcl $(LANE_REFERENCE))
 
 cells: $(LANE)/synth.v $(TOP)/synth.v

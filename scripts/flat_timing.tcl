@@ -4,7 +4,7 @@ source flow/common.tcl
 
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
-set lane $::env(BUILD)/[graded hib_lane]
+set lane [expr {[info exists ::env(FLAT_LANE)] ? $::env(FLAT_LANE) : "$::env(BUILD)/[graded hib_lane]"}]
 set top $::env(FLAT_TOP)
 set out $top/flat/$mode/$corner
 file mkdir $out

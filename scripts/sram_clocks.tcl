@@ -15,7 +15,7 @@ if {$level eq "hib_lane"} {
   set constraints constraints/[graded hib_lane].func.sdc
 } else {
   set sram RM_IHPSG13_2P_512x32_c2_bm_bist
-  set lane_views $::env(BUILD)/[graded hib_lane]/views
+  set lane_views [expr {[info exists ::env(SRAM_LANE_VIEWS)] ? $::env(SRAM_LANE_VIEWS) : "$::env(BUILD)/[graded hib_lane]/views"}]
   read_lef $lane_views/hib_lane.lef
   read_liberty $lane_views/hib_lane_$corner.lib
   set constraints constraints/[graded hib].func.sdc
