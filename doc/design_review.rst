@@ -477,3 +477,47 @@ the second review above.
        (lane 2.71 to 2.79%, top 4.52 to 4.62%); ``make check-floorplan``'s
        utilization at the floorplan (51.9% lane, 51.2% top). Run record
        spare-cells.
+
+Review of ECO 2 (release 2.1)
+-----------------------------
+
+The plan's ECO 2, the delayed-coincidence filter made in metal only, had the
+same review before any change was made. The review read the lane's ingress,
+the lane's registers and the top's decode, the spare inventory and the slack
+table with one inserted gate, and worked the change through at both grades.
+The top's decode change, the lane's index 9 and its read term, the filter
+register's reset in scan, the discard under the frame hold, the table slot,
+MBIST and ``csr_idle``, the credit count of markers with bit 45 set, the
+Metal3 lane pins for bit 45, the five masks and the 115 MHz grade stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - At 130 MHz the lane's thinnest path runs from ``evt_valid`` through
+       ``take`` to the head word's clock gate enable (+0.258 ns with
+       spares), and one NAND2 from the nearest group leaves +0.019 ns. The
+       plan put the flags on spare flops whose selects were
+       ``head_free & (skid_valid | take)`` and ``take & !head_free``, so a
+       multiplexer select, a wire and a setup joined that path and the
+       enable net gained load. With one complete group beside the ingress
+       and the next ones 200 to 250 um away, the second flag would end
+       about 0.2 to 0.5 ns negative.
+     - serious
+     - ``take`` stays out of the new logic. Bit 45 is stored raw: the head's
+       flag loads whenever the head is free, the skid's whenever the head
+       is blocked and the skid is empty, and ``evt_data[45]`` passes one
+       multiplexer. The discard is applied at admission from registers, on
+       the event enable and the credit only. The lane's fit is proven by a
+       metal trial before the 130 MHz lane is committed.
+     - The metal trial on a scratch copy of the 130 MHz lane with the cells
+       chosen: event link +0.258 ns before and after, admission +2.76 ns
+       or more, new flags +0.53 and +0.62 ns (run record eco-delayed). The
+       ECO levels' sign-off at both grades. The ECO bench's discard tests
+       under a full link, a blocked head and a credit stall.

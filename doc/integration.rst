@@ -235,6 +235,63 @@ masks. At 115 MHz every class of the lane and the top closes with one gate
 but the top's event links, which only the lanes' own spares reach. The
 estimate was 0.18 ns pessimistic against sign-off on one trial.
 
+Release 2.1: ECO 2, the delayed-coincidence filter
+--------------------------------------------------
+
+Release 2.1 is release 2.0 with ECO 2 made in metal alone at both grades:
+``hib_lane_115_delayed`` and ``hib_115_delayed`` (``make GRADE=115
+delayed``), ``hib_lane_130_delayed`` and ``hib_130_delayed`` (``make
+GRADE=130 delayed``), each in ``build/NAME``. Every cell, fill cell, pin and
+the outline are release 2.0's, and so are the wiring layers above Metal3.
+
+Software sees one new register. ``EVENT_FILTER`` at 0x124 (lane register
+index 9) is read-write and reset by ``rst_n``. Bit 0, ``DISCARD_DELAYED``,
+makes every lane discard event words with bit 45 set (interface
+specification, section Delayed coincidences). Its reset value keeps the
+block exactly as release 2.0, so a coincidence processor that never sets
+bit 45 needs no change of software. 0x128 still answers ``apb_pslverr``.
+
+.. list-table:: Masks that ECO 2 changes (make GRADE=N mask-compare)
+   :header-rows: 1
+
+   * - Level
+     - Changed
+     - Held
+   * - lane, both grades
+     - Via1, Metal2, Via2, Metal3
+     - Metal1 and every layer above Metal3; every base layer
+   * - top, both grades (lanes inside)
+     - Via1, Metal2, Via2, Metal3
+     - the same
+
+Metal1 may change but did not: every new connection reaches its pins from
+Metal2. The ECO needs four new masks.
+
+.. list-table:: What changed in the views
+   :header-rows: 1
+
+   * - View
+     - Against release 2.0
+   * - GDS, netlists, SPEF
+     - rewired spares and nets on Metal1 to Metal3; no cell added, moved or
+       resized
+   * - lane LEF
+     - pins, outline and obstructions the same; ``evt_data[45]`` gains
+       antenna figures, since it now reaches gates
+   * - lane Liberty
+     - written again, one corner a session; ``evt_data[45]`` gains setup
+       and hold arcs to ``clk``
+   * - top LEF and Liberty, SDC
+     - the same ports, pins and constraints
+   * - scan chains
+     - the same chains, order and length; the three spare flops that ECO 2
+       uses in each lane stay where they are
+
+The spares used in each lane are 3 flops, 5 multiplexers, one ``buf_8``
+(the port buffer of bit 45) and 17 gates, all in the tables' band and
+east of it near the ingress and the configuration registers; the top uses
+none. Run record eco-delayed lists them with their functions and places.
+
 Outline and pins
 ----------------
 

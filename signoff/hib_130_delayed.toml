@@ -107,3 +107,26 @@ start = "$build/hib_130/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "ECO 2 rewires spare cells in Metal1 to Metal3 with Via1 and Via2 alone, so every cell, fill cell, pin and the outline stay as in release 2.0 and the wiring layers above Metal3 are held"
+
+# The ECO's own targets, derived in its run record: metal only, so no cell
+# added, removed, resized or moved, and at most the nets that the edits
+# touch with room for the router's moves off the spares' pins
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 4
