@@ -59,7 +59,7 @@ TOP_VIEWS := $(foreach corner,$(CORNERS),$(TOP)/views/hib_$(corner).lib)
 
 export BUILD PDK_ROOT FLOW_HOME THREADS
 
-.PHONY: eco-picture all synth cells grade-designs lane top lane-gds top-gds layout hotspot-before handoff handoff-power signoff flat-timing own-checks ir-share current-density eco equiv early check-floorplan function images clean
+.PHONY: delayed-picture eco-picture all synth cells grade-designs lane top lane-gds top-gds layout hotspot-before handoff handoff-power signoff flat-timing own-checks ir-share current-density eco equiv early check-floorplan function images clean
 
 all: lane top
 
@@ -916,6 +916,13 @@ eco-picture: $(SATURATION)/final.odb scripts/eco_picture.py
 	$(PYTHON) scripts/eco_picture.py --before $(TOP)/final.def --after $(SATURATION)/final.def $(CELL_LEFS) \
 	  --lef $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef --lef $(LANE)/views/hib_lane.lef \
 	  --title "hib_saturation: ECO 1 on the routed top of release 1.0" --out $(ECO_PICTURE)
+
+# ECO 2's routed lane with the spares it used marked, for its run record
+DELAYED_PICTURE ?= runs/eco_delayed_$(GRADE).png
+delayed-picture: $(DELAYED_LANE)/final.odb scripts/eco_picture.py
+	$(PYTHON) scripts/eco_picture.py --before $(LANE)/final.def --after $(DELAYED_LANE)/final.def --record $(DELAYED_LANE)/eco_map.json \
+	  $(CELL_LEFS) --lef $(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef --width 900 \
+	  --title "$(LANE_NAME)_delayed: ECO 2 on the routed lane of release 2.0" --out $(DELAYED_PICTURE)
 
 clean:
 	rm -rf $(LANE) $(TOP) $(HANDOFF) $(HANDOFF_CHECK) $(if $(GRADE),,$(SATURATION))

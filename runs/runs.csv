@@ -47,3 +47,7 @@ antenna-strict,hib_130,release 2.0's final GDS (lanes inside) under the stricter
 antenna-strict-without-diodes,hib_130,the same with the top's 724 antenna cells taken out: FAIL as it must (442 faults; worst ratio 1363),,,,,,,,6e89f7c on 5e179e9 layouts
 release-1.1-again,hib_lane hib hib_saturation,make signoff-release-1.1 on release 2.0's clean checkout: SIGNOFF PASS for all three; final DEF checksums OK; own checks and hand-off check pass,0.752,0.00,0.066,not read,0,,,5e179e9
 antenna-strict,hib_saturation,release 1.1's ECO top (final GDS with its lanes) under the stricter antenna reading: ANTENNA-STRICT PASS with no item,,,,,,,,6e89f7c script on 5b5c0d9 layouts rebuilt
+eco-delayed-trial,hib_lane_130,metal trial of ECO 2 on a scratch copy with the cells chosen (whole-net reroute of touched nets): slack pass (60 items); event link +0.258 ns unchanged; admission +2.756 ns; new flags +0.534 and +0.622 ns; no router or antenna violation,0.219,0.00,0.090,0,0,,,f7cb2ee
+eco-delayed-stage,hib_lane_130,ECO 2 stage with held parts kept: 26 spares; 70 nets routed; 4 nets moved by the router on Metal1 to Metal3; 168 held statements unchanged; sign-off (whole run) all pass but equiv (33 arithmetic registers undecided; tool row) and record (no row yet); frozen and goals pass; masks Via1 Metal2 Via2 Metal3,0.206,0.00,0.083,0,0,319760,,layouts of 098cbee
+eco-delayed-stage,hib_130,ECO 2 at the top (one pin moved; lanes of the ECO): sign-off (whole run) all pass but levels (the lane's verdict) and record (no row yet); power 158.23 mW,0.265,0.00,0.068,0,0,261350,,layouts of 098cbee
+eco-delayed-stage,hib_lane_115,ECO 2 stage: 26 spares; 71 nets routed; 1 net moved by the router; layout and timing checks of sign-off pass,1.027,0.00,0.085,0,0,,,layouts of 098cbee

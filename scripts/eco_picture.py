@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Picture of an ECO's routed top with the cells that it added marked."""
+"""Picture of an ECO's routed level with the cells that it added, or the spares
+that it used and the standing cells whose pins it moved, marked."""
 
 import argparse
+import json
 import sys
 
 from ir_maps import BLACK, Unreadable, layout_picture, read_def, read_sizes
@@ -17,6 +19,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="abstracts of the macros and cells")
     parser.add_argument("--clock", default="clkbuf_", help="name prefix of new clock buffers")
     parser.add_argument("--width", type=int, default=1000, help="pixels across the die")
+    parser.add_argument("--record", help="a metal-only ECO's mapping record: its spares and moved pins are marked")
     parser.add_argument("--title", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -32,6 +35,25 @@ def main():
     picture, pixel, height = layout_picture(die, after, sizes, args.width)
     margin = 40
     added = [name for name in after if name not in before and not name.startswith("FILLER")]
+
+    # Spares put to use and standing cells with a moved pin
+    if args.record:
+        record = json.load(open(args.record))
+        used = [entry["instance"] for entry in record["spares"]]
+        moved = sorted({move["instance"] for move in record["moves"]})
+        for names, colour, size in ((moved, CLOCK, 5), (used, NEW, 3)):
+            for name in names:
+                if name not in after:
+                    sys.exit(f"eco picture: {name} is not in {args.after}")
+                px, py = pixel(*after[name][1:3])
+                picture.fill(px - size, py - size, px + size + 1, py + size + 1, colour)
+        picture.text(margin, 10, args.title)
+        picture.text(margin, height + margin + 10,
+                     f"red: {len(used)} spares used, blue: {len(moved)} standing cells with a moved pin, "
+                     f"added: {len(added)}", NEW)
+        picture.save(args.out, args.title)
+        print(f"{args.out}: {len(used)} spares used, {len(moved)} cells with a moved pin, {len(added)} added")
+        return
 
     # New cells, clock buffers apart
     clocks = [name for name in added if name.startswith(args.clock)]
