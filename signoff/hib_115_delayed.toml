@@ -130,3 +130,65 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 4
+
+# Faults planted in the ECO's patched sources, each of which a bench run must catch
+[[fault]]
+name = "delayed_markers"
+build = "patch -d $build/eco_delayed/src -p1 -F0 -i tests/cases/faults/delayed_markers.patch"
+fails = "bench:run/test=frames,period_ns=8.695"
+
+[[fault]]
+name = "delayed_credit"
+build = "patch -d $build/eco_delayed/src -p1 -F0 -i tests/cases/faults/delayed_credit.patch"
+fails = "bench:run/test=workload,period_ns=8.695"
+
+[[fault]]
+name = "delayed_counted"
+build = "patch -d $build/eco_delayed/src -p1 -F0 -i tests/cases/faults/delayed_counted.patch"
+fails = "bench:run/test=workload,period_ns=8.695"
+
+[[fault]]
+name = "delayed_not_reset"
+build = "patch -d $build/eco_delayed/src -p1 -F0 -i tests/cases/faults/delayed_not_reset.patch"
+fails = "bench:run/test=registers,period_ns=8.695"
+
+[[fault]]
+name = "delayed_live_flag"
+build = "patch -d $build/eco_delayed/src -p1 -F0 -i tests/cases/faults/delayed_live_flag.patch"
+fails = "bench:run/test=workload,period_ns=8.695"
+
+[[fault]]
+name = "delayed_skid_flag"
+build = "patch -d $build/eco_delayed/src -p1 -F0 -i tests/cases/faults/delayed_skid_flag.patch"
+fails = "bench:run/test=frames,period_ns=8.695"
+
+[[fault]]
+name = "delayed_decode"
+build = "patch -d $build/eco_delayed/src -p1 -F0 -i tests/cases/faults/delayed_decode.patch"
+fails = "bench:run/test=registers,period_ns=8.695"
+
+[[fault]]
+name = "delayed_ignored"
+build = "patch -d $build/eco_delayed/src -p1 -F0 -i tests/cases/faults/delayed_ignored.patch"
+fails = "bench:run/test=workload,period_ns=8.695"
+
+[[fault]]
+name = "delayed_hold"
+build = "patch -d $build/eco_delayed/src -p1 -F0 -i tests/cases/faults/delayed_hold.patch"
+fails = "bench:run/test=frames,period_ns=8.695"
+
+[[fault]]
+name = "delayed_slot"
+build = "patch -d $build/eco_delayed/src -p1 -F0 -i tests/cases/faults/delayed_slot.patch"
+fails = "bench:run/test=tables,period_ns=8.695"
+
+[[fault]]
+name = "delayed_read"
+build = "patch -d $build/eco_delayed/src -p1 -F0 -i tests/cases/faults/delayed_read.patch"
+fails = "bench:run/test=registers,period_ns=8.695"
+
+[[fault]]
+name = "delayed_bit"
+build = "patch -d $build/eco_delayed/src -p1 -F0 -i tests/cases/faults/delayed_bit.patch"
+fails = "bench:run/test=registers,period_ns=8.695"
+
