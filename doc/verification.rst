@@ -882,6 +882,82 @@ to 1.1 times the limit stand; and it runs only on the top's GDS, so a
 lane's GDS handed off alone, whose pins are open, is not judged by it
 (inside the top every lane net is whole).
 
+Delayed-coincidence filter (ECO 2, release 2.1)
+-----------------------------------------------
+
+The ECO bench (``eco/delayed/tb.patch``, applied after ECO 1's) keeps the
+twelve runs and their names. Each run's existing part is unchanged, so that
+the stimulus digest printed at its end equals release 2.0's, and the
+filter's tests follow it. The bench's reference model learns bit 45 and
+``DISCARD_DELAYED``, and every new test is checked against it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tests of the filter
+   * - workload
+     - all four lanes at one word per cycle with about half, all and none of
+       the words delayed: each lane takes one word a cycle, image and all
+       counters exact; then the hot spot with a quarter delayed (figures
+       ``hotspot_filtered_prompt_events_per_cycle`` and
+       ``hotspot_filtered_link_words_per_cycle``, the link at least 3.5
+       words a cycle)
+   * - vectors
+     - the model's 1,024 vectors with the filter set: image, ``EVENTS`` and
+       ``DROPPED`` equal the model's without the delayed events
+   * - frames
+     - delayed markers with delayed words behind them through the frame
+       hold; delayed markers while every lane floods bank 7, so that
+       ``inc_ready`` stays low and the credit runs out; the filter cleared
+       and set mid-frame, and cleared during a hold
+   * - tables
+     - table writes and reads with half the words delayed: each access
+       costs its lane one word
+   * - registers
+     - ``EVENT_FILTER`` read and write, unused bits, the 15 partial strobes,
+       0x128 and 0x12C refused, the other configuration registers
+       untouched, cleared by a core reset
+   * - mbist
+     - MBIST started under traffic with the filter set; the register keeps
+       its value and the words left in the ingress are judged after it
+   * - resets
+     - a core reset in mid-traffic with the filter set; the next frame bins
+       delayed words again
+
+Words taken near a write of ``EVENT_FILTER`` may be judged with either value,
+so the bench accepts either there, voxel by voxel and counter by counter, and
+then requires the admitted count from the counters to equal the extra counts
+in the image. With the filter clear, the hot-spot rate is 3.861 events per
+cycle at 115 MHz and 3.868 at 130 MHz and the latency 18 cycles, as in
+release 2.0. With a quarter delayed, prompt events reach 2.995 per cycle and
+the link carries 3.999 words per cycle.
+
+Two lines of the existing bench change. The ``registers`` run's list of
+unmapped addresses named 0x124, which ECO 2 maps, and now names 0x128. The
+APB helper waits on the done count against the request count instead of a
+local copy of it: the same transfers, but one wait trigger where the
+compiled bench had one per call, which brings all runs from 60 s to 40 s at
+115 MHz (39.6 s in sign-off on a loaded machine, so close to the bench's
+limit).
+
+Twelve faults planted in the patched RTL (``tests/cases/faults/delayed_*``)
+are each caught by a named run, as the ECO tops' ``[[fault]]`` entries list:
+markers discarded, a discard taking credit or counted in ``EVENTS``, the
+register not reset, the flag taken from the link's present word or lost on
+the skid's move, 0x124 still refused, the filter ignored, a discard in the
+frame hold or a table slot, the read multiplexer missing the register, the
+register set by any bit. Two faults cannot be caught at the ports: a discard
+that ignores the run bit (``evt_ready`` already falls with admission, and a
+word in the ingress may meet either value), and one that ignores the credit,
+which changes timing alone. Both are listed here as weaknesses.
+
+Not yet run: mutants over the changed lines with the ECO bench (sign-off's
+mutant draw over the whole lane passed on the ECO lane at 130 MHz; its two
+survivors are of the listed kinds, a glitch of ``csr_idle`` (numbered 25 in
+this draw) and the lane's MBIST state never reset (100)), and coverage of the changed units on their own
+(sign-off's coverage of the whole design passed).
+
 Known weaknesses
 ----------------
 

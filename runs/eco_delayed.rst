@@ -141,3 +141,85 @@ Runs of the stage
        8), and ``evt_data[45]`` reaching logic with no buffer. The filter's
        reset now comes from a reset net with room, and bit 45 takes a spare
        buf_8 beside its port.
+   * - final mapping and stage (layouts of 098cbee)
+     - Both grades build with no router or antenna violation. The
+       130 MHz lane routes 70 nets and the router moves 4 more on Metal1 to
+       Metal3 (sign-off counts 74 rerouted); 14 of the touched nets keep
+       their 168 statements above Metal3. The 115 MHz lane routes 71 and
+       moves 1 (72). Each top moves one pin (2 nets).
+
+Sign-off
+--------
+
+Whole sign-off runs on the ECO layouts of 098cbee with the ECO bench of the
+working tree (the bench patch was still being written):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup / hold (ns)
+     - Release 2.0
+   * - ``hib_lane_130_delayed``
+     - 29 checks pass; equiv open (tool row); record: no row yet
+     - +0.206 / +0.083
+     - +0.227 / +0.082
+   * - ``hib_130_delayed``
+     - 30 checks pass; levels (the lane's verdict) and record fail
+     - +0.265 / +0.068
+     - +0.265 / +0.068
+   * - ``hib_lane_115_delayed``
+     - layout, timing and rtl checks pass (whole run under way)
+     - +1.027 / +0.085
+     - +1.028 / +0.083
+
+From the lane's run::
+
+  PASS  frozen       12 of 12 items passed, 163 s
+  PASS  gatesim      24 of 24 items passed, 591 s
+  PASS  mutants      2 of 2 items passed, 700 s
+  OPEN  equiv        5 of 6 items passed, 792 s
+          error registers: 33 of 1949 registers' next states are undecided:
+          u_geometry.square_sum[21], ... [open: tool: ...]
+  PASS  goals        6 of 6 items passed, 0 s
+
+The lane's worst path, table A's read data into the geometry's magnitude
+(``u_table_a.read_data[17]`` to ``u_geometry.magnitude_s3[30]``), loses
+0.028 ns against release 2.0: the gated clock of table A's read registers
+gains 1.2 fF and the long net ``remap10926`` 1.9 fF of coupling from the new
+wires beside them. Power is 31.65 mW a lane and 158.23 mW at the top (31.64
+and 158.17 in release 2.0).
+
+Sign-off's equivalence check pairs the ECO lane with a fresh synthesis of
+the patched RTL. Synthesis built the square sums of the geometry and the
+TOF offset product in another form than release 2.0's, and 33 registers
+stay undecided at both grades (20 at four times the time allowance, after
+39 minutes). The ECO lane's routed netlist is the release's with the spares
+rewired, and the equivalence checker proves it equal to the patched RTL in
+11 s (``make GRADE=N delayed-own-checks``); sign-off's rtl check, which
+compares the same netlist with the patched RTL, passes. The item stays in
+``signoff/pending`` as a tool row.
+
+Masks
+-----
+
+``make GRADE=130 mask-compare`` on the final GDS of both levels::
+
+  Metal2.drawing 10/0: 540.189 um2 changed ... (changeable)
+  Via1.drawing 19/0: 1.780 um2 changed ... (changeable)
+  Via2.drawing 29/0: 18.597 um2 changed ... (changeable)
+  Metal3.drawing 30/0: 1204.219 um2 changed ... (changeable)
+  MASK-COMPARE PASS hib_lane: masks changed Via1 Metal2 Via2 Metal3
+  MASK-COMPARE PASS hib: masks changed Via1 Metal2 Via2 Metal3
+
+A box planted on Activ and one on Metal4 fail it, one on Metal2 passes. The
+115 MHz grade's comparison runs with its own checks.
+
+Not yet run or open
+-------------------
+
+The whole sign-off of ``hib_115_delayed``, the own checks of the 115 MHz
+ECO levels, the ECO levels' hand-off views and hand-off check, the release
+runs and the record rows of ``runs/signoff.csv`` (from the final bench and
+layouts); and the equivalence item above.
