@@ -650,7 +650,7 @@ bench-sweeps: $(TOP)/design.json
 SPARES := $(CHECKS)/spares
 spare_check = $(PYTHON) scripts/spare_check.py $(1) --level $(notdir $(2)) --def $(2)/final.def --plan $(patsubst %_delayed,%,$(2))/4_spares.tcl \
   --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --tech-lef $(TECH_LEF) --liberty $(CELL_LIB_SLOW) --rc $(PLATFORM)/setRC.tcl \
-  --run $(3) $(4) $(if $(5),--plant $(5)) --report $(SPARES)/$(notdir $(2))$(if $(5),_$(5)).txt
+  --run $(3) $(4) $(if $(5),--plant $(5)) $(if $(filter %_delayed,$(2)),--after-eco) --report $(SPARES)/$(notdir $(2))$(if $(5),_$(5)).txt
 LANE_SPARE_VIEWS := --lef $(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef --liberty $(call sram_lib,$(SRAM_1P),slow_1p08V_125C)
 TOP_SPARE_VIEWS := --lef $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef --liberty $(call sram_lib,$(SRAM_2P),slow_1p08V_125C) \
   --lef $(CHECK_LANE)/views/hib_lane.lef --liberty $(CHECK_LANE)/views/hib_lane_slow_1p08V_125C.lib \
@@ -660,9 +660,9 @@ spare-check: $(CHECK_LANE)/final.odb $(CHECK_TOP)/final.odb $(CHECK_LANE)/views/
 	$(call spare_check,hib_lane,$(CHECK_LANE),$(SIGNOFF_OUT)/$(CHECK_LANE_NAME),$(LANE_SPARE_VIEWS))
 	$(call spare_check,hib,$(CHECK_TOP),$(CHECK_TOP_SIGNOFF),$(TOP_SPARE_VIEWS))
 	! $(call spare_check,hib_lane,$(CHECK_LANE),$(SIGNOFF_OUT)/$(CHECK_LANE_NAME),$(LANE_SPARE_VIEWS),band) >/dev/null
-	grep -h "^SPARE-CHECK FAIL .*reach: tables' band" $(SPARES)/$(LANE_NAME)_band.txt
+	grep -h "^SPARE-CHECK FAIL .*reach: tables' band" $(SPARES)/$(notdir $(CHECK_LANE))_band.txt
 	! $(call spare_check,hib_lane,$(CHECK_LANE),$(SIGNOFF_OUT)/$(CHECK_LANE_NAME),$(LANE_SPARE_VIEWS),float) >/dev/null
-	grep -h '^SPARE-CHECK FAIL .*ties: 1 floating spare input, first spare_g00_nand2/A' $(SPARES)/$(LANE_NAME)_float.txt
+	grep -h '^SPARE-CHECK FAIL .*ties: 1 floating spare input, first spare_g00_nand2/A' $(SPARES)/$(notdir $(CHECK_LANE))_float.txt
 	! $(call spare_check,hib,$(CHECK_TOP),$(CHECK_TOP_SIGNOFF),$(TOP_SPARE_VIEWS),regs) >/dev/null
 	grep -h '^SPARE-CHECK FAIL .*ECO 1: .* mux at register block' $(SPARES)/$(notdir $(CHECK_TOP))_regs.txt
 

@@ -1022,7 +1022,20 @@ def check_place(report, layout, found, kind, halos):
 
 # Reach
 
-def check_reach(report, layout, found, groups, kind, place_region):
+def check_free(report, layout, found, used, place_region):
+    """After a metal-only ECO: the spares left free, by region and kind."""
+    report.heading("Free after the ECO")
+    by_region = collections.defaultdict(collections.Counter)
+    for name, cell in found.cells.items():
+        set_name = next(s for s, cells in found.sets.items() if name in cells)
+        region = place_region(*found.place_of_set(set_name))
+        by_region[region]["used" if name in used else cell["kind"]] += 1
+    kinds = sorted({kind for counts in by_region.values() for kind in counts if kind != "used"})
+    report.table(["region", "used"] + [f"free {kind}" for kind in kinds],
+                 [[region, counts["used"]] + [counts[kind] for kind in kinds] for region, counts in sorted(by_region.items())])
+
+
+def check_reach(report, layout, found, groups, kind, place_region, after_eco=False):
     report.heading("Reach")
     reach = spares.LEVELS[kind]["reach"]
     points = {g: found.place_of_set(g) for g in groups}
@@ -1050,7 +1063,12 @@ def check_reach(report, layout, found, groups, kind, place_region):
     report.table(["region", "registers", "worst um", "register", "nearest group"], rows)
     for region, (count, far) in sorted(worst.items()):
         if far[0] > reach:
-            report.fail(f"reach: {region} register {far[1]} is {far[0]:.0f} um from a complete group (reach {reach:g} um)")
+            message = f"{region} register {far[1]} is {far[0]:.0f} um from a complete group (reach {reach:g} um)"
+            # An ECO uses up groups, so the reach that the release held is reported, not held
+            if after_eco:
+                report(f"after the ECO: {message}")
+            else:
+                report.fail(f"reach: {message}")
 
 
 # Timing reach
@@ -1338,6 +1356,8 @@ def main():
     parser.add_argument("--eco-base", help="the top that ECO 1 was made on (top only)")
     parser.add_argument("--eco", help="the top after ECO 1 (top only)")
     parser.add_argument("--plant", choices=sorted(PLANTS), help="a fault planted in memory, which must fail")
+    parser.add_argument("--after-eco", action="store_true",
+                        help="a level after a metal-only ECO: free spares by region, and the reach reported, not held")
     parser.add_argument("--report", required=True, type=Path)
     args = parser.parse_args()
     if args.kind == "hib" and not (args.eco_base and args.eco):
@@ -1371,7 +1391,10 @@ def main():
         used = check_ties(report, layout, found)
         check_place(report, layout, found, args.kind, halos)
         groups = found.complete_groups(used)
-        check_reach(report, layout, found, groups, args.kind, place_region)
+        if args.after_eco:
+            check_free(report, layout, found, used, place_region)
+        # The planted band fault tests the reach rule itself, so it holds there
+        check_reach(report, layout, found, groups, args.kind, place_region, args.after_eco and args.plant != "band")
         check_timing(report, layout, liberty, found, groups, args.kind, args.run, rc)
         if args.kind == "hib":
             check_eco(report, layout, found, used, args.eco_base, args.eco, library)
