@@ -216,6 +216,41 @@ Masks
 A box planted on Activ and one on Metal4 fail it, one on Metal2 passes. The
 115 MHz grade's comparison runs with its own checks.
 
+Own checks of the 130 MHz grade
+-------------------------------
+
+``make GRADE=130 delayed-own-checks`` on the same layouts and sign-off runs
+(the spare check again after its after-ECO mode was added):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift
+     - 26 chains shift as stitched (lane chains 497 and 498 flops, top 88 to
+       363), the same chains as release 2.0
+   * - four-state reset
+     - RESET-X PASS at both levels (193 and 2,259 samples)
+   * - flat timing, four lanes inside
+     - func slow +0.266 / +0.275 ns, fast +1.188 / +0.084 ns; mbist the
+       same; shift +10.77 ns
+   * - IR per lane instance at 1.25 times
+     - at most 6.10 mV (limit 24 mV); taps within 0.00% of the power
+   * - current density at 1.25 times
+     - lane 27.4%, top 42.8% of the DC limit (Metal4)
+   * - SRAM clocks, off-grid, stricter antenna reading
+     - pass; ``ANTENNA-STRICT PASS hib: 0 faults``
+   * - random streams (G4)
+     - 36 runs at three periods and 20 vectors runs with ten seeds pass with
+       one digest; release 1.2's bench still fails it
+   * - spare check after the ECO
+     - pass; 13 spares used in the tables' band and 13 east of it, 28
+       complete groups left (lane); the reach away from used groups is
+       reported (294 um in the tables' band) and no longer held
+   * - equivalence checker, ECO lane against the patched RTL
+     - EQUIVALENT
+
 Not yet run or open
 -------------------
 
