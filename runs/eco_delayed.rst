@@ -151,8 +151,10 @@ Runs of the stage
 Sign-off
 --------
 
-Whole sign-off runs on the ECO layouts of 098cbee with the ECO bench of the
-working tree (the bench patch was still being written):
+Whole sign-off runs on the ECO layouts of 098cbee; the 130 MHz lane and top
+ran with an earlier state of the ECO bench, the 115 MHz levels with the
+committed one (the 130 MHz top's bench and faults were run again with it:
+bench 17 of 17, faults 12 of 12):
 
 .. list-table::
    :header-rows: 1
@@ -170,9 +172,14 @@ working tree (the bench patch was still being written):
      - +0.265 / +0.068
      - +0.265 / +0.068
    * - ``hib_lane_115_delayed``
-     - layout, timing and rtl checks pass (whole run under way)
+     - 29 checks pass; equiv open (tool row); record: no row yet
      - +1.027 / +0.085
      - +1.028 / +0.083
+   * - ``hib_115_delayed``
+     - 31 checks pass (faults 12 of 12); levels (the lane's verdict) and
+       record fail
+     - +1.146 / +0.076
+     - +1.151 / +0.076
 
 From the lane's run::
 
@@ -188,8 +195,9 @@ The lane's worst path, table A's read data into the geometry's magnitude
 (``u_table_a.read_data[17]`` to ``u_geometry.magnitude_s3[30]``), loses
 0.028 ns against release 2.0: the gated clock of table A's read registers
 gains 1.2 fF and the long net ``remap10926`` 1.9 fF of coupling from the new
-wires beside them. Power is 31.65 mW a lane and 158.23 mW at the top (31.64
-and 158.17 in release 2.0).
+wires beside them. Power is 31.65 mW a lane and 158.23 mW at the top at 130 MHz (31.64
+and 158.17 in release 2.0), 27.89 and 140.54 mW at 115 MHz (27.88 and
+140.48).
 
 Sign-off's equivalence check pairs the ECO lane with a fresh synthesis of
 the patched RTL. Synthesis built the square sums of the geometry and the
@@ -254,7 +262,6 @@ Own checks of the 130 MHz grade
 Not yet run or open
 -------------------
 
-The whole sign-off of ``hib_115_delayed``, the own checks of the 115 MHz
-ECO levels, the ECO levels' hand-off views and hand-off check, the release
+The ECO levels' hand-off views and hand-off check, the release
 runs and the record rows of ``runs/signoff.csv`` (from the final bench and
 layouts); and the equivalence item above.
