@@ -204,30 +204,13 @@ def table(count, function):
     return np.packbits(np.asarray(function(bits)).astype(np.uint8) & 1)
 
 
-def forward_cone(netlist, loads, support, levels=12):
-    frontier = set(support)
-    cone = set()
-    for _ in range(levels):
-        reached = set()
-        for net in frontier:
-            for instance, _ in loads.get(net, []):
-                cell = netlist.cells[instance]
-                for pin in netlist.library.functions.get(cell, {}):
-                    output = netlist.pins[instance].get(pin)
-                    if output and output not in cone and netlist.library.combinational(cell, pin):
-                        reached.add(output)
-        cone |= reached
-        frontier = reached
-    return cone
-
-
 def find(design, label, variables, function, polarity="true", required=True):
     """The net equal to a function of register outputs, in the polarity asked
     for; a net driven by logic before one driven by a buffer."""
     netlist = design.netlist
     expected = table(len(variables), function)
     support = [alias for aliases in variables for alias in aliases]
-    cone = sorted(forward_cone(netlist, design.loads, support, levels=8) | set(support))
+    cone = sorted(netlist.forward_cone(support, levels=8) | set(support))
     values = evaluate(netlist, variables, cone)
     matches = []
     for net, value in values.items():
@@ -693,14 +676,14 @@ def top(design):
     support = [net for group in variables for net in group]
     cone = netlist.fan_in([target], set(support))
     gates = sorted({netlist.driver[net][0] for net in cone if net in netlist.driver and net not in support})
-    candidates = sorted(forward_cone(netlist, design.loads, support, levels=8) | set(support))
+    candidates = sorted(netlist.forward_cone(support, levels=8) | set(support))
     values = evaluate(netlist, variables, candidates)
     candidates = [net for net in candidates if values[net] is not None]
     solutions = []
     for gate in gates:
         cell = netlist.cells[gate]
         output = output_of(design, gate)
-        downstream = forward_cone(netlist, design.loads, output, levels=20) | set(output)
+        downstream = netlist.forward_cone(output, levels=20) | set(output)
         for pin in netlist.library.inputs[cell]:
             current = netlist.pins[gate].get(pin)
             for net in candidates:

@@ -26,36 +26,12 @@ def register(netlist, name):
     return netlist.pins[matches[0]]["Q"]
 
 
-def forward_cone(netlist, support, levels=40):
-    """Combinational nets reached from the support within some levels."""
-    readers = {}
-    for instance, pins in netlist.pins.items():
-        for pin, net in pins.items():
-            readers.setdefault(net, []).append(instance)
-    frontier = set(support)
-    cone = set()
-    for _ in range(levels):
-        reached = set()
-        for net in frontier:
-            for instance in readers.get(net, []):
-                cell = netlist.cells[instance]
-                for pin in netlist.library.functions.get(cell, {}):
-                    output = netlist.pins[instance].get(pin)
-                    if output and output not in cone and netlist.library.combinational(cell, pin):
-                        reached.add(output)
-        cone |= reached
-        frontier = reached
-        if not reached:
-            break
-    return cone
-
-
 def find(netlist, label, support, function):
     """The nets equal to the function or to its complement. A net driven by
     logic is taken before one driven by a buffer, and the true polarity
     before the complement."""
     expected = truth_table(support, function)
-    values = netlist.evaluate(support, sorted(forward_cone(netlist, support)))
+    values = netlist.evaluate(support, sorted(netlist.forward_cone(support)))
     matches = []
     for net, value in values.items():
         if value is None:

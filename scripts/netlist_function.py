@@ -140,6 +140,30 @@ class Netlist:
 
         return {net: value(net) for net in nets}
 
+    def forward_cone(self, support, levels=40):
+        """Combinational nets reached from the support within some levels."""
+        if not hasattr(self, "_readers"):
+            self._readers = {}
+            for instance, pins in self.pins.items():
+                for net in pins.values():
+                    self._readers.setdefault(net, []).append(instance)
+        frontier = set(support)
+        cone = set()
+        for _ in range(levels):
+            reached = set()
+            for net in frontier:
+                for instance in self._readers.get(net, []):
+                    cell = self.cells[instance]
+                    for pin in self.library.functions.get(cell, {}):
+                        output = self.pins[instance].get(pin)
+                        if output and output not in cone and self.library.combinational(cell, pin):
+                            reached.add(output)
+            cone |= reached
+            frontier = reached
+            if not reached:
+                break
+        return cone
+
     def fan_in(self, nets, stop):
         """Every net in the combinational fan-in of the given nets, up to the stop nets."""
         seen = set()
