@@ -221,8 +221,12 @@ Masks
   MASK-COMPARE PASS hib_lane: masks changed Via1 Metal2 Via2 Metal3
   MASK-COMPARE PASS hib: masks changed Via1 Metal2 Via2 Metal3
 
-A box planted on Activ and one on Metal4 fail it, one on Metal2 passes. The
-115 MHz grade's comparison runs with its own checks.
+A box planted on Activ and one on Metal4 fail it, one on Metal2 passes. At
+115 MHz both levels give the same four masks (``MASK-COMPARE PASS hib_lane``
+and ``hib``: Via1 Metal2 Via2 Metal3).
+
+The spare check after the ECO at 115 MHz passes too: 12 spares used in the
+lane's tables' band and 14 east of it.
 
 Own checks of the 130 MHz grade
 -------------------------------
