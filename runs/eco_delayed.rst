@@ -263,6 +263,13 @@ Own checks of the 130 MHz grade
    * - equivalence checker, ECO lane against the patched RTL
      - EQUIVALENT
 
+At 115 MHz ``make GRADE=115 delayed-own-checks`` passes on both ECO levels
+as well: 26 chains shift, RESET-X passes, flat timing func slow +1.086 /
++0.256 ns and fast +2.166 / +0.096 ns, IR at most 5.74 mV at 1.25 times,
+current density 24.6% (lane) and 38.5% (top), SRAM clocks, off-grid,
+``ANTENNA-STRICT PASS hib: 0 faults``, the spare check after the ECO, the
+masks and the equivalence checker (EQUIVALENT).
+
 Not yet run or open
 -------------------
 
