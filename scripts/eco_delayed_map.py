@@ -151,53 +151,6 @@ class Design:
         return chosen
 
 
-def evaluate(netlist, variables, nets, overrides=None):
-    """Packed values of nets over every combination of the variables (lists of
-    nets that carry the same value). Overrides give an instance pin another
-    net, as an edit would."""
-    count = len(variables)
-    index = np.arange(1 << count, dtype=np.uint64)
-    values = {}
-    for bit, aliases in enumerate(variables):
-        value = np.packbits(((index >> np.uint64(bit)) & np.uint64(1)).astype(np.uint8))
-        for alias in aliases:
-            values[alias] = value
-    ones = np.full_like(next(iter(values.values())), 0xFF)
-    overrides = overrides or {}
-
-    def value(net, depth=0):
-        if net in values:
-            return values[net]
-        if net in overrides.get("driven", {}):
-            instance, cell = overrides["driven"][net]
-            function_inputs = overrides["gates"][instance]
-        else:
-            described = netlist.function_of(net)
-            if described is None or depth > 200:
-                values[net] = None
-                return None
-            instance = netlist.driver[net][0]
-            function_inputs = (described[0], {pin: overrides.get("pins", {}).get((instance, pin), source)
-                                              for pin, source in described[1].items()})
-        function, inputs = function_inputs
-        if function.strip() in ("0", "1"):
-            values[net] = ones if function.strip() == "1" else ones ^ ones
-            return values[net]
-        arguments = {}
-        for name, source in inputs.items():
-            if name not in re.findall(r"\w+", function):
-                continue
-            arguments[name] = value(source, depth + 1) if source else None
-            if arguments[name] is None:
-                values[net] = None
-                return None
-        expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
-        values[net] = eval(expression, {"__builtins__": {}}, arguments) & ones
-        return values[net]
-
-    return {net: value(net) for net in nets}
-
-
 def table(count, function):
     index = np.arange(1 << count, dtype=np.uint64)
     bits = [((index >> np.uint64(k)) & np.uint64(1)).astype(np.int64) for k in range(count)]
@@ -211,7 +164,7 @@ def find(design, label, variables, function, polarity="true", required=True):
     expected = table(len(variables), function)
     support = [alias for aliases in variables for alias in aliases]
     cone = sorted(netlist.forward_cone(support, levels=8) | set(support))
-    values = evaluate(netlist, variables, cone)
+    values = netlist.evaluate(variables, cone)
     matches = []
     for net, value in values.items():
         if value is None:
@@ -407,7 +360,7 @@ class Edits:
 
 def prove(label, design, edits, variables, net, function):
     """The edited net equals the function over every value of its inputs."""
-    values = evaluate(design.netlist, variables, [net], edits.overrides())
+    values = design.netlist.evaluate(variables, [net], edits.overrides())
     expected = table(len(variables), function)
     if values[net] is None:
         fail(f"{label}: {net} depends on more than its {len(variables)} inputs")
@@ -614,9 +567,9 @@ def lane(design, plant):
     leaves = sorted(net for net in netlist.fan_in(credit_nets, {admit, not_admit})
                     if netlist.function_of(net) is None or net in (admit, not_admit))
     old_variables = [[net] for net in leaves]
-    old = evaluate(netlist, old_variables, credit_nets)
+    old = netlist.evaluate(old_variables, credit_nets)
     extra = [[discard], [head_flag], [q["marker"]]] if q["marker"] not in leaves else [[discard], [head_flag]]
-    new = evaluate(netlist, old_variables + extra, credit_nets, edits.overrides())
+    new = netlist.evaluate(old_variables + extra, credit_nets, edits.overrides())
     count = len(leaves)
     index = np.arange(1 << (count + len(extra)), dtype=np.int64)
     bits = lambda k: (index >> k) & 1
@@ -677,7 +630,7 @@ def top(design):
     cone = netlist.fan_in([target], set(support))
     gates = sorted({netlist.driver[net][0] for net in cone if net in netlist.driver and net not in support})
     candidates = sorted(netlist.forward_cone(support, levels=8) | set(support))
-    values = evaluate(netlist, variables, candidates)
+    values = netlist.evaluate(variables, candidates)
     candidates = [net for net in candidates if values[net] is not None]
     solutions = []
     for gate in gates:
@@ -690,7 +643,7 @@ def top(design):
                 if net == current or net in downstream:
                     continue
                 overrides = {"pins": {(gate, pin): net}, "gates": {}, "driven": {}}
-                new = evaluate(netlist, variables, sorted(cone | set(output)), overrides)
+                new = netlist.evaluate(variables, sorted(cone | set(output)), overrides)
                 if new[target] is None or not np.array_equal(new[target], expected):
                     continue
                 changed = [n for n in cone | set(output) if n != target and new.get(n) is not None

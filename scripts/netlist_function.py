@@ -102,40 +102,51 @@ class Netlist:
             return None
         return function, {name: self.pins[instance].get(name) for name in self.library.inputs[cell]}
 
-    def evaluate(self, support, nets):
+    def evaluate(self, support, nets, overrides=None):
         """Values of the given nets for every combination of the support nets,
-        as arrays of packed bits (support net k is bit k of the combination).
-        A net that depends on anything outside the support gets None."""
+        as arrays of packed bits (support entry k is bit k of the combination;
+        an entry may be a list of nets that carry the same value). A net that
+        depends on anything outside the support gets None. Overrides give an
+        instance pin another net ("pins") and new nets their driving gate
+        ("driven", "gates"), as an edit would."""
         count = len(support)
         combinations = 1 << count
         index = np.arange(combinations, dtype=np.uint64)
         values = {}
-        for bit, net in enumerate(support):
-            values[net] = np.packbits(((index >> np.uint64(bit)) & np.uint64(1)).astype(np.uint8))
-        ones = np.full_like(values[support[0]], 0xFF)
+        for bit, entry in enumerate(support):
+            value = np.packbits(((index >> np.uint64(bit)) & np.uint64(1)).astype(np.uint8))
+            for net in (entry if isinstance(entry, list) else [entry]):
+                values[net] = value
+        ones = np.full_like(next(iter(values.values())), 0xFF)
+        overrides = overrides or {}
 
         def value(net, depth=0):
             if net in values:
                 return values[net]
-            described = self.function_of(net)
-            if described is None or depth > 200:
-                values[net] = None
-                return None
-            function, inputs = described
+            if net in overrides.get("driven", {}):
+                function, inputs = overrides["gates"][overrides["driven"][net][0]]
+            else:
+                described = self.function_of(net)
+                if described is None or depth > 200:
+                    values[net] = None
+                    return None
+                instance = self.driver[net][0]
+                function = described[0]
+                inputs = {pin: overrides.get("pins", {}).get((instance, pin), source)
+                          for pin, source in described[1].items()}
             if function.strip() in ("0", "1"):
                 values[net] = ones if function.strip() == "1" else ones ^ ones
                 return values[net]
             arguments = {}
-            for name, input_net in inputs.items():
+            for name, source in inputs.items():
                 if name not in re.findall(r"\w+", function):
                     continue
-                arguments[name] = value(input_net, depth + 1) if input_net else None
+                arguments[name] = value(source, depth + 1) if source else None
                 if arguments[name] is None:
                     values[net] = None
                     return None
             expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
-            result = eval(expression, {"__builtins__": {}}, arguments)
-            values[net] = result & ones
+            values[net] = eval(expression, {"__builtins__": {}}, arguments) & ones
             return values[net]
 
         return {net: value(net) for net in nets}
