@@ -34,10 +34,19 @@ set_design_rules -same_polarity
 set hib_layout 1
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -stages $out/stages
+# An ECO's reference netlist: SYNTH_LIKE names the choices file of the
+# released level's synthesis, so that the patched text's operators are
+# built as that run built them and the proof against the ECO's layout,
+# which keeps the release's gates, can pair them
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -stages $out/stages {*}$like
 
 # Results
 report_results > $out/synth_results.txt
+report_choices > $out/synth_choices.txt
 report_cell_usage -flat > $out/synth_cells.txt
 report_estimate > $out/synth_estimate.txt
 report_checks -path_count 20 > $out/synth_paths.txt

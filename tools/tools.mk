@@ -5,8 +5,9 @@ PNR ?= laypnr
 EQUIV ?= eqcheck
 THREADS ?= 6
 
-# $(call synthesize,TOP,FILES,SDC,DIR,LIBS,BLACKBOXES)
-synthesize = SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_DIR='$(4)' \
+# $(call synthesize,TOP,FILES,SDC,DIR,LIBS,BLACKBOXES[,CHOICES])
+# CHOICES: the choices file of an earlier run whose operators to follow
+synthesize = SYNTH_LIKE='$(7)' SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_DIR='$(4)' \
   SYNTH_LIBS='$(5)' SYNTH_BLACKBOX='$(6)' TECH_LEF='$(TECH_LEF)' THREADS=$(THREADS) \
   $(SYNTH) tools/synth.tcl >$(4)/synth.log 2>&1 || { tail -n 20 $(4)/synth.log; exit 1; }
 
