@@ -280,16 +280,19 @@ $(DELAYED_SRC)/design.json: $(SATURATION_PATCHES) $(DELAYED_PATCHES) design.json
 	@$(unchanged) || { echo "$@"; $(PYTHON) scripts/eco_sources.py --out $(DELAYED_SRC) $(SATURATION_PATCHES) $(DELAYED_PATCHES) && $(record_inputs); }
 
 # The patched RTL synthesized as its level is: the netlist that the ECO's
-# layout must equal
+# layout must equal. Its operators (sums, products) are built as release
+# 2.0's synthesis of the level built them, from that run's choices file:
+# the ECO keeps release 2.0's gates, and a product built in another form
+# leaves sign-off's register-by-register proof undecided.
 DELAYED_LANE_RTL = $(addprefix $(DELAYED_SRC)/,$(LANE_RTL))
-$(DELAYED_LANE)/synth.v: $(DELAYED_SRC)/design.json $(LANE_SDC) constraints/$(LANE_NAME).func.sdc tools/synth.tcl
-	test -n "$(GRADE)" && mkdir -p $(@D)
-	@$(unchanged) || { echo "$@"; $(call synthesize,hib_lane,$(DELAYED_LANE_RTL),constraints/$(LANE_NAME).func.sdc,$(@D),$(CELL_LIB_SLOW) $(call sram_lib,$(SRAM_1P),slow_1p08V_125C)) && \
+$(DELAYED_LANE)/synth.v: $(DELAYED_SRC)/design.json $(LANE_SDC) constraints/$(LANE_NAME).func.sdc tools/synth.tcl $(LANE)/synth.v
+	test -n "$(GRADE)" && mkdir -p $(@D) && test -s $(LANE)/synth_choices.txt
+	@$(unchanged) || { echo "$@"; $(call synthesize,hib_lane,$(DELAYED_LANE_RTL),constraints/$(LANE_NAME).func.sdc,$(@D),$(CELL_LIB_SLOW) $(call sram_lib,$(SRAM_1P),slow_1p08V_125C),,$(LANE)/synth_choices.txt) && \
 	  $(PYTHON) scripts/cell_count.py --lane $(@D)/synth_cells.txt | tee $(@D)/cell_count.txt && $(record_inputs); }
 
-$(DELAYED_TOP)/synth.v: $(DELAYED_SRC)/design.json $(TOP_SDC) constraints/$(TOP_NAME).func.sdc tools/synth.tcl $(DELAYED_LANE)/views/hib_lane_slow_1p08V_125C.lib
-	test -n "$(GRADE)" && mkdir -p $(@D)
-	@$(unchanged) || { echo "$@"; $(call synthesize,hib,$(DELAYED_RTL),constraints/$(TOP_NAME).func.sdc,$(@D),$(CELL_LIB_SLOW) $(call sram_lib,$(SRAM_2P),slow_1p08V_125C) $(DELAYED_LANE)/views/hib_lane_slow_1p08V_125C.lib,hib_lane) && \
+$(DELAYED_TOP)/synth.v: $(DELAYED_SRC)/design.json $(TOP_SDC) constraints/$(TOP_NAME).func.sdc tools/synth.tcl $(DELAYED_LANE)/views/hib_lane_slow_1p08V_125C.lib $(TOP)/synth.v
+	test -n "$(GRADE)" && mkdir -p $(@D) && test -s $(TOP)/synth_choices.txt
+	@$(unchanged) || { echo "$@"; $(call synthesize,hib,$(DELAYED_RTL),constraints/$(TOP_NAME).func.sdc,$(@D),$(CELL_LIB_SLOW) $(call sram_lib,$(SRAM_2P),slow_1p08V_125C) $(DELAYED_LANE)/views/hib_lane_slow_1p08V_125C.lib,hib_lane,$(TOP)/synth_choices.txt) && \
 	  $(PYTHON) scripts/cell_count.py --top $(@D)/synth_cells.txt | tee $(@D)/cell_count.txt && $(record_inputs); }
 
 # The ECO's edits on a routed level of release 2.0, proved against the
@@ -347,11 +350,42 @@ $(DELAYED_TOP)/final.odb: $(TOP)/final.odb $(DELAYED_TOP)/eco_edits.tcl $(ECO_ME
 $(DELAYED_TOP)/final.gds: $(DELAYED_TOP)/final.odb $(DELAYED_LANE)/final.gds flow/stream.py
 	@$(unchanged) || { echo "$@"; $(call stream,$(DELAYED_TOP)/final.def,$(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef $(DELAYED_LANE)/views/hib_lane.lef,$(KIT)/sg13g2_sram/gds/$(SRAM_2P).gds $(DELAYED_LANE)/final.gds,$@) && $(record_inputs); }
 
-$(DELAYED_TOP)/views/hib_%.lib: $(DELAYED_TOP)/final.odb $(TOP_SDC) flow/hib/views.tcl
+# The top's views from the ECO lane's, one session for each corner
+$(DELAYED_TOP)/views/hib_%.lib: $(DELAYED_TOP)/final.odb $(TOP_SDC) flow/hib/views.tcl $(DELAYED_LANE)/views/hib_lane_%.lib $(DELAYED_LANE)/views/hib_lane.lef
 	mkdir -p $(@D)
-	@$(unchanged) || { echo "$@"; VIEW_TOP=$(DELAYED_TOP) VIEW_CORNER=$* $(call layout,flow/hib/views.tcl,$(@D)/$*.log) && $(record_inputs); }
+	@$(unchanged) || { echo "$@"; VIEW_TOP=$(DELAYED_TOP) VIEW_LANE_VIEWS=$(DELAYED_LANE)/views VIEW_CORNER=$* $(call layout,flow/hib/views.tcl,$(@D)/$*.log) && $(record_inputs); }
 
 $(DELAYED_TOP)/views/hib.lef: $(DELAYED_TOP)/views/hib_typ_1p20V_25C.lib
+
+# The top's abstract must come out as release 2.0's; antenna figures are
+# listed apart
+$(DELAYED_TOP)/views/abstract.txt: $(DELAYED_TOP)/views/hib.lef $(TOP)/views/hib.lef
+	grep -v -e '^# ' -e '^ *ANTENNA' $(TOP)/views/hib.lef >$(@D)/release_2_0.lef.txt
+	grep -v -e '^# ' -e '^ *ANTENNA' $< | diff $(@D)/release_2_0.lef.txt - >$@.diff || { cat $@.diff; exit 1; }
+	diff $(TOP)/views/hib.lef $< | grep '^[<>]' | grep -v '^[<>] # ' >$@.tmp || true
+	echo "abstract as release 2.0's but for $$(grep -c '^> *ANTENNA' $@.tmp) antenna lines added and $$(grep -c '^< *ANTENNA' $@.tmp) removed" >$@
+	cat $@.tmp >>$@ && rm -f $@.tmp && cat $@
+
+# Constraints of each mode as the routed ECO levels resolve them
+$(DELAYED_LANE)/final_%.sdc: $(DELAYED_LANE)/final.odb $(LANE_SDC) flow/sdc.tcl
+	SDC_LEVEL=hib_lane SDC_TOP=$(DELAYED_LANE) SDC_MODE=$* $(call layout,flow/sdc.tcl,$(@D)/final_$*_sdc.log)
+
+$(DELAYED_TOP)/final_%.sdc: $(DELAYED_TOP)/final.odb $(TOP_SDC) flow/sdc.tcl $(DELAYED_LANE_VIEWS)
+	SDC_LEVEL=hib SDC_TOP=$(DELAYED_TOP) SDC_LANE_VIEWS=$(DELAYED_LANE)/views SDC_MODE=$* $(call layout,flow/sdc.tcl,$(@D)/final_$*_sdc.log)
+
+# Hand-off views of both ECO levels of a grade, with the power and IR
+# results of their sign-off runs, and the hand-off check against those
+# runs; the abstracts against release 2.0's
+DELAYED_HANDOFF = HANDOFF_LANE=$(DELAYED_LANE) HANDOFF_LANE_SIGNOFF=$(SIGNOFF_OUT)/$(LANE_NAME)_delayed \
+  HANDOFF_LANE_CONFIG=signoff/$(LANE_NAME)_delayed.toml HANDOFF_TOP=$(DELAYED_TOP) HANDOFF_TOP_SIGNOFF=$(SIGNOFF_OUT)/$(TOP_NAME)_delayed \
+  HANDOFF_TOP_CONFIG=signoff/$(TOP_NAME)_delayed.toml HANDOFF=$(BUILD)/handoff$(grade)_delayed HANDOFF_CHECK=$(BUILD)/handoff-check$(grade)_delayed \
+  IR_MAPS=runs/grade_$(GRADE)_delayed
+.PHONY: delayed-handoff
+delayed-handoff: $(DELAYED_LANE)/views/abstract.txt $(DELAYED_TOP)/views/abstract.txt
+	test -n "$(GRADE)"
+	$(MAKE) $(DELAYED_HANDOFF) handoff
+	$(MAKE) $(DELAYED_HANDOFF) handoff-power
+	$(MAKE) $(DELAYED_HANDOFF) handoff-check
 
 # The ECO lane's routed netlist proved equal to the patched RTL by the
 # equivalence checker, without its fill and decoupling cells
@@ -423,22 +457,26 @@ $(SATURATION)/final_%.sdc: $(SATURATION)/final.odb constraints/hib.sdc flow/sdc.
 # release's top
 HANDOFF := $(BUILD)/handoff$(grade)
 HANDOFF_TOP ?= $(RELEASE_TOP)
+HANDOFF_LANE ?= $(LANE)
+HANDOFF_LANE_SIGNOFF ?= $(SIGNOFF_OUT)/$(LANE_NAME)
+HANDOFF_LANE_CONFIG ?= signoff/$(LANE_NAME).toml
+HANDOFF_LANE_VIEWS = $(foreach corner,$(CORNERS),$(HANDOFF_LANE)/views/hib_lane_$(corner).lib)
 HANDOFF_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/$(RELEASE_TOP_NAME)
 HANDOFF_TOP_CONFIG ?= signoff/$(RELEASE_TOP_NAME).toml
 HANDOFF_TOP_VIEWS = $(foreach corner,$(CORNERS),$(HANDOFF_TOP)/views/hib_$(corner).lib)
-handoff: $(LANE)/final.gds $(LANE_VIEWS) $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP_VIEWS) \
-  $(foreach mode,$(MODES),$(LANE)/final_$(mode).sdc $(HANDOFF_TOP)/final_$(mode).sdc)
+handoff: $(HANDOFF_LANE)/final.gds $(HANDOFF_LANE_VIEWS) $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP_VIEWS) \
+  $(foreach mode,$(MODES),$(HANDOFF_LANE)/final_$(mode).sdc $(HANDOFF_TOP)/final_$(mode).sdc)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/hib_lane $(HANDOFF)/hib
-	cp $(LANE)/final.gds $(HANDOFF)/hib_lane/hib_lane.gds
-	cp $(LANE)/views/hib_lane.lef $(LANE_VIEWS) $(HANDOFF)/hib_lane/
-	cp $(LANE)/final.v $(HANDOFF)/hib_lane/hib_lane.v
-	cp $(LANE)/final.spef $(HANDOFF)/hib_lane/hib_lane.spef
+	cp $(HANDOFF_LANE)/final.gds $(HANDOFF)/hib_lane/hib_lane.gds
+	cp $(HANDOFF_LANE)/views/hib_lane.lef $(HANDOFF_LANE_VIEWS) $(HANDOFF)/hib_lane/
+	cp $(HANDOFF_LANE)/final.v $(HANDOFF)/hib_lane/hib_lane.v
+	cp $(HANDOFF_LANE)/final.spef $(HANDOFF)/hib_lane/hib_lane.spef
 	cp $(HANDOFF_TOP)/final.gds $(HANDOFF)/hib/hib.gds
 	cp $(HANDOFF_TOP)/views/hib.lef $(HANDOFF_TOP_VIEWS) $(HANDOFF)/hib/
 	cp $(HANDOFF_TOP)/final.v $(HANDOFF)/hib/hib.v
 	cp $(HANDOFF_TOP)/final.spef $(HANDOFF)/hib/hib.spef
 	for mode in $(MODES); do \
-	  cp $(LANE)/final_$$mode.sdc $(HANDOFF)/hib_lane/hib_lane.$$mode.sdc; \
+	  cp $(HANDOFF_LANE)/final_$$mode.sdc $(HANDOFF)/hib_lane/hib_lane.$$mode.sdc; \
 	  cp $(HANDOFF_TOP)/final_$$mode.sdc $(HANDOFF)/hib/hib.$$mode.sdc; \
 	done
 	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum >SHA256SUMS
@@ -697,15 +735,36 @@ hotspots:
 	  --lef $(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef --lef $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef \
 	  --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --tech-lef $(TECH_LEF) --out $(HOTSPOTS) --rst $(HOTSPOTS)/hotspots.rst
 
-# Sign-off of release 2.0 from a clean build: release 1.1's levels to GDS
-# (each grade takes their pins and outlines, and the ECO's patched sources),
-# then both grades with spare cells; the sign-off command on the grades'
-# four levels, the project's own checks on each grade's lane and top,
-# release 1.1's final layouts against their recorded checksums, and the
-# check of each grade's hand-off views. Every step runs, and the target
-# fails at the end if any did.
+# Sign-off of release 2.1 from a clean build: release 1.1's levels and
+# release 2.0's grades rebuilt and held to their recorded checksums, ECO 2
+# on both grades, the sign-off command on the four ECO levels, each
+# grade's own checks on its ECO levels and the check of their hand-off
+# views, and the mutants and coverage of the changed lines. Every step
+# runs, and the target fails at the end if any did.
 GRADES := 115 130
+DELAYED_LEVELS := $(foreach grade,$(GRADES),hib_lane_$(grade)_delayed hib_$(grade)_delayed)
 signoff:
+	rm -rf $(BASE_LANE) $(BASE_TOP) $(SATURATION) $(DELAYED_SRC) \
+	  $(foreach grade,$(GRADES),$(BUILD)/hib_lane_$(grade) $(BUILD)/hib_$(grade) $(BUILD)/hib_lane_$(grade)_delayed $(BUILD)/hib_$(grade)_delayed)
+	$(MAKE) GRADE= layout saturation
+	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) layout grade-designs delayed &&) true
+	status=0; \
+	$(MAKE) GRADE= check-release || status=1; \
+	$(MAKE) check-grades check-delayed || status=1; \
+	for level in $(DELAYED_LEVELS); do \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+	done; \
+	for grade in $(GRADES); do \
+	  $(MAKE) GRADE=$$grade -k delayed-own-checks || status=1; \
+	  $(MAKE) GRADE=$$grade delayed-handoff || status=1; \
+	done; \
+	$(MAKE) -k delayed-mutants delayed-coverage || status=1; \
+	exit $$status
+
+# Release 2.0's four levels signed off again from a clean build, with
+# their own checks, hand-off views and the check of those views
+.PHONY: signoff-release-2.0
+signoff-release-2.0:
 	rm -rf $(BASE_LANE) $(BASE_TOP) $(SATURATION) $(foreach grade,$(GRADES),$(BUILD)/hib_lane_$(grade) $(BUILD)/hib_$(grade))
 	$(MAKE) GRADE= layout saturation
 	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) layout handoff grade-designs &&) true
@@ -714,6 +773,7 @@ signoff:
 	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
 	$(MAKE) GRADE= check-release || status=1; \
+	$(MAKE) check-grades || status=1; \
 	for grade in $(GRADES); do \
 	  $(MAKE) GRADE=$$grade -k own-checks || status=1; \
 	  $(MAKE) GRADE=$$grade handoff-power || status=1; \
@@ -745,7 +805,7 @@ signoff-release-1.1:
 # grades' final DEFs of release 2.0 are recorded by grade-checksums.
 RELEASE_DEFS := hib_lane/final.def hib/final.def hib_saturation/final.def
 GRADE_DEFS := $(foreach grade,$(GRADES),hib_lane_$(grade)/final.def hib_$(grade)/final.def)
-.PHONY: check-release release-checksums grade-checksums
+.PHONY: check-release release-checksums grade-checksums check-grades delayed-checksums check-delayed
 check-release: $(BASE_LANE)/final.odb $(BASE_TOP)/final.odb $(SATURATION)/final.odb
 	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/runs/release_1_1_final_def.sha256
 
@@ -754,6 +814,17 @@ release-checksums:
 
 grade-checksums:
 	cd $(BUILD) && sha256sum $(GRADE_DEFS) >$(CURDIR)/runs/release_2_0_grade_final_def.sha256
+
+check-grades: $(foreach grade,$(GRADES),$(BUILD)/hib_lane_$(grade)/final.odb $(BUILD)/hib_$(grade)/final.odb)
+	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/runs/release_2_0_grade_final_def.sha256
+
+# ECO 2's final DEFs of both grades, recorded from the release run's build
+DELAYED_DEFS := $(foreach level,$(DELAYED_LEVELS),$(level)/final.def)
+delayed-checksums:
+	cd $(BUILD) && sha256sum $(DELAYED_DEFS) >$(CURDIR)/runs/release_2_1_final_def.sha256
+
+check-delayed: $(foreach level,$(DELAYED_LEVELS),$(BUILD)/$(level)/final.odb)
+	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/runs/release_2_1_final_def.sha256
 
 # A grade's design, with the bench's clock at the grade's period, from
 # release 1.1's patched sources
@@ -784,7 +855,7 @@ $(DELAYED_LANE)/design.json: designs/hib_lane.json $(DELAYED_SRC)/design.json $(
 # Power-virus activity, power, IR results and the parasitics of each
 # corner of the last sign-off runs, beside the other hand-off views
 handoff-power:
-	for entry in hib_lane:$(SIGNOFF_OUT)/$(LANE_NAME):signoff/$(LANE_NAME).toml hib:$(HANDOFF_TOP_SIGNOFF):$(HANDOFF_TOP_CONFIG); do \
+	for entry in hib_lane:$(HANDOFF_LANE_SIGNOFF):$(HANDOFF_LANE_CONFIG) hib:$(HANDOFF_TOP_SIGNOFF):$(HANDOFF_TOP_CONFIG); do \
 	  level=$${entry%%:*}; run=$$(echo $$entry | cut -d: -f2); config=$${entry##*:}; \
 	  mkdir -p $(HANDOFF)/$$level/power $(HANDOFF)/$$level/ir && \
 	  cp $$run/activity/activity.tcl $$run/power/instances.tsv $(HANDOFF)/$$level/power/ && \
@@ -820,7 +891,7 @@ hotspot-before: $(TOP)/5_place.odb $(LANE)/final.gds $(LANE_VIEWS) $(if $(GRADE)
 # routed levels, and the abstracts against the GDS
 HANDOFF_CHECK := $(BUILD)/handoff-check$(grade)
 HANDOFF_LEVELS := hib_lane hib
-level_signoff = $(if $(filter hib,$(1)),$(HANDOFF_TOP_SIGNOFF),$(SIGNOFF_OUT)/$(LANE_NAME))
+level_signoff = $(if $(filter hib,$(1)),$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_LANE_SIGNOFF))
 HANDOFF_SIGNOFF = $(foreach level,$(HANDOFF_LEVELS),$(call level_signoff,$(level))/report.json)
 HANDOFF_SLACKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS), \
   $(foreach variant,aligned signoff handoff,$(HANDOFF_CHECK)/timing/$(level)/$(mode)/$(corner)/$(variant)/slack.tsv))))
@@ -833,7 +904,7 @@ handoff_word = $(word $(1),$(subst /, ,$*))
 .PHONY: handoff-check
 handoff-check: $(HANDOFF_SLACKS) $(HANDOFF_PORTS) $(HANDOFF_LAYOUTS) scripts/handoff_compare.py
 	$(PYTHON) scripts/handoff_compare.py --handoff $(HANDOFF) $(foreach level,$(HANDOFF_LEVELS),--signoff $(level)=$(call level_signoff,$(level))) --results $(HANDOFF_CHECK) \
-	  --summary $(HANDOFF_CHECK)/summary.txt --lane-build $(LANE_NAME) --top-build $(notdir $(HANDOFF_TOP))
+	  --summary $(HANDOFF_CHECK)/summary.txt --lane-build $(notdir $(HANDOFF_LANE)) --top-build $(notdir $(HANDOFF_TOP))
 
 # One session for each level, mode, corner and variant: the hand-off SDC
 # with sign-off's SPEF of the corner (signoff), the same with the port

@@ -5,7 +5,7 @@ source flow/common.tcl
 set level $::env(SDC_LEVEL)
 set mode $::env(SDC_MODE)
 set ::build [expr {[info exists ::env(SDC_TOP)] ? $::env(SDC_TOP) : "$::env(BUILD)/[graded $level]"}]
-set lane_views $::env(BUILD)/[graded hib_lane]/views
+set lane_views [expr {[info exists ::env(SDC_LANE_VIEWS)] ? $::env(SDC_LANE_VIEWS) : "$::env(BUILD)/[graded hib_lane]/views"}]
 
 read_lef $::tech_lef
 read_lef $::cell_lef

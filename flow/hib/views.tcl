@@ -3,7 +3,7 @@
 source flow/common.tcl
 
 set ::build [expr {[info exists ::env(VIEW_TOP)] ? $::env(VIEW_TOP) : "$::env(BUILD)/[graded hib]"}]
-set lane_views $::env(BUILD)/[graded hib_lane]/views
+set lane_views [expr {[info exists ::env(VIEW_LANE_VIEWS)] ? $::env(VIEW_LANE_VIEWS) : "$::env(BUILD)/[graded hib_lane]/views"}]
 set corner $::env(VIEW_CORNER)
 set sram RM_IHPSG13_2P_512x32_c2_bm_bist
 
