@@ -409,6 +409,34 @@ delayed-own-checks:
 	  offgrid antenna-strict sram-clocks spare-check mask-compare $(DELAYED_LANE)/equiv/passed \
 	  $(if $(filter-out 115,$(GRADE)),stimulus-digest vectors-seeds stimulus-digest-planted)
 
+# Mutants on the lines that ECO 2's RTL patch adds, each built into the
+# patched bench and run with every run at both grades' periods. A survivor
+# fails the check unless it is listed with its reason, and a mutant that
+# changes nothing must survive and so fail it.
+.PHONY: delayed-mutants delayed-coverage
+DELAYED_MUTANTS = $(CHECKS)/delayed_mutants
+delayed_mutants = $(PYTHON) scripts/eco_mutants.py --patch eco/delayed/rtl.patch --sources $(DELAYED_SRC) \
+  --survivors tests/cases/eco_delayed_survivors.tsv --jobs $(THREADS)
+delayed-mutants: $(DELAYED_SRC)/design.json scripts/eco_mutants.py tests/cases/eco_delayed_survivors.tsv
+	rm -rf $(DELAYED_MUTANTS) && mkdir -p $(DELAYED_MUTANTS)
+	$(delayed_mutants) --period 7.692 --build $(DELAYED_MUTANTS)/130 --out $(DELAYED_MUTANTS)/mutants_130.tsv
+	$(delayed_mutants) --period 8.695 --build $(DELAYED_MUTANTS)/115 --out $(DELAYED_MUTANTS)/mutants_115.tsv
+	! $(delayed_mutants) --period 7.692 --plant --mutants planted --build $(DELAYED_MUTANTS)/planted \
+	  --out $(DELAYED_MUTANTS)/planted.tsv >$(DELAYED_MUTANTS)/planted.log 2>&1
+	grep -e '^FAIL mutant [0-9]* survived' -e '^ECO-MUTANTS FAIL' $(DELAYED_MUTANTS)/planted.log
+
+# Line and branch coverage of the files that ECO 2's RTL patch touches, and
+# each added line reached, over every run at 130 MHz. The default branch of
+# the lane's request state machine, which no state reaches, must fail it
+# when planted as an added line.
+DELAYED_COVERAGE = $(CHECKS)/delayed_coverage
+delayed_coverage = $(PYTHON) scripts/eco_coverage.py --patch eco/delayed/rtl.patch --sources $(DELAYED_SRC) \
+  --build $(DELAYED_COVERAGE)/bench --period 7.692
+delayed-coverage: $(DELAYED_SRC)/design.json scripts/eco_coverage.py scripts/eco_mutants.py
+	$(delayed_coverage) --jobs $(THREADS) --report $(DELAYED_COVERAGE)/coverage.txt
+	! $(delayed_coverage) --from-data --plant rtl/hib_lane_regs.sv:87 --report $(DELAYED_COVERAGE)/planted.txt >/dev/null
+	grep '^FAIL rtl/hib_lane_regs.sv:87 not reached' $(DELAYED_COVERAGE)/planted.txt
+
 .PHONY: delayed
 delayed: $(DELAYED_LANE)/final.gds $(DELAYED_LANE_VIEWS) $(DELAYED_TOP)/final.gds $(DELAYED_LANE)/synth.v $(DELAYED_TOP)/synth.v \
   $(DELAYED_LANE)/design.json $(DELAYED_TOP)/design.json
