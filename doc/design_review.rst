@@ -520,4 +520,8 @@ Metal3 lane pins for bit 45, the five masks and the 115 MHz grade stood.
        chosen: event link +0.258 ns before and after, admission +2.76 ns
        or more, new flags +0.53 and +0.62 ns (run record eco-delayed). The
        ECO levels' sign-off at both grades. The ECO bench's discard tests
-       under a full link, a blocked head and a credit stall.
+       under a full link, a blocked head and a credit stall (the ``frames``
+       and ``workload`` runs), which catch all 65 mutants on the changed
+       lines at both grades' periods, including each one on the skid's
+       and the head's flag (verification notes, section Delayed-coincidence
+       filter (ECO 2, release 2.1)).

@@ -291,6 +291,33 @@ The spares used in each lane are 3 flops, 5 multiplexers, one ``buf_8``
 (the port buffer of bit 45) and 17 gates, all in the tables' band and
 east of it near the ingress and the configuration registers; the top uses
 none. Run record eco-delayed lists them with their functions and places.
+What is left for a later change:
+
+.. list-table:: Free spares after ECO 2 in each lane (make GRADE=N spare-check on the ECO levels)
+   :header-rows: 1
+
+   * - Region
+     - Used (130 / 115 MHz)
+     - Free flops
+     - Free MUX2
+     - Free ``buf_8``
+     - Free gates (inv, nand2, nor2, aoi, oai, xor)
+   * - east of the tables
+     - 13 / 14
+     - 38 / 37
+     - 35 / 34
+     - 29 / 28
+     - 292 / 282
+   * - tables' band
+     - 13 / 12
+     - 4 / 6
+     - 3 / 5
+     - 5 / 7
+     - 47 / 66
+
+Every spare of the top is still free at both grades: 36 flops and 36
+multiplexers in the crossbar band, and 7 flops and 3 multiplexers in each
+pair band. A lane keeps 28 complete groups at 130 MHz and 27 at 115 MHz.
 
 Outline and pins
 ----------------

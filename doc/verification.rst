@@ -952,11 +952,54 @@ that ignores the run bit (``evt_ready`` already falls with admission, and a
 word in the ingress may meet either value), and one that ignores the credit,
 which changes timing alone. Both are listed here as weaknesses.
 
-Not yet run: mutants over the changed lines with the ECO bench (sign-off's
-mutant draw over the whole lane passed on the ECO lane at 130 MHz; its two
-survivors are of the listed kinds, a glitch of ``csr_idle`` (numbered 25 in
-this draw) and the lane's MBIST state never reset (100)), and coverage of the changed units on their own
-(sign-off's coverage of the whole design passed).
+Mutants over the changed lines (``make delayed-mutants``) put 65 mutants on
+the 15 lines of logic that the RTL patch adds: a condition or operand
+inverted, AND and OR swapped, a value stuck at 0 or 1, a constant or index
+changed, the reset of ``EVENT_FILTER`` inverted, lost or set to 1. Each is
+built into the patched bench, which runs every run. All 65 are caught at
+7.692 ns and at 8.695 ns, so no survivor is listed in
+``tests/cases/eco_delayed_survivors.tsv``. A mutant that changes nothing
+must survive and fails the check. A constant is changed to its value less
+one, which for some values (45 to 44) changes more than one bit.
+
+The mutants on the skid's flag (its load condition, index and stuck
+values) are caught at 7.692 ns only by the ``frames`` run, which is then the
+one test of a skid word whose flag differs from the head's. Sign-off's own
+draw over the whole lane passed on the ECO lanes at both grades; its two
+survivors are of the listed kinds, a glitch of ``csr_idle`` (numbered 25
+in this draw) and the lane's MBIST state never reset (100).
+
+Coverage of the changed units (``make delayed-coverage``, every run at
+7.692 ns) reaches every added line of logic. Continuous assignments carry
+no line point, so they count as reached when every signal on them toggles
+both ways.
+
+.. list-table:: Coverage of the files that ECO 2 changes
+   :header-rows: 1
+
+   * - File
+     - Lines
+     - Branches
+     - Toggles
+   * - ``hib_lane.sv``
+     - wiring only
+     - none
+     - 98.6%
+   * - ``hib_lane_ingress.sv``
+     - 5 of 5
+     - 12 of 12
+     - 99.5%
+   * - ``hib_lane_regs.sv``
+     - 25 of 26
+     - 12 of 12
+     - 98.5%
+   * - ``hib_regs.sv``
+     - 33 of 33
+     - 24 of 24
+     - 95.0%
+
+The line missed in ``hib_lane_regs.sv`` is the ``default`` of the request
+state machine, which no state reaches. A planted check of that line fails.
 
 Known weaknesses
 ----------------

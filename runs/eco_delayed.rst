@@ -151,10 +151,11 @@ Runs of the stage
 Sign-off
 --------
 
-Whole sign-off runs on the ECO layouts of 098cbee; the 130 MHz lane and top
-ran with an earlier state of the ECO bench, the 115 MHz levels with the
-committed one (the 130 MHz top's bench and faults were run again with it:
-bench 17 of 17, faults 12 of 12):
+Whole sign-off runs with ``--record`` on the ECO layouts of 098cbee (the
+same layouts, checked against ``runs/release_2_1_final_def.sha256``), with
+the committed ECO bench and the reference synthesis of 922a6e6, one after
+the other from 07:13 UTC; they wrote the ECO levels' rows of
+``runs/signoff.csv``:
 
 .. list-table::
    :header-rows: 1
@@ -164,32 +165,35 @@ bench 17 of 17, faults 12 of 12):
      - Setup / hold (ns)
      - Release 2.0
    * - ``hib_lane_130_delayed``
-     - 29 checks pass; equiv open (tool row); record: no row yet
+     - SIGNOFF OPEN: 29 checks pass; equiv open (tool row)
      - +0.206 / +0.083
      - +0.227 / +0.082
    * - ``hib_130_delayed``
-     - 30 checks pass; levels (the lane's verdict) and record fail
+     - SIGNOFF OPEN: 31 checks pass (faults 12 of 12); levels open (the
+       lane's verdict)
      - +0.265 / +0.068
      - +0.265 / +0.068
    * - ``hib_lane_115_delayed``
-     - 29 checks pass; equiv open (tool row); record: no row yet
+     - SIGNOFF OPEN: 29 checks pass; equiv open (tool row)
      - +1.027 / +0.085
      - +1.028 / +0.083
    * - ``hib_115_delayed``
-     - 31 checks pass (faults 12 of 12); levels (the lane's verdict) and
-       record fail
+     - SIGNOFF OPEN: 31 checks pass (faults 12 of 12); levels open (the
+       lane's verdict)
      - +1.146 / +0.076
      - +1.151 / +0.076
 
-From the lane's run::
+The runs took 20, 27, 13 and 28 minutes. Sign-off's mutants reach 96.7% of
+all and 95% of control mutants in the lanes and 93.3% and 95% at the tops.
 
-  PASS  frozen       12 of 12 items passed, 163 s
-  PASS  gatesim      24 of 24 items passed, 591 s
-  PASS  mutants      2 of 2 items passed, 700 s
-  OPEN  equiv        5 of 6 items passed, 792 s
-          error registers: 33 of 1949 registers' next states are undecided:
-          u_geometry.square_sum[21], ... [open: tool: ...]
-  PASS  goals        6 of 6 items passed, 0 s
+From the 130 MHz lane's run::
+
+  OPEN  equiv        5 of 6 items passed, 790 s
+          error registers: 20 of 1949 registers' next states are undecided:
+          u_tof.below[2], u_tof.offset[38], ... [open: tool: ...]
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN hib_lane_130_delayed (not signed off): 29 passed; open: equiv;
+          not applicable: rebuilt, levels, faults, record
 
 The lane's worst path, table A's read data into the geometry's magnitude
 (``u_table_a.read_data[17]`` to ``u_geometry.magnitude_s3[30]``), loses
@@ -199,14 +203,35 @@ wires beside them. Power is 31.65 mW a lane and 158.23 mW at the top at 130 MHz 
 and 158.17 in release 2.0), 27.89 and 140.54 mW at 115 MHz (27.88 and
 140.48).
 
-Sign-off's equivalence check pairs the ECO lane with a fresh synthesis of
-the patched RTL. Synthesis built the square sums of the geometry and the
-TOF offset product in another form than release 2.0's, and 33 registers
-stay undecided at both grades (20 at four times the time allowance, after
-39 minutes). The ECO lane's routed netlist is the release's with the spares
-rewired, and the equivalence checker proves it equal to the patched RTL in
-11 s (``make GRADE=N delayed-own-checks``); sign-off's rtl check, which
-compares the same netlist with the patched RTL, passes. The item stays in
+Sign-off's equivalence check pairs the ECO lane with a synthesis of the
+patched RTL. A fresh synthesis built the geometry's square sums and the TOF
+offset products in another form than release 2.0's, and 33 registers
+stayed undecided at both grades (20 at four times the time allowance,
+after 39 minutes). The ECO lane's routed netlist is the release's with the
+spares rewired, so the reference should build its arithmetic as release
+2.0 did. Synthesis now writes the choices behind each operator, and the
+ECO levels are synthesized with release 2.0's choices of the same level
+(tools notes, section Synthesis): the lane follows 28 of its 29 operators
+and the top all 19, and release 2.0's four netlists come out byte for byte
+as before.
+
+That decides the square sums and the first two axes' offsets. Twenty
+registers stay undecided, the third axis's offset product and sum::
+
+  OPEN  equiv        5 of 6 items passed, 624 s
+          error registers: 20 of 1949 registers' next states are undecided:
+          u_tof.below[2], u_tof.offset[38], u_tof.offset[39], ... and 15 more
+
+The one operator that synthesis builds anew is exactly this product and
+sum (a 36-bit sum of an 18 x 17 product). Trial builds of the patched RTL
+show the discard's two terms move it: with ``head_discard`` tied to 0 all
+29 operators follow, and with either the event term or the credit term
+left alone 28 do. The check's prover ends on its conflict limit, and the
+same 20 registers stayed at twenty times the time allowance (29 min) and
+at 115 MHz. The equivalence
+checker proves the ECO lane equal to the patched RTL in 11 s (``make
+GRADE=N delayed-own-checks``), and sign-off's rtl check, which compares
+the same netlist with the patched RTL, passes. The item stays in
 ``signoff/pending`` as a tool row.
 
 Masks
