@@ -281,8 +281,13 @@ Metal2. The ECO needs four new masks.
    * - lane Liberty
      - written again, one corner a session; ``evt_data[45]`` gains setup
        and hold arcs to ``clk``
-   * - top LEF and Liberty, SDC
-     - the same ports, pins and constraints
+   * - top LEF, SDC
+     - the same ports, pins, obstructions and constraints; the LEF comes
+       out as release 2.0's
+   * - top Liberty
+     - written again from the ECO lane's views, one corner a session; the
+       same ports, and ``evt0_data[45]`` to ``evt3_data[45]`` gain setup
+       and hold arcs to ``clk``
    * - scan chains
      - the same chains, order and length; the three spare flops that ECO 2
        uses in each lane stay where they are

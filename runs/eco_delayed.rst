@@ -295,9 +295,44 @@ current density 24.6% (lane) and 38.5% (top), SRAM clocks, off-grid,
 ``ANTENNA-STRICT PASS hib: 0 faults``, the spare check after the ECO, the
 masks and the equivalence checker (EQUIVALENT).
 
+Hand-off views
+--------------
+
+``make GRADE=N delayed-handoff`` writes each grade's hand-off of the ECO
+levels in ``build/handoff_N_delayed``: the lane's GDS, LEF, netlist, SPEF
+and its timing views (written again, one corner a session), the top's
+views written from the ECO lane's views in the same way, the SDC of each
+mode, and the power, IR and parasitics of the sign-off runs above. The
+lane's abstract is release 2.0's but for the antenna figures of
+``evt_data[45]`` (7 lines added); the top's is release 2.0's to the byte
+apart from its comment lines. The hand-off check against the sign-off runs
+above, from the summary of the 130 MHz grade::
+
+  Abstracts against the GDS
+    HANDOFF-LAYOUT PASS hib_lane: 0 faults
+    HANDOFF-LAYOUT PASS hib: 0 faults
+
+  HANDOFF-CHECK PASS: 0 faults
+
+The views' slack in every mode and corner equals sign-off's (aligned
+variant, 0.0 ps), and the Liberty port arcs lie within 8.5 ps of the routed
+levels. At 115 MHz ``make GRADE=115 delayed-handoff`` ends
+HANDOFF-CHECK PASS with 0 faults as well (both abstracts against their GDS
+pass).
+
+Mutants and coverage of the changed lines
+-----------------------------------------
+
+``make delayed-mutants`` (``scripts/eco_mutants.py``) puts 65 mutants on
+the 15 lines of logic that the RTL patch adds and runs the patched bench on
+each: all 65 are caught at 7.692 ns (47 minutes on 6 threads) and at
+8.695 ns (43 minutes). A planted mutant that changes nothing survives and
+fails the check. ``make delayed-coverage`` reaches all 15 added lines
+(``ECO-COVERAGE PASS: 15 of 15 added lines reached``), and a planted
+unreachable line fails it.
+
 Not yet run or open
 -------------------
 
-The ECO levels' hand-off views and hand-off check, the release
-runs and the record rows of ``runs/signoff.csv`` (from the final bench and
-layouts); and the equivalence item above.
+The release run from a clean checkout of release 2.1 and the ``--release``
+runs, which fail while the equivalence item above stands.
