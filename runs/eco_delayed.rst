@@ -331,8 +331,66 @@ fails the check. ``make delayed-coverage`` reaches all 15 added lines
 (``ECO-COVERAGE PASS: 15 of 15 added lines reached``), and a planted
 unreachable line fails it.
 
+Clean-checkout run (partial)
+----------------------------
+
+``THREADS=8 make signoff`` ran on a fresh clone of 9fde209 in
+``/var/cache/rel21/main`` from 08:42 UTC (the local run of ``.ci/run``
+shared its first 40 minutes). In 18 minutes it rebuilt release 1.1's levels,
+both grades of release 2.0 and ECO 2 on each, and every final DEF matched
+its checksum::
+
+  hib_lane_115/final.def: OK
+  hib_115/final.def: OK
+  hib_lane_130/final.def: OK
+  hib_130/final.def: OK
+  hib_lane_115_delayed/final.def: OK
+  hib_115_delayed/final.def: OK
+  hib_lane_130_delayed/final.def: OK
+  hib_130_delayed/final.def: OK
+
+(release 1.1's three as well). The sign-off command on the four ECO levels
+then gave the same figures as the runs above, now with the record check
+passing against ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup / hold (ns)
+     - Power (mW)
+   * - ``hib_lane_115_delayed``
+     - SIGNOFF OPEN: 30 passed; open: equiv
+     - +1.027 / +0.085
+     - 27.89
+   * - ``hib_115_delayed``
+     - SIGNOFF OPEN: 32 passed; open: levels
+     - +1.146 / +0.076
+     - 140.54
+   * - ``hib_lane_130_delayed``
+     - SIGNOFF OPEN: 30 passed; open: equiv
+     - +0.206 / +0.083
+     - 31.65
+   * - ``hib_130_delayed``
+     - SIGNOFF OPEN: 32 passed; open: levels
+     - +0.265 / +0.068
+     - 158.23
+
+The 115 MHz grade's own checks on its ECO levels then passed (scan shift of
+26 chains, RESET-X, flat timing, IR at most 5.74 mV at 1.25 times, tap
+currents, off-grid, ``ANTENNA-STRICT PASS hib: 0 faults``, SRAM clocks,
+the spare check and its planted faults, the masks Via1, Metal2, Via2 and
+Metal3 with the planted Activ and Metal4 boxes failing, the equivalence
+checker), and its hand-off check ended ``HANDOFF-CHECK PASS: 0 faults`` at
+12:01 UTC. The run was stopped there, at the start of the 130 MHz grade's
+own checks, so that the session could land; those, the 130 MHz hand-off
+check and the mutants and coverage of the changed lines were not run in it
+(each passed on the development build, above).
+
 Not yet run or open
 -------------------
 
-The release run from a clean checkout of release 2.1 and the ``--release``
-runs, which fail while the equivalence item above stands.
+The release run to its end, ``make signoff-release-2.0`` on the release's
+clean checkout, and the ``--release`` runs, which fail while the
+equivalence item above stands.

@@ -51,3 +51,8 @@ eco-delayed-trial,hib_lane_130,metal trial of ECO 2 on a scratch copy with the c
 eco-delayed-stage,hib_lane_130,ECO 2 stage with held parts kept: 26 spares; 70 nets routed; 4 nets moved by the router on Metal1 to Metal3; 168 held statements unchanged; sign-off (whole run) all pass but equiv (33 arithmetic registers undecided; tool row) and record (no row yet); frozen and goals pass; masks Via1 Metal2 Via2 Metal3,0.206,0.00,0.083,0,0,319760,,layouts of 098cbee
 eco-delayed-stage,hib_130,ECO 2 at the top (one pin moved; lanes of the ECO): sign-off (whole run) all pass but levels (the lane's verdict) and record (no row yet); power 158.23 mW,0.265,0.00,0.068,0,0,261350,,layouts of 098cbee
 eco-delayed-stage,hib_lane_115,ECO 2 stage: 26 spares; 71 nets routed; 1 net moved by the router; layout and timing checks of sign-off pass,1.027,0.00,0.085,0,0,,,layouts of 098cbee
+eco-delayed-record,hib_lane_130_delayed,ECO 2 whole sign-off with --record (reference synthesis following release 2.0's operator choices): SIGNOFF OPEN; equiv open (tool row: 20 registers undecided); hand-off check pass,0.206,0.00,0.083,0,0,319760,22219,922a6e6 on layouts of 098cbee
+eco-delayed-record,hib_130_delayed,ECO 2 whole sign-off with --record: SIGNOFF OPEN; levels open (the lane's verdict); faults 12 of 12; power 158.23 mW; hand-off check pass,0.265,0.00,0.068,0,0,,17114,922a6e6 on layouts of 098cbee
+eco-delayed-record,hib_lane_115_delayed,ECO 2 whole sign-off with --record: SIGNOFF OPEN; equiv open (tool row: 20 registers undecided); hand-off check pass,1.027,0.00,0.085,0,0,,22083,922a6e6 on layouts of 098cbee
+eco-delayed-record,hib_115_delayed,ECO 2 whole sign-off with --record: SIGNOFF OPEN; levels open (the lane's verdict); faults 12 of 12; power 140.54 mW; hand-off check pass,1.146,0.00,0.076,0,0,,16723,922a6e6 on layouts of 098cbee
+release-2.1-clean-partial,all,clean-checkout make signoff stopped after the 115 MHz grade: 11 final DEFs match their checksums; four ECO sign-offs OPEN on the tool row only (record passes); 115 MHz own checks and hand-off check pass,,,,,,,,9fde209
