@@ -540,7 +540,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # make sram-clocks alone. The checks of the bench's random streams compare
 # a grade's period with release 1.1's, so the 115 MHz grade, which runs at
 # release 1.1's period, has none.
-own-checks: check-floorplan check-floorplan-top flat-timing ir-share current-density scan-shift reset-x ir-maps tap-currents offgrid antenna-strict \
+own-checks: check-floorplan check-floorplan-top flat-timing mbist-enable-final ir-share current-density scan-shift reset-x ir-maps tap-currents offgrid antenna-strict \
   $(if $(GRADE),sram-clocks spare-check) $(if $(filter-out 115,$(GRADE)),stimulus-digest vectors-seeds stimulus-digest-planted)
 
 # Both read the supply drops and currents of the last sign-off runs
@@ -645,6 +645,58 @@ sram-clocks: $(CHECK_LANE)/final.odb $(CHECK_TOP)/final.odb scripts/sram_clocks.
 	grep -h '^sram-clocks' $(SRAM_CLOCKS)/*.log
 	! ( $(call sram_clocks,hib,$(CHECK_TOP),slow_1p08V_125C,1) ) >/dev/null 2>&1
 	grep -h '^LATE' $(SRAM_CLOCKS)/hib_slow_1p08V_125C_planted.log
+
+# The memory test enable's paths in func and mbist (constraints, section
+# Memory test enable): every timing endpoint that the top's enable register
+# or the lane's mbist_en reaches must have a setup and a hold path from it.
+# mbist-enable runs on both levels at placement, with ideal clocks and no
+# wires; mbist-enable-final on the routed levels with their SPEF, the top
+# with the lanes' views and flat with the lanes' netlists, at the slow and
+# fast corners, for the run record's worst slack of these paths. Release
+# 2.0's case analysis on the enable, read after each mode's constraints,
+# must fail it at both levels in both modes (mbist-enable-planted).
+.PHONY: mbist-enable mbist-enable-final mbist-enable-planted
+ENABLE_MODES := func mbist
+mbist_enable = ENABLE_LEVEL=$(1) ENABLE_BUILD=$(2) ENABLE_STAGE=$(3) ENABLE_CORNER=$(4) ENABLE_MODE=$(5) \
+  ENABLE_LANE=$(6) ENABLE_FLAT=$(7) ENABLE_PLANT=$(8) ENABLE_OUT=$(9) $(call layout,scripts/mbist_enable_paths.tcl,$(9)/check.log)
+ENABLE_PLACE := $(foreach level,$(LANE) $(TOP),$(foreach mode,$(ENABLE_MODES),$(level)/enable/5_place/slow_1p08V_125C/$(mode)/summary.txt))
+ENABLE_FINAL := $(foreach level,$(CHECK_LANE) $(CHECK_TOP),$(foreach corner,$(TIMING_CORNERS),$(foreach mode,$(ENABLE_MODES), \
+  $(level)/enable/final/$(corner)/$(mode)/summary.txt))) \
+  $(foreach corner,$(TIMING_CORNERS),$(foreach mode,$(ENABLE_MODES),$(CHECK_TOP)/enable/flat/$(corner)/$(mode)/summary.txt))
+mbist-enable: $(ENABLE_PLACE)
+	cat $^
+mbist-enable-final: $(ENABLE_FINAL)
+	cat $^
+$(LANE)/enable/5_place/%/summary.txt: $(LANE)/5_place.odb scripts/mbist_enable_paths.tcl $(LANE_SDC)
+	mkdir -p $(@D)
+	$(call mbist_enable,hib_lane,$(LANE),5_place,$(patsubst %/,%,$(dir $*)),$(notdir $*),,0,,$(@D))
+$(TOP)/enable/5_place/%/summary.txt: $(TOP)/5_place.odb $(LANE_VIEWS) scripts/mbist_enable_paths.tcl $(TOP_SDC)
+	mkdir -p $(@D)
+	$(call mbist_enable,hib,$(TOP),5_place,$(patsubst %/,%,$(dir $*)),$(notdir $*),$(LANE),0,,$(@D))
+ifneq ($(CHECK_LANE),$(LANE))
+$(CHECK_LANE)/enable/final/%/summary.txt: $(CHECK_LANE)/final.odb scripts/mbist_enable_paths.tcl $(LANE_SDC)
+	mkdir -p $(@D)
+	$(call mbist_enable,hib_lane,$(CHECK_LANE),final,$(patsubst %/,%,$(dir $*)),$(notdir $*),,0,,$(@D))
+endif
+$(LANE)/enable/final/%/summary.txt: $(LANE)/final.odb scripts/mbist_enable_paths.tcl $(LANE_SDC)
+	mkdir -p $(@D)
+	$(call mbist_enable,hib_lane,$(LANE),final,$(patsubst %/,%,$(dir $*)),$(notdir $*),,0,,$(@D))
+$(CHECK_TOP)/enable/final/%/summary.txt: $(CHECK_TOP)/final.odb $(foreach corner,$(CORNERS),$(CHECK_LANE)/views/hib_lane_$(corner).lib) \
+  scripts/mbist_enable_paths.tcl $(TOP_SDC)
+	mkdir -p $(@D)
+	$(call mbist_enable,hib,$(CHECK_TOP),final,$(patsubst %/,%,$(dir $*)),$(notdir $*),$(CHECK_LANE),0,,$(@D))
+$(CHECK_TOP)/enable/flat/%/summary.txt: $(CHECK_TOP)/final.odb $(CHECK_LANE)/final.odb scripts/mbist_enable_paths.tcl $(TOP_SDC)
+	mkdir -p $(@D)
+	$(call mbist_enable,hib,$(CHECK_TOP),final,$(patsubst %/,%,$(dir $*)),$(notdir $*),$(CHECK_LANE),1,,$(@D))
+ENABLE_PLANTED := $(CHECKS)/mbist_enable_planted
+mbist-enable-planted: $(LANE)/5_place.odb $(TOP)/5_place.odb $(LANE_VIEWS) scripts/mbist_enable_paths.tcl
+	rm -rf $(ENABLE_PLANTED) && mkdir -p $(ENABLE_PLANTED)
+	$(foreach mode,$(ENABLE_MODES), \
+	  mkdir -p $(ENABLE_PLANTED)/hib_lane_$(mode) $(ENABLE_PLANTED)/hib_$(mode) && \
+	  ! ( $(call mbist_enable,hib_lane,$(LANE),5_place,slow_1p08V_125C,$(mode),,0,tests/cases/mbist_enable_case_hib_lane.sdc,$(ENABLE_PLANTED)/hib_lane_$(mode)) ) >/dev/null 2>&1 && \
+	  grep -h '^enable: FAIL $(mode): [0-9]* of [0-9]* endpoints have no path' $(ENABLE_PLANTED)/hib_lane_$(mode)/check.log && \
+	  ! ( $(call mbist_enable,hib,$(TOP),5_place,slow_1p08V_125C,$(mode),$(LANE),0,tests/cases/mbist_enable_case_hib.sdc,$(ENABLE_PLANTED)/hib_$(mode)) ) >/dev/null 2>&1 && \
+	  grep -h '^enable: FAIL $(mode): [0-9]* of [0-9]* endpoints have no path' $(ENABLE_PLANTED)/hib_$(mode)/check.log &&) true
 
 # The bench's stimulus at any period (design review G4). On the grade's
 # sources as sign-off's bench reads them: every run at the grade's period, at

@@ -48,23 +48,13 @@ if {$hib_mode eq "shift"} {
 
 # Memory test enable
 # One register of the MBIST controller drives BIST_EN of every bank and
-# the lanes' mbist_en. It is found from the banks' pins, since the lanes
-# may be black boxes.
-if {!$hib_layout && $hib_mode ne "shift"} {
-  set bist_enable [get_fanin -to [get_pins */A_BIST_EN] -startpoints_only -only_cells]
-  if {[llength $bist_enable] != 1} {
-    error "expected one register to drive the banks' BIST_EN, found [llength $bist_enable]"
-  }
-  set bist_enable [get_pins -of_objects $bist_enable -filter "direction == output"]
-}
-if {!$hib_layout && $hib_mode eq "mbist"} {
-  # Memory test: the SRAMs take their BIST ports, so the engines' paths
-  # into the macros are timed instead of the functional ones
-  set_case_analysis 1 $bist_enable
-} elseif {!$hib_layout && $hib_mode eq "func"} {
-  # Operation: the SRAMs take their functional ports
-  set_case_analysis 0 $bist_enable
-}
+# the lanes' mbist_en. It toggles in operation, at each MBIST entry and
+# exit, so it holds no value by case analysis in any mode: its paths into
+# the lanes' engines, the banks' BIST controls and whatever else it reaches
+# are single-cycle paths, timed in func and mbist alike. The SRAMs' Liberty
+# has no timing arc on A_BIST_EN or B_BIST_EN and checks the functional and
+# the BIST ports whatever the enable holds, so func and mbist time the same
+# paths; mbist stays as the specification's memory test mode.
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -144,9 +134,10 @@ if {$hib_mode ne "shift"} {
 # Resets
 # Each reset is asserted asynchronously and released through a reset
 # synchronizer of its own domain, so it is bounded to one period of that
-# domain from its pin and has no hold check. The lanes' synchronizers
-# take rst_n at their east ends. In shift the synchronizers are bypassed
-# and the bound covers the whole reset tree.
+# domain from its pin and has no hold check. Each lane's rst_n is the
+# top's synchronized core reset, which the lane's own synchronizer takes
+# at its east end. In shift the synchronizers are bypassed and the bound
+# covers the whole reset tree.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # Asynchronous assertion of the core reset: no hold requirement
 set_false_path -hold -from [get_ports rst_n]

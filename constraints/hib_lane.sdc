@@ -42,14 +42,13 @@ if {$hib_mode eq "shift"} {
 }
 
 # Memory test enable
-if {!$hib_layout && $hib_mode eq "mbist"} {
-  # Memory test: the tables take their BIST port, so the engine's paths
-  # into the macros are timed instead of the functional ones
-  set_case_analysis 1 [get_ports mbist_en]
-} elseif {!$hib_layout && $hib_mode eq "func"} {
-  # Operation: the tables take their functional port
-  set_case_analysis 0 [get_ports mbist_en]
-}
+# mbist_en comes from the register of the top's MBIST controller, which
+# toggles at each MBIST entry and exit, so the port holds no value by case
+# analysis in any mode: its paths into the engine, admission and the tables
+# are single-cycle paths under the port budget below, timed in func and
+# mbist alike. The tables' Liberty has no timing arc on their BIST_EN pins,
+# so func and mbist time the same paths; mbist stays as the
+# specification's memory test mode.
 
 # Drivers and loads
 # A hardened view is written without the driver, since the top's own cells
@@ -120,9 +119,10 @@ set_output_delay {*}$clk_reference -max $inner_budget $test_outputs
 set_output_delay {*}$clk_reference -min 0.0 $test_outputs
 
 # Core reset
-# The top's reset is asserted asynchronously and released through the
-# lane's own synchronizer at its east end, so it is bounded to one period
-# from the pin and has no hold check. In shift the synchronizer is
+# rst_n is the top's synchronized core reset. It is asserted
+# asynchronously and released through the lane's own synchronizer at its
+# east end, so it is bounded to one period from the pin and has no hold
+# check. In shift the synchronizer is
 # bypassed and the bound covers the reset tree of the whole lane.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # Asynchronous assertion: no hold requirement at the synchronizer
