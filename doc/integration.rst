@@ -45,9 +45,12 @@ The 115 MHz grade is release 1.1 itself, unchanged (``build/hib_saturation``
 with release 1.0's lanes). The 130 MHz grade is
 the same RTL implemented afresh at 7.692 ns (``build/hib_130`` with the lanes
 of ``build/hib_lane_130``, ``make GRADE=130 handoff``). Choose the 130 MHz
-grade when the chip runs ``clk`` faster than 115 MHz. It also runs at any
-slower clock, but at 115 MHz the 115 MHz grade keeps more setup slack and is
-the layout already released in 1.1.
+grade when the chip runs ``clk`` faster than 115 MHz. The 115 MHz grade runs
+``clk`` at 115 MHz, the 130 MHz grade at up to 130 MHz, and either runs down to
+110 MHz, at which 100 ns still covers eleven ``clk`` periods; below that some
+figures of the interface specification no longer hold (section Clocks and
+resets). At 115 MHz the 115 MHz grade keeps more setup slack and is the layout
+already released in 1.1.
 
 The grades drop into the same place. The outline, pins and their order,
 supply pins, straps and taps, and the lanes' and SRAMs' places are the same,
@@ -469,9 +472,8 @@ it has not seen when the reset is asserted.
 
 After every core reset the coincidence processor must restart all four links
 at the start of one frame. Admission waits for ``CTRL.RUN``, and software sets
-it only once the links have restarted. A link may still take one word into its
-lane before ``RUN`` is set, so every word offered after the reset must already
-belong to the restarted frame.
+it only once the links have restarted. ``evtN_ready`` stays 0 until ``RUN`` is
+set.
 
 Port budgets
 ------------

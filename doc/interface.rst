@@ -22,7 +22,8 @@ Clocks and resets
      - Reset (active low)
      - Logic
    * - ``clk``
-     - 115 MHz (8.695 ns)
+     - 110 to 115 MHz (9.091 to 8.695 ns); the 130 MHz grade 110 to
+       130 MHz (9.091 to 7.692 ns)
      - ``rst_n``
      - lanes, crossbar, banks, frame control, readout, registers, MBIST
    * - ``apb_pclk``
@@ -34,10 +35,12 @@ Clocks and resets
      - ``tap_trst_n``
      - TAP controller and its data registers
 
-The three clocks are asynchronous to each other. Each reset is asserted
-asynchronously and released through a two-stage reset synchronizer in its own
-domain. While ``scan_mode`` is 1 the synchronizers are bypassed and the reset
-ports act directly.
+The three clocks are asynchronous to each other. Every figure of this page
+holds for ``clk`` in the range above; below 110 MHz some do not, such as the
+length of a transfer, the window after a reset and a start from the TAP. Each
+reset is asserted asynchronously and released through a two-stage reset
+synchronizer in its own domain. While ``scan_mode`` is 1 the synchronizers are
+bypassed and the reset ports act directly.
 
 Each reset must be held low for at least 100 ns. That covers five ``apb_pclk``
 periods, so the APB side always sees a core reset, and eleven ``clk`` periods.
@@ -65,7 +68,8 @@ What each reset does alone:
        finished the cut transfer.
    * - ``tap_trst_n``
      - Puts the TAP in Test-Logic-Reset with IDCODE selected. It has no effect
-       on the core. An MBIST start that the TAP has already sent still runs.
+       on the core. An MBIST start still runs if ``tap_trst_n`` is asserted at
+       the rising edge of ``tap_tck`` after Update-DR or later.
 
 After a core reset
 ~~~~~~~~~~~~~~~~~~
@@ -488,8 +492,8 @@ Frames and readout
 When a lane admits a marker, it admits nothing more until the frame has
 drained. When all four lanes' markers have reached the top and every queue and
 bank pipeline is empty, the drain starts. It reads all 4,096 voxels in voxel
-order, two voxels a beat, and clears each word after reading it. The lanes
-resume admission in the cycle after the last beat is taken.
+order, two voxels a beat, and clears each word after reading it. A lane admits
+again from the second ``clk`` edge after the edge that takes the last beat.
 
 Readout
 ~~~~~~~
@@ -567,7 +571,9 @@ A transfer completes with ``apb_pslverr`` set, and changes nothing, when:
 - the core is in reset, or enters reset before the transfer completes. The
   APB side learns of the core's reset through a synchronizer, so a transfer
   that starts up to 100 ns after ``rst_n`` rises may still complete with this
-  error. A transfer that starts later is served.
+  error. A transfer that starts later is served. A transfer that starts
+  within three ``apb_pclk`` cycles after ``apb_presetn`` rises, while ``rst_n``
+  is low, may instead be served once the core has left reset.
 - it accesses the table window from the MBIST start until one cycle after the
   end of MBIST (`Memory BIST`_)
 
@@ -688,7 +694,8 @@ clears ``EVENT_FILTER`` like the other configuration registers, and MBIST
 leaves it as it is. In releases before 2.1 the offset 0x124 is outside the map,
 and an access completes with ``apb_pslverr``. 0x128 stays outside the map.
 ``MARKER_PENDING`` is 1 from the first marker's arrival at the top until the
-drain starts.
+drain starts. ``DRAIN_BUSY`` is 1 from the drain's start until its last beat
+is taken.
 
 Table window
 ~~~~~~~~~~~~
@@ -728,7 +735,7 @@ The sequence is:
 
 1. A start is refused, with ``MBIST_REFUSED`` set, if a drain is running or a
    marker is pending at the top.
-2. Otherwise, and once the clear after a core reset has ended, ``MBIST_BUSY`` rises and admission stops in every lane. From here
+2. Otherwise ``MBIST_BUSY`` rises and admission stops in every lane. From here
    table accesses complete with ``apb_pslverr``.
 3. When every lane and every queue and bank pipeline is empty, the start is
    refused after all, and admission resumes, if a marker reached the top
@@ -743,9 +750,10 @@ Each memory holds zero after MBIST, so the tables must be reloaded and
 ``CTRL.RUN`` set before events are admitted. The counts of a frame in progress
 are lost as well, so MBIST should be run between runs, with ``CTRL.RUN`` at 0,
 and a frame that was in progress must be discarded. The configuration
-registers, counters and ``TABLE_SEL`` keep their values. ``MBIST_DONE``,
-``MBIST_REFUSED`` and ``MBIST_RESULT`` are cleared by the next start, even one
-that is refused. Besides the lanes and the top's pipelines, the wait in step 3
+registers, counters, ``FRAMES``, ``SATURATED``, the saturation flags and
+``TABLE_SEL`` keep their values. The tests take 5,120 ``clk`` cycles, ten
+operations on each of the 512 words. ``MBIST_DONE``, ``MBIST_REFUSED`` and
+``MBIST_RESULT`` are cleared by the next start, even one that is refused. Besides the lanes and the top's pipelines, the wait in step 3
 also covers the clear after a core reset and any lane request that is still
 outstanding. A frame marker offered during
 MBIST waits at its link.
@@ -777,8 +785,20 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
 through a synchronizer, so the controller stays in Test-Logic-Reset for two
 ``tap_tck`` rising edges after ``tap_trst_n`` rises. An MBIST start is sent at
 the falling edge of ``tap_tck`` in Update-DR, so it still runs if
-``tap_trst_n`` is asserted at the next rising edge or later. ``tap_tdo`` changes on the
-falling edge of ``tap_tck`` and ``tap_tdo_en`` is 1 in Shift-IR and Shift-DR.
+``tap_trst_n`` is asserted at the next rising edge or later; asserted before
+that edge, it may be lost. A start that the TAP sends while ``rst_n`` is low,
+or before the core's reset synchronizer releases two ``clk`` cycles after
+``rst_n`` rises, is lost.
+
+Each status bit reaches the TAP through a two-stage synchronizer on
+``tap_tck``, so Capture-DR takes the status as it stood two rising edges
+before, and the bits can change at different edges. Leave at least one cycle
+in Run-Test/Idle between the Update-DR of a start and the next Capture-DR, and
+end a poll when ``done`` or ``refused`` reads 1. ``fail`` is valid with
+``done``.
+
+``tap_tdo`` changes on the falling edge of ``tap_tck`` and ``tap_tdo_en`` is 1
+in Shift-IR and Shift-DR.
 
 Scan
 ----

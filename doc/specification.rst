@@ -203,10 +203,10 @@ whatever W does in between.
 In each cycle the crossbar gives every bank at most two voxels that are not yet
 pending there, and any number of hits on voxels that are. Two lanes that hit
 one voxel in the same cycle are folded into one hit. When more lanes offer new
-voxels to a bank than it can take, the lane priority rotates so that no lane
-is passed over for long. An increment that is not taken waits in its lane's
-ingress skid buffer. A full queue takes a new voxel only into the entry that
-retires at the same edge.
+voxels to a bank than it can take, the lane priority rotates every cycle, so a
+new voxel waits at most three cycles for its bank. An increment that is not
+taken waits in its lane's ingress skid buffer. A full queue takes a new voxel
+only into the entry that retires at the same edge.
 
 Taking two new voxels per bank and cycle is what carries the hot-spot load. An
 early cycle-level estimate of the queues (random pairs, a quarter of the events
@@ -362,14 +362,13 @@ specification, section Clocks and resets.
      - ``tap_trst_n``
      - beside the TAP
 
-The ``rst_n`` port fans out to the top's synchronizer and to the ``rst_n`` pins
-of the four lanes. Each lane releases its reset tree from a synchronizer of its
-own at its east end, because a lane is too long (about 1,600 um and 3,000
-reset pins) for a reset that arrives with little of the cycle left. The release
-into a lane's synchronizer is an asynchronous crossing, bounded to one period
-from the lane pin with no hold check. The lanes and the top may therefore leave
-reset a cycle apart, which is harmless because the clear holds admission for
-512 cycles.
+The ``rst_n`` port enters the top's synchronizer alone. Every lane's ``rst_n``
+pin takes the top's synchronized core reset, and each lane releases its reset
+tree from a synchronizer of its own at its east end, because a lane is too
+long (about 1,600 um and 3,000 reset pins) for a reset that arrives with little
+of the cycle left. The path into a lane therefore starts at a register
+(design review R10), and a lane leaves reset two ``clk`` cycles after the top,
+which is harmless because the clear holds admission for 512 cycles.
 
 While ``scan_mode`` is 1 every synchronizer is bypassed, so the tester drives
 every reset directly.
@@ -698,8 +697,8 @@ Two of those columns lie over the lane column and one over the banks.
   pitch and offset as the top's TopMetal2 straps, which lie along them and join
   them by via arrays. The pitch is chosen so that every tap falls on a strap of
   its own net.
-- Inside a lane, Metal1 rails and Metal5 straps feed the cells, and Metal5
-  straps cross the tables' Metal4 supply pins. The top's own area uses Metal1
+- Inside a lane, Metal1 rails joined to the TopMetal1 straps feed the cells,
+  and Metal5 straps cross the tables' Metal4 supply pins. The top's own area uses Metal1
   and TopMetal1 under the TopMetal2 straps, and one pair of Metal5 straps
   crosses each bank's Metal4 pins across its middle. A strap every 22.68 um,
   as in the lanes, made the bank pins a north-south path beside the TopMetal
