@@ -407,17 +407,22 @@ setup and 0.05 ns of hold uncertainty. Setup is timed at the slow corner
      - Case analysis
      - Timed
    * - ``func``
-     - ``scan_en`` 0, ``scan_mode`` 0, MBIST select 0
-     - the functional paths into the SRAMs
+     - ``scan_en`` 0, ``scan_mode`` 0
+     - operation: the functional and the BIST paths, and the memory test
+       enable's
    * - ``shift``
      - ``scan_en`` 1, ``scan_mode`` 1
      - the chains, with the tester's 25 MHz on ``clk`` and ``apb_pclk``
    * - ``mbist``
-     - ``scan_en`` 0, ``scan_mode`` 0, MBIST select 1
-     - the BIST paths into the SRAMs
+     - ``scan_en`` 0, ``scan_mode`` 0
+     - memory test: the same paths as ``func``
 
-The MBIST select is the controller's register that drives the BIST enables of
-all 16 macros. The lane has the same three modes.
+The MBIST controller's register that drives the BIST enables of all 16 macros
+and the lanes' ``mbist_en`` toggles in operation, at each MBIST entry and
+exit, so no mode holds it by case analysis and its paths are single-cycle
+paths. The SRAMs' Liberty has no timing arc on their BIST enables and checks
+the functional and the BIST ports whatever the enables hold, so ``func`` and
+``mbist`` time the same paths. The lane has the same three modes.
 
 Port budgets
 ------------

@@ -861,6 +861,38 @@ Weaknesses of the spare check, found by reasoning:
 - The reach is measured from register centres to a group's mean place, not
   to the spare that a change would use.
 
+Memory test enable in every mode
+--------------------------------
+
+The MBIST controller's enable register, which drives every bank's BIST_EN
+and the lanes' ``mbist_en``, toggles at each MBIST entry and exit, so its
+paths are timed as single-cycle paths in ``func`` and ``mbist`` (constraints,
+section Memory test enable). ``make mbist-enable`` checks it at both levels
+at placement, and runs in CI; ``make mbist-enable-final``, one of each
+grade's own checks, does the same on the routed lane, the routed top with
+the lanes' views, and flat with the lanes' netlists, at the slow and fast
+corners. Each finds every timing endpoint that the enable reaches in the
+netlist before any constraint is read, and fails when one that has a timing
+check lacks a setup or a hold path from the enable, when the enable reaches
+no endpoint, or when the top's enable register is not one register. Release
+2.0's case analysis on the enable, read after each mode's constraints
+(``tests/cases/mbist_enable_case_*.sdc``), fails it at both levels in both
+modes (``make mbist-enable-planted``, in CI): 36 of the lane's 38 endpoints
+and 6 of the top's 22 are left without a path. The release's own
+constraint files failed it the same way once (run record mbist-enable).
+
+Weaknesses, found by reasoning:
+
+- The SRAMs' Liberty has no timing arc on ``A_BIST_EN`` or ``B_BIST_EN``, so
+  the enable's wires to those pins (24 of them, and four antenna cells' pins)
+  are listed and timed by no check. The controller leaves one idle cycle
+  before and after the enable changes, which the SRAM models check in every
+  bench run, but no timer bounds the wire against it.
+- The failure that an untimed enable could cause is a hang: a lane engine
+  that sees ``mbist_en`` after its start stays idle, and the top waits for
+  its done with no time-out. Only timing guards against it; no bench run
+  can show a late enable.
+
 Antenna ratios at the partitions' edges
 ---------------------------------------
 

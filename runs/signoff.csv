@@ -24,14 +24,14 @@ hib_115,cell_area_um2,258819
 hib_115,core_area_um2,6.00382e+06
 hib_115,die_area_um2,6.3591e+06
 hib_115,excepted_endpoints,1570
-hib_115,exceptions,22
+hib_115,exceptions,20
 hib_115,hold_slack_ns,0.076062
 hib_115,max_delays_ns,68.695
 hib_115,period_ns,8.695
 hib_115,power_mw,140.478
 hib_115,setup_slack_ns,1.15122
 hib_115,synth_cells,10629
-hib_115,timed_endpoints,16652
+hib_115,timed_endpoints,16662
 hib_115,wire_length_um,1.57272e+06
 hib_115_delayed,bench_event_latency_cycles,18
 hib_115_delayed,bench_hotspot_events_per_cycle,3.861
@@ -60,14 +60,14 @@ hib_130,cell_area_um2,261350
 hib_130,core_area_um2,6.00382e+06
 hib_130,die_area_um2,6.3591e+06
 hib_130,excepted_endpoints,1570
-hib_130,exceptions,22
+hib_130,exceptions,20
 hib_130,hold_slack_ns,0.067867
 hib_130,max_delays_ns,67.692
 hib_130,period_ns,7.692
 hib_130,power_mw,158.172
 hib_130,setup_slack_ns,0.264793
 hib_130,synth_cells,11145
-hib_130,timed_endpoints,16652
+hib_130,timed_endpoints,16662
 hib_130,wire_length_um,1.4944e+06
 hib_130_delayed,bench_event_latency_cycles,18
 hib_130_delayed,bench_hotspot_events_per_cycle,3.868
@@ -113,14 +113,14 @@ hib_lane_115,cell_area_um2,320741
 hib_lane_115,core_area_um2,810253
 hib_lane_115,die_area_um2,827076
 hib_lane_115,excepted_endpoints,680
-hib_lane_115,exceptions,8
+hib_lane_115,exceptions,6
 hib_lane_115,hold_slack_ns,0.083201
 hib_lane_115,max_delays_ns,48.695
 hib_lane_115,period_ns,8.695
 hib_lane_115,power_mw,27.8789
 hib_lane_115,setup_slack_ns,1.02824
 hib_lane_115,synth_cells,19241
-hib_lane_115,timed_endpoints,13595
+hib_lane_115,timed_endpoints,13604
 hib_lane_115,wire_length_um,965979
 hib_lane_115_delayed,bench_event_latency_cycles,18
 hib_lane_115_delayed,bench_hotspot_events_per_cycle,3.861
@@ -149,14 +149,14 @@ hib_lane_130,cell_area_um2,319763
 hib_lane_130,core_area_um2,810253
 hib_lane_130,die_area_um2,827076
 hib_lane_130,excepted_endpoints,680
-hib_lane_130,exceptions,8
+hib_lane_130,exceptions,6
 hib_lane_130,hold_slack_ns,0.081842
 hib_lane_130,max_delays_ns,47.692
 hib_lane_130,period_ns,7.692
 hib_lane_130,power_mw,31.6386
 hib_lane_130,setup_slack_ns,0.226724
 hib_lane_130,synth_cells,19369
-hib_lane_130,timed_endpoints,13592
+hib_lane_130,timed_endpoints,13601
 hib_lane_130,wire_length_um,1.00123e+06
 hib_lane_130_delayed,bench_event_latency_cycles,18
 hib_lane_130_delayed,bench_hotspot_events_per_cycle,3.868
