@@ -59,7 +59,7 @@ TOP_VIEWS := $(foreach corner,$(CORNERS),$(TOP)/views/hib_$(corner).lib)
 
 export BUILD PDK_ROOT FLOW_HOME THREADS
 
-.PHONY: delayed-picture eco-picture all synth cells grade-designs lane top lane-gds top-gds layout hotspot-before handoff handoff-power signoff flat-timing own-checks ir-share current-density eco equiv early check-floorplan function images clean
+.PHONY: enable-picture delayed-picture eco-picture all synth cells grade-designs lane top lane-gds top-gds layout hotspot-before handoff handoff-power signoff flat-timing own-checks ir-share current-density eco equiv early check-floorplan function images clean
 
 all: lane top
 
@@ -1067,6 +1067,16 @@ eco-picture: $(SATURATION)/final.odb scripts/eco_picture.py
 	$(PYTHON) scripts/eco_picture.py --before $(TOP)/final.def --after $(SATURATION)/final.def $(CELL_LEFS) \
 	  --lef $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef --lef $(LANE)/views/hib_lane.lef \
 	  --title "hib_saturation: ECO 1 on the routed top of release 1.0" --out $(ECO_PICTURE)
+
+# The grade's routed top with the memory test enable's net marked, from the
+# register that make mbist-enable-final found, for the run record
+ENABLE_PICTURE ?= runs/mbist_enable_$(GRADE).png
+.PHONY: enable-picture
+enable-picture: $(CHECK_TOP)/enable/final/slow_1p08V_125C/func/summary.txt scripts/enable_picture.py
+	register=$$(sed -n 's/^mode .* source \(\S*\) endpoints .*/\1/p' $<); test -n "$$register" && \
+	$(PYTHON) scripts/enable_picture.py --def $(CHECK_TOP)/final.def $(CELL_LEFS) --lef $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef \
+	  --lef $(CHECK_LANE)/views/hib_lane.lef --lane-lef $(CHECK_LANE)/views/hib_lane.lef --register "$$register" \
+	  --title "$(notdir $(CHECK_TOP)): memory test enable net" --out $(ENABLE_PICTURE)
 
 # ECO 2's routed lane with the spares it used marked, for its run record
 DELAYED_PICTURE ?= runs/eco_delayed_$(GRADE).png

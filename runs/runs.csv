@@ -56,3 +56,8 @@ eco-delayed-record,hib_130_delayed,ECO 2 whole sign-off with --record: SIGNOFF O
 eco-delayed-record,hib_lane_115_delayed,ECO 2 whole sign-off with --record: SIGNOFF OPEN; equiv open (tool row: 20 registers undecided); hand-off check pass,1.027,0.00,0.085,0,0,,22083,922a6e6 on layouts of 098cbee
 eco-delayed-record,hib_115_delayed,ECO 2 whole sign-off with --record: SIGNOFF OPEN; levels open (the lane's verdict); faults 12 of 12; power 140.54 mW; hand-off check pass,1.146,0.00,0.076,0,0,,16723,922a6e6 on layouts of 098cbee
 release-2.1-clean-partial,all,clean-checkout make signoff stopped after the 115 MHz grade: 11 final DEFs match their checksums; four ECO sign-offs OPEN on the tool row only (record passes); 115 MHz own checks and hand-off check pass,,,,,,,,9fde209
+mbist-enable,hib_lane_130,whole sign-off with --record on release 2.0's layout and eb078b7's constraints (memory test enable timed in func and mbist): SIGNOFF PASS; enable's paths +0.421 setup (slow) +0.282 hold (fast),0.227,0.00,0.082,0,0,319763,22219,eb078b7 on 5e179e9 layouts
+mbist-enable,hib_130,whole sign-off with --record: SIGNOFF PASS; enable's paths +2.915 setup +0.546 hold with the lanes' views; flat +2.908 +0.546,0.265,0.00,0.068,0,0,261350,17114,eb078b7 on 5e179e9 layouts
+mbist-enable,hib_lane_115,whole sign-off with --record: SIGNOFF PASS; enable's paths +1.200 setup +0.217 hold,1.028,0.00,0.083,0,0,,22083,eb078b7 on 5e179e9 layouts
+mbist-enable,hib_115,whole sign-off with --record: SIGNOFF PASS; enable's paths +3.765 setup +0.400 hold with the lanes' views; flat +3.758 +0.400,1.151,0.00,0.076,0,0,,16723,eb078b7 on 5e179e9 layouts
+mbist-enable-planted,hib_lane and hib,release 2.0's case analysis on the enable read after each mode's constraints: make mbist-enable-planted fails at both levels in func and mbist as it must (36 of 38 and 6 of 22 endpoints untimed),,,,,,,,eb078b7
