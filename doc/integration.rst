@@ -584,7 +584,11 @@ the signed-off design (run record handoff-views).
      - the router's nominal extraction, from which the Liberty models were
        written
    * - ``hib.{func,shift,mbist}.sdc``
-     - constraints of each mode as the routed block resolves them
+     - constraints of each mode as the routed block resolves them. ``func``
+       and ``mbist`` hold ``scan_en`` and ``scan_mode`` at 0 and nothing
+       else: the memory test enable toggles in operation, so its paths into
+       the lanes and the banks are timed as single-cycle paths, and the
+       chip's own timing of them must not hold it either
    * - ``power/``
      - power-virus activity, power of every instance, power figures
    * - ``ir/``
