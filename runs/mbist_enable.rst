@@ -190,3 +190,36 @@ sits in the crossbar band beside lane 1, its tree (7 buffers at 130 MHz, 11
 at 115 MHz, orange) reaches the four lanes' ``mbist_en`` pins on the lanes'
 east edges (blue) and the eight banks (green), whose SRAMs take it on
 ``A_BIST_EN`` and ``B_BIST_EN``.
+
+Clean-checkout run
+------------------
+
+``THREADS=8 make signoff-release-2.0`` ran on a fresh clone of e0f046d (the
+specification folder beside it), from 21:01 to 22:34 UTC, with a local run
+of ``.ci/run`` on another clone sharing its first 13 minutes, and ended with
+status 0. It removed and rebuilt release 1.1's levels and both grades of
+release 2.0 with their hand-off views, signed off the four grade levels,
+checked every final DEF against its checksum, and ran each grade's own
+checks (``make mbist-enable-final`` among them, whose figures equal those
+above) and hand-off check::
+
+    SIGNOFF PASS hib_lane_115: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS hib_115: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS hib_lane_130: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS hib_130: 31 passed; not applicable: frozen, rebuilt, faults
+    hib_lane/final.def: OK
+    hib/final.def: OK
+    hib_saturation/final.def: OK
+    hib_lane_115/final.def: OK
+    hib_115/final.def: OK
+    hib_lane_130/final.def: OK
+    hib_130/final.def: OK
+    HANDOFF-CHECK PASS: 0 faults
+    HANDOFF-CHECK PASS: 0 faults
+
+The record check compared each run with the rows above and passed; the
+lock check passed against the specification's files. Setup and hold
+(+1.028 / +0.083, +1.151 / +0.076, +0.227 / +0.082, +0.265 / +0.068 ns),
+power (27.88, 140.48, 31.64, 158.17 mW) and flat timing (+1.086 / +0.094
+and +0.260 / +0.084 ns) are release 2.0's. The ``--release`` runs were not
+repeated.
