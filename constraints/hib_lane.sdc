@@ -44,9 +44,9 @@ if {$hib_mode eq "shift"} {
 # Memory test enable
 # mbist_en comes from the register of the top's MBIST controller, which
 # toggles at each MBIST entry and exit, so the port holds no value by case
-# analysis in any mode: its paths into the engine, admission and the tables
-# are single-cycle paths under the port budget below, timed in func and
-# mbist alike. The tables' Liberty has no timing arc on their BIST_EN pins,
+# analysis in any mode: its paths into the engine and the tables' read
+# control are single-cycle paths under the port budget below, timed in func
+# and mbist alike. The tables' Liberty has no timing arc on their BIST_EN pins,
 # so func and mbist time the same paths; mbist stays as the
 # specification's memory test mode.
 
