@@ -223,3 +223,64 @@ lock check passed against the specification's files. Setup and hold
 power (27.88, 140.48, 31.64, 158.17 mW) and flat timing (+1.086 / +0.094
 and +0.260 / +0.084 ns) are release 2.0's. The ``--release`` runs were not
 repeated.
+
+The other recorded levels
+-------------------------
+
+The same constraints move the recorded exceptions of every level that
+sources them, so the ECO 2 levels and release 1.1's levels were signed off
+again with ``--record`` on the development build (da5813d's parent, layouts
+at their checksums), one at a time, from 22:42 to 23:58 UTC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup / hold (ns)
+     - Power (mW)
+     - Exceptions, timed endpoints (before)
+   * - ``hib_lane_130_delayed``
+     - SIGNOFF OPEN, equiv open (tool row)
+     - +0.206 / +0.083
+     - 31.65
+     - 6, 13,613 (8, 13,604)
+   * - ``hib_130_delayed``
+     - SIGNOFF OPEN, levels open (the lane's verdict)
+     - +0.265 / +0.068
+     - 158.23
+     - 20, 16,674 (22, 16,664)
+   * - ``hib_lane_115_delayed``
+     - SIGNOFF OPEN, equiv open (tool row)
+     - +1.027 / +0.085
+     - 27.89
+     - 6, 13,616 (8, 13,607)
+   * - ``hib_115_delayed``
+     - SIGNOFF OPEN, levels open
+     - +1.146 / +0.076
+     - 140.54
+     - 20, 16,674 (22, 16,664)
+   * - ``hib_lane``
+     - SIGNOFF PASS, 29 checks
+     - +0.752 / +0.077
+     - 27.21
+     - 6, 13,466 (8, 13,457)
+   * - ``hib``
+     - SIGNOFF PASS, 30 checks
+     - +0.871 / +0.068
+     - 136.40
+     - 20, 16,176 (22, 16,166)
+   * - ``hib_saturation``
+     - SIGNOFF PASS, 32 checks
+     - +0.864 / +0.066
+     - 136.74
+     - 20, 16,464 (22, 16,454)
+
+Setup and hold are as recorded before at every level. The ECO lanes'
+equivalence, retried with sign-off 1.6d, leaves the same 20 registers of the
+third axis's TOF offset product undecided after 683 s, so the tool row in
+``signoff/pending`` stands. Release 1.1's rows also take the power and
+hot-spot rate of release 1.3's testbench (136.40 mW and 3.861 events per
+cycle at ``hib``, where the rows still held release 1.0's bench's 134.43 mW
+and 3.866), the figures that the run record release-2.0 gives for those
+levels.
