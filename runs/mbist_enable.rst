@@ -229,8 +229,8 @@ The other recorded levels
 
 The same constraints move the recorded exceptions of every level that
 sources them, so the ECO 2 levels and release 1.1's levels were signed off
-again with ``--record`` on the development build (da5813d's parent, layouts
-at their checksums), one at a time, from 22:42 to 23:58 UTC:
+again with ``--record`` on the development build (eb078b7's constraints,
+layouts at their checksums), one at a time, from 22:42 to 23:58 UTC:
 
 .. list-table::
    :header-rows: 1
