@@ -284,3 +284,18 @@ hot-spot rate of release 1.3's testbench (136.40 mW and 3.861 events per
 cycle at ``hib``, where the rows still held release 1.0's bench's 134.43 mW
 and 3.866), the figures that the run record release-2.0 gives for those
 levels.
+
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release --out build/signoff_release/NAME``
+on the development build (da5813d's constraints, layouts at their
+checksums), one level at a time, from 00:20 to 00:39 UTC::
+
+    SIGNOFF PASS hib_lane_115: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS hib_115: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS hib_lane_130: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS hib_130: 31 passed; not applicable: frozen, rebuilt, faults
+
+Release 2.0's four levels pass the release bars with the memory test enable
+timed.

@@ -63,3 +63,4 @@ mbist-enable,hib_115,whole sign-off with --record: SIGNOFF PASS; enable's paths 
 mbist-enable-planted,hib_lane and hib,release 2.0's case analysis on the enable read after each mode's constraints: make mbist-enable-planted fails at both levels in func and mbist as it must (36 of 38 and 6 of 22 endpoints untimed),,,,,,,,eb078b7
 mbist-enable-clean,all four grade levels,make signoff-release-2.0 from a clean checkout: SIGNOFF PASS for hib_lane_115 hib_115 hib_lane_130 and hib_130 (record and lock pass); every final DEF matches its checksum; own checks of both grades (mbist-enable-final among them) and both hand-off checks pass; worst setup and hold over the four levels,0.227,0.00,0.068,not read,0,,,e0f046d
 mbist-enable-others,ECO 2 levels and release 1.1's levels,whole sign-offs with --record on eb078b7's constraints: ECO lanes SIGNOFF OPEN on the equiv tool row (retried: 20 registers undecided) and ECO tops on levels; hib_lane hib hib_saturation SIGNOFF PASS; setup and hold as before,0.206,0.00,0.066,0,0,,,eb078b7 on recorded layouts
+mbist-enable-release,all four grade levels,signoff run --release on the constraints that time the memory test enable: SIGNOFF PASS for hib_lane_115 hib_115 hib_lane_130 and hib_130,0.227,0.00,0.068,0,0,,,da5813d on 5e179e9 layouts
