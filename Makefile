@@ -342,9 +342,17 @@ $(DELAYED_LANE)/views/abstract.txt: $(DELAYED_LANE)/views/hib_lane.lef $(LANE)/v
 	echo "abstract as release 2.0's but for $$(grep -c '^> *ANTENNA' $@.tmp) antenna lines added and $$(grep -c '^< *ANTENNA' $@.tmp) removed" >$@
 	cat $@.tmp >>$@ && rm -f $@.tmp && cat $@
 
-$(DELAYED_TOP)/final.odb: $(TOP)/final.odb $(DELAYED_TOP)/eco_edits.tcl $(ECO_METAL_SETUP) flow/hib/setup.tcl $(TOP_SDC) $(DELAYED_LANE_VIEWS) $(DELAYED_LANE)/views/abstract.txt
+# The top's first stage: the supply's TopMetal2 drawn back where two lines
+# break the kit's wide-line space rule TM2.bR (tap rails, west strip), with
+# every via array, tap pin, cell and signal wire as in release 2.0; the
+# metal-only stage then starts from it
+$(DELAYED_TOP)/supply/final.odb: $(TOP)/final.odb flow/eco_supply.tcl
+	test -n "$(GRADE)" && mkdir -p $(@D)
+	@$(unchanged) || { echo "$@"; ECO_BASE=$(TOP) ECO_OUT=$(@D) $(call layout,flow/eco_supply.tcl,$(@D)/supply.log) && $(record_inputs); }
+
+$(DELAYED_TOP)/final.odb: $(DELAYED_TOP)/supply/final.odb $(DELAYED_TOP)/eco_edits.tcl $(ECO_METAL_SETUP) flow/hib/setup.tcl $(TOP_SDC) $(DELAYED_LANE_VIEWS) $(DELAYED_LANE)/views/abstract.txt
 	test -n "$(GRADE)"
-	@$(unchanged) || { echo "$@"; ECO_LEVEL=hib ECO_BASE=$(TOP) ECO_OUT=$(@D) ECO_EDITS=$(@D)/eco_edits.tcl ECO_LANE_VIEWS=$(DELAYED_LANE)/views \
+	@$(unchanged) || { echo "$@"; ECO_LEVEL=hib ECO_BASE=$(DELAYED_TOP)/supply ECO_OUT=$(@D) ECO_EDITS=$(@D)/eco_edits.tcl ECO_LANE_VIEWS=$(DELAYED_LANE)/views \
 	  $(call layout,flow/eco_metal.tcl,$(@D)/eco.log) && $(record_inputs); }
 
 $(DELAYED_TOP)/final.gds: $(DELAYED_TOP)/final.odb $(DELAYED_LANE)/final.gds flow/stream.py
@@ -406,7 +414,7 @@ DELAYED_CHECKS = CHECK_LANE=$(DELAYED_LANE) CHECK_LANE_NAME=$(LANE_NAME)_delayed
 delayed-own-checks:
 	test -n "$(GRADE)"
 	$(MAKE) $(DELAYED_CHECKS) -k check-floorplan-top flat-timing ir-share current-density scan-shift reset-x ir-maps tap-currents \
-	  offgrid antenna-strict sram-clocks spare-check mask-compare $(DELAYED_LANE)/equiv/passed \
+	  offgrid antenna-strict wide-space sram-clocks spare-check mask-compare $(DELAYED_LANE)/equiv/passed \
 	  $(if $(filter-out 115,$(GRADE)),stimulus-digest vectors-seeds stimulus-digest-planted)
 
 # Mutants on the lines that ECO 2's RTL patch adds, each built into the
@@ -442,21 +450,27 @@ delayed: $(DELAYED_LANE)/final.gds $(DELAYED_LANE_VIEWS) $(DELAYED_TOP)/final.gd
   $(DELAYED_LANE)/design.json $(DELAYED_TOP)/design.json
 
 # Masks that ECO 2 changes, from each level's GDS against release 2.0's of
-# the same grade. Metal1 to Metal3 with Via1 and Via2 may differ; a held
-# wiring layer or any base layer that differs fails it. A box planted on a
-# base and on a held layer must fail it, one on Metal2 must pass.
+# the same grade. Metal1 to Metal3 with Via1 and Via2 may differ, and at the
+# top TopMetal2 too, whose supply lines the ECO draws back off the kit's
+# rule TM2.bR; a held wiring layer or any base layer that differs fails it.
+# A box planted on a base and on a held layer must fail it, one on Metal2
+# must pass.
 MASK_CHANGEABLE := Metal1,Via1,Metal2,Via2,Metal3
 MASK_HELD := Via3,Metal4,Via4,Metal5,TopVia1,TopMetal1,TopVia2,TopMetal2
+MASK_CHANGEABLE_TOP := $(MASK_CHANGEABLE),TopMetal2
+MASK_HELD_TOP := Via3,Metal4,Via4,Metal5,TopVia1,TopMetal1,TopVia2
 MASK_COMPARE = $(CHECKS)/mask_compare
 mask_compare = $(PYTHON_EXE) scripts/mask_compare.py --layer-names $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
   --changeable $(MASK_CHANGEABLE) --held $(MASK_HELD) --threads $(THREADS)
+mask_compare_top = $(PYTHON_EXE) scripts/mask_compare.py --layer-names $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+  --changeable $(MASK_CHANGEABLE_TOP) --held $(MASK_HELD_TOP) --threads $(THREADS)
 .PHONY: mask-compare
 mask-compare: $(LANE)/final.gds $(DELAYED_LANE)/final.gds $(TOP)/final.gds $(DELAYED_TOP)/final.gds scripts/mask_compare.py
 	test -n "$(GRADE)"
 	rm -rf $(MASK_COMPARE) && mkdir -p $(MASK_COMPARE)
 	$(mask_compare) --before $(LANE)/final.gds --after $(DELAYED_LANE)/final.gds --cell hib_lane >$(MASK_COMPARE)/hib_lane.txt; \
 	  status=$$?; cat $(MASK_COMPARE)/hib_lane.txt; test $$status -eq 0
-	$(mask_compare) --before $(TOP)/final.gds --after $(DELAYED_TOP)/final.gds --cell hib >$(MASK_COMPARE)/hib.txt; \
+	$(mask_compare_top) --before $(TOP)/final.gds --after $(DELAYED_TOP)/final.gds --cell hib >$(MASK_COMPARE)/hib.txt; \
 	  status=$$?; cat $(MASK_COMPARE)/hib.txt; test $$status -eq 0
 	! $(mask_compare) --before $(LANE)/final.gds --after $(DELAYED_LANE)/final.gds --cell hib_lane \
 	  --plant base --work $(MASK_COMPARE)/plant >$(MASK_COMPARE)/plant_base.txt
@@ -599,6 +613,33 @@ tap-currents:
 # the top once that run has passed; this reads the lanes inside the top too.
 # A planted off-grid box must fail it.
 KIT_SRAM_GDS := $(foreach sram,$(SRAM_1P) $(SRAM_2P),--kit $(KIT)/sg13g2_sram/gds/$(sram).gds)
+# The kit's wide-line space rules (M1.e, M1.f, Mn.e, Mn.f, TM2.bR) with
+# every pair of lines counted, which the kit's deck, and so sign-off's DRC,
+# does not do for two wide lines: on the lane (Metal1 to Metal5) and the top
+# (and TopMetal2). Release 2.0's top of the grade must fail it with the three
+# TM2.bR markers that ECO 2's top no longer has.
+.PHONY: wide-space wide-space-cases
+WIDE_SPACE = $(CHECKS)/wide_space
+WIDE_SPACE_LANE_RULES := M1.e,M1.f,M2.e,M2.f,M3.e,M3.f,M4.e,M4.f,M5.e,M5.f
+WIDE_SPACE_TOP_RULES := $(WIDE_SPACE_LANE_RULES),TM2.bR
+wide_space = $(PYTHON_EXE) scripts/wide_space.py --rule-table $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json \
+  --layer-names $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --threads $(THREADS)
+wide-space: $(CHECK_LANE)/final.gds $(CHECK_TOP)/final.gds $(TOP)/final.gds scripts/wide_space.py
+	rm -rf $(WIDE_SPACE) && mkdir -p $(WIDE_SPACE)
+	$(wide_space) --gds $(CHECK_LANE)/final.gds --cell hib_lane --rules $(WIDE_SPACE_LANE_RULES) >$(WIDE_SPACE)/hib_lane.txt; \
+	  status=$$?; cat $(WIDE_SPACE)/hib_lane.txt; test $$status -eq 0
+	$(wide_space) --gds $(CHECK_TOP)/final.gds --cell hib --rules $(WIDE_SPACE_TOP_RULES) >$(WIDE_SPACE)/hib.txt; \
+	  status=$$?; cat $(WIDE_SPACE)/hib.txt; test $$status -eq 0
+	$(wide_space) --gds $(TOP)/final.gds --cell hib --rules TM2.bR >$(WIDE_SPACE)/release_2_0_top.txt; \
+	  status=$$?; cat $(WIDE_SPACE)/release_2_0_top.txt; test $$status -eq 1
+	grep -q '^TM2.bR .*: 3 markers' $(WIDE_SPACE)/release_2_0_top.txt
+
+# The same check on small layouts drawn from tests/cases, each of which must
+# pass or fail as the case says (in CI)
+wide-space-cases: scripts/wide_space.py scripts/wide_space_cases.py tests/cases/wide_space_cases.txt
+	$(PYTHON_EXE) scripts/wide_space_cases.py --cases tests/cases/wide_space_cases.txt --work $(BUILD)/wide_space_cases \
+	  --check "$(wide_space)"
+
 .PHONY: offgrid
 offgrid: $(CHECK_LANE)/final.gds $(CHECK_TOP)/final.gds scripts/offgrid.py
 	$(PYTHON_EXE) scripts/offgrid.py $(CHECK_LANE)/final.gds $(KIT_SRAM_GDS)

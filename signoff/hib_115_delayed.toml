@@ -101,12 +101,13 @@ what = "unread_input"
 names = ["apb_penable", "apb_pprot", "apb_paddr[0]", "apb_paddr[1]"]
 reason = "the slave starts a transfer on apb_psel and answers only in the access phase, so apb_penable is not needed; apb_pprot and the byte offset of apb_paddr are ignored, as the interface specification says"
 
-# Release 2.0's routed top, which the metal-only change may only rewire
+# Release 2.0's routed top, which the metal-only change may only rewire, and
+# whose supply TopMetal2 it draws back off the kit's wide-line space rule
 [frozen]
 start = "$build/hib_115/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "ECO 2 rewires spare cells in Metal1 to Metal3 with Via1 and Via2 alone, so every cell, fill cell, pin and the outline stay as in release 2.0 and the wiring layers above Metal3 are held"
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2"]
+reason = "ECO 2 rewires spare cells in Metal1 to Metal3 with Via1 and Via2 alone, so every cell, fill cell, pin and the outline stay as in release 2.0 and the wiring layers above Metal3 are held but TopMetal2, whose supply rails and west VDD strap are drawn back where they broke the kit's wide-line space rule TM2.bR, with every via array and tap pin kept"
 
 # The ECO's own targets, derived in its run record: metal only, so no cell
 # added, removed, resized or moved, and at most the nets that the edits
