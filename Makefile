@@ -1112,6 +1112,14 @@ eco-picture: $(SATURATION)/final.odb scripts/eco_picture.py
 # The grade's routed top with the memory test enable's net marked, from the
 # register that make mbist-enable-final found, for the run record
 ENABLE_PICTURE ?= runs/mbist_enable_$(GRADE).png
+# The ECO top's supply TopMetal2 at the south-west corner, release 2.0's
+# outlined over it (runs/supply_wide_space_N.png)
+.PHONY: supply-picture
+supply-picture: $(DELAYED_TOP)/final.gds $(TOP)/final.gds scripts/supply_picture.py
+	test -n "$(GRADE)"
+	$(PYTHON_EXE) scripts/supply_picture.py --gds $(DELAYED_TOP)/final.gds --outline $(TOP)/final.gds --window 0,0,130,70 \
+	  --out runs/supply_wide_space$(grade).png
+
 .PHONY: enable-picture
 enable-picture: $(CHECK_TOP)/enable/final/slow_1p08V_125C/func/summary.txt scripts/enable_picture.py
 	register=$$(sed -n 's/^mode .* source \(\S*\) endpoints .*/\1/p' $<); test -n "$$register" && \

@@ -245,7 +245,11 @@ Release 2.1 is release 2.0 with ECO 2 made in metal alone at both grades:
 ``hib_lane_115_delayed`` and ``hib_115_delayed`` (``make GRADE=115
 delayed``), ``hib_lane_130_delayed`` and ``hib_130_delayed`` (``make
 GRADE=130 delayed``), each in ``build/NAME``. Every cell, fill cell, pin and
-the outline are release 2.0's, and so are the wiring layers above Metal3.
+the outline are release 2.0's, and so are the wiring layers above Metal3 but
+the top's supply TopMetal2: its VDD tap rails and first VDD strap are drawn
+back where they lay closer to a VSS line than the kit's rule TM2.bR allows,
+with every via array and tap pin kept (specification, section ECO 2,
+TopMetal2 of the supply).
 
 Software sees one new register. ``EVENT_FILTER`` at 0x124 (lane register
 index 9) is read-write and reset by ``rst_n``. Bit 0, ``DISCARD_DELAYED``,
@@ -264,11 +268,12 @@ bit 45 needs no change of software. 0x128 still answers ``apb_pslverr``.
      - Via1, Metal2, Via2, Metal3
      - Metal1 and every layer above Metal3; every base layer
    * - top, both grades (lanes inside)
-     - Via1, Metal2, Via2, Metal3
-     - the same
+     - Via1, Metal2, Via2, Metal3, TopMetal2
+     - Metal1, Via3 to TopVia2; every base layer
 
 Metal1 may change but did not: every new connection reaches its pins from
-Metal2. The ECO needs four new masks.
+Metal2. The ECO needs five new masks: Via1, Metal2, Via2 and Metal3 for the
+spares' wiring, and TopMetal2 for the top's supply lines.
 
 .. list-table:: What changed in the views
    :header-rows: 1
@@ -277,7 +282,8 @@ Metal2. The ECO needs four new masks.
      - Against release 2.0
    * - GDS, netlists, SPEF
      - rewired spares and nets on Metal1 to Metal3; no cell added, moved or
-       resized
+       resized; at the top, the VDD tap rails 17 um wide but beside their
+       via arrays and taps, and the first VDD strap 5 um wide but at its ends
    * - lane LEF
      - pins, outline and obstructions the same; ``evt_data[45]`` gains
        antenna figures, since it now reaches gates
@@ -374,7 +380,9 @@ The block takes supply only at six taps per rail, on TopMetal2 pins of 20 x
 2,302.0 um, VSS taps at x = 536.0, 1,456.8 and 2,377.6 um. On the north edge
 the VDD taps are at y = 2,288.8 um and the VSS taps at y = 2,266.8 um, and on
 the south edge at y = 13.2 um and 35.2 um. The chip's straps must land on
-these pins. The block's IR limit of 2% (24 mV) at 1.25 times the power-virus
+these pins. In release 2.1 the pins and their places are the same; each
+VDD rail is drawn back 1.0 um on its inner edge between its taps and via
+arrays, so that it keeps 5.0 um from its VSS rail. The block's IR limit of 2% (24 mV) at 1.25 times the power-virus
 power counts from the taps inward, and the drop of the chip's own grid up to
 the taps is outside it.
 

@@ -698,6 +698,12 @@ Two of those columns lie over the lane column and one over the banks.
   the sign-off's IR solver (run record vss-rail-join).
 - The rows west of the lanes lie under the first VDD strap, and a narrower
   VSS strap runs beside it there.
+- Up to release 2.0 the VDD and VSS rails of each edge lie 4.0 um apart and
+  the first VDD strap 2.0 um from the west VSS strap, closer than the kit's
+  rule TM2.bR allows (5.0 um beside a line wider than 5.0 um over a run of
+  more than 50 um). Release 2.1's tops draw the VDD rails and that strap
+  back to 5.0 um but beside their via arrays and tap pins (section ECO 2,
+  TopMetal2 of the supply).
 - Each lane draws its TopMetal1 straps, which are its supply pins, at the same
   pitch and offset as the top's TopMetal2 straps, which lie along them and join
   them by via arrays. The pitch is chosen so that every tap falls on a strap of
@@ -1315,3 +1321,39 @@ proves each edited cone against the patched function over every value of its
 inputs (the flags, the register's write and read, ``admit_event``, and the
 four credit bits with ``credit_ok``, where ``admit`` is replaced by the kept
 admission), and fails on a planted swap of the head flag's hold inputs.
+
+TopMetal2 of the supply
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's top breaks the kit's recommended rule TM2.bR, a space of 5.0 um
+beside a TopMetal2 line wider than 5.0 um where the two run side by side over
+more than 50 um, in three places at both grades: the VDD and VSS tap rails of
+the south and of the north edge, 18 um wide and 4.0 um apart over 2,699.8 um,
+and the first VDD strap (8 um) and the west strip's VSS strap (6 um), 2.0 um
+apart over 2,201.6 um. The kit's deck, and so sign-off's DRC, does not report
+them (verification notes, section Wide-line spacing).
+
+ECO 2's top mends them in ``flow/eco_supply.tcl``, the first stage on
+release 2.0's routed top, before the metal-only stage. Of each pair it draws
+one line back until the gap is 5.0 um, but beside the via arrays and tap
+pins of that line's own net, whose TopMetal2 stays as it was; a piece so kept
+runs at most 50 um beside the other line, which the rule allows. Of the two
+lines of a pair, one on which a kept piece would run further cannot be
+narrowed, and of two that can, the one that keeps less metal is. So:
+
+- each VDD rail loses 1.0 um on the edge that faces its VSS rail, but for 37
+  pieces beside its 36 via arrays and three taps (8.0 to 22.9 um each, 334.9
+  um in all), and is 17 um wide elsewhere;
+- the first VDD strap loses 3.0 um on its east edge, but for 4 um at each end
+  where its jogs' via arrays lie, and is 5.0 um wide elsewhere; its via array
+  to the TopMetal1 strap beneath lies in the 5.0 um that stays.
+
+No via, tap pin, cell or signal wire changes, so the top's abstract and pins
+are release 2.0's and the chip's straps land as before. The stage fails
+unless its DEF equals release 2.0's but for TopMetal2 stripes of the supply
+nets, unless no pair breaks the rule after it, or unless every via array's
+and tap pin's TopMetal2 still lies on its net's lines. TopMetal2 is the one
+mask that this adds to the ECO at the top, which the ECO's layer rule
+(Metal1 to Metal3 alone) did not foresee; it is listed in the top's
+``[frozen]`` table and in the mask comparison as changed, with this reason.
+

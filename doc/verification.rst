@@ -914,6 +914,43 @@ to 1.1 times the limit stand; and it runs only on the top's GDS, so a
 lane's GDS handed off alone, whose pins are open, is not judged by it
 (inside the top every lane net is whole).
 
+Wide-line spacing
+-----------------
+
+The kit's rules M1.e, M1.f, Mn.e, Mn.f and TM2.bR ask for a wider space
+beside a wide line where two lines run side by side. The kit's deck measures
+each as a separation between the layer and the layer's own wide part. A wide
+line lies in both, and its copy in the wide part stands between the two
+lines of a pair, so a pair of two wide lines is not reported: on release
+2.0's 130 MHz top the check below finds the three TM2.bR markers, and with
+``--shielded``, measured as the deck does, none; the kit's TopMetal2 table
+itself ran clean on release 1.1's top in both its flat and its deep mode.
+Sign-off's DRC runs that deck and so passes such pairs.
+
+``scripts/wide_space.py`` measures the same rules, with the kit's values and
+layers read at run time, with no shape hiding another (run record
+supply-wide-space). ``make GRADE=N wide-space`` runs it on the ECO levels
+(Metal1 to Metal5 in the lane, and TopMetal2 at the top) as one of their own
+checks, and on release 2.0's top of the grade, which must fail with the
+three TM2.bR markers of the tap rails and the west strip. ``make
+wide-space-cases`` (in CI) draws ten small layouts from
+``tests/cases/wide_space_cases.txt`` (the rails and the west strip as
+release 2.0 drew them and as ECO 2 draws them, a run of exactly 50 um, two
+lines of 5.0 um, a kept piece of 50.5 um, Metal2 and Metal3 pairs, a layer
+with no shape) and holds each to its verdict and marker counts; with one
+case's verdict turned round it fails.
+
+Results: no marker on any of the four ECO levels; release 2.0's tops of both
+grades and release 1.1's tops (``hib``, ``hib_saturation``) have the three
+TM2.bR markers and no other; every lane, release 1.1's included, has none.
+Release 2.0's and 1.1's tops are listed in the README's known issues.
+
+Weaknesses, found by reasoning: the check takes a wide line as the deck
+does (a line that survives shrinking by half the rule's width), so a line
+just at the width, or the wide part of an irregular polygon, is judged as
+the deck would; it does not run the rest of the deck, whose other rules
+sign-off's DRC covers.
+
 Delayed-coincidence filter (ECO 2, release 2.1)
 -----------------------------------------------
 

@@ -59,13 +59,13 @@ def rule_values(path, key):
         raise CannotRun(f"{path}: no rule value {missing}")
 
 
-def markers(region, excluded, space, width, run, dbu):
+def markers(region, excluded, space, width, run, dbu, shielded=False):
     """Unique marker boxes of one rule on one merged layer."""
     wide = (region - excluded) if excluded is not None else region
     half = round(width / 2 / dbu)
     wide = wide.sized(-half).sized(half)
     pairs = region.separation_check(wide, round(space / dbu), False, db.Metrics.Projection, None,
-                                    round(run / dbu) + 1, None, False)
+                                    round(run / dbu) + 1, None, shielded)
     found = {}
     for pair in pairs.each():
         box = pair.bbox()
@@ -82,6 +82,8 @@ def main():
     parser.add_argument("--layer-names", required=True, help="the kit's layer properties (.lyp)")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--show", type=int, default=20, help="markers printed per rule")
+    parser.add_argument("--shielded", action="store_true",
+                        help="measure as the kit's deck does, where shapes between two lines hide the pair (for comparison only)")
     args = parser.parse_args()
 
     try:
@@ -122,7 +124,7 @@ def main():
             excluded = None
             for other in WIDE_EXCLUDED.get(rule, []):
                 excluded = region(other) if excluded is None else excluded + region(other)
-            found = markers(regions[name], excluded, space, width, run, layout.dbu)
+            found = markers(regions[name], excluded, space, width, run, layout.dbu, args.shielded)
             failed += bool(found)
             print(f"{rule} ({name}: space {space:g} um beside a line wider than {width:g} um over a run of more than {run:g} um):"
                   f" {len(found)} markers ({time.time() - start:.0f} s)")
@@ -131,6 +133,9 @@ def main():
                       f" {(right - left) * layout.dbu:.2f} x {(top - bottom) * layout.dbu:.2f} um, space {distance * layout.dbu:.3f} um")
     except (CannotRun, OSError, ValueError) as problem:
         print(f"WIDE-SPACE ERROR {args.cell}: {problem}")
+        return 2
+    if args.shielded:
+        print(f"WIDE-SPACE {args.cell}: measured as the kit's deck does, which is no verdict")
         return 2
     if failed:
         print(f"WIDE-SPACE FAIL {args.cell}: {failed} of {len(rules)} rules have markers")

@@ -1,0 +1,168 @@
+Wide-line spacing of the top's supply TopMetal2
+================================================
+
+A run of the kit's rules with every pair of lines counted found three places
+on each ECO 2 top (``hib_115_delayed``, ``hib_130_delayed``) where two
+TopMetal2 lines break the kit's rule TM2.bR: a space of at least 5.0 um beside
+a line wider than 5.0 um, where the two run side by side over more than
+50 um. Sign-off's DRC had passed both tops. This record gives the places, why
+sign-off's DRC does not see them, the stage that mends them on the ECO tops,
+the own check that now measures the rule, and the runs that followed.
+
+The places
+----------
+
+The ECO's top held every wiring layer above Metal3 as release 2.0 drew it,
+and the three places are release 2.0's grid (``flow/hib/grid.tcl``), at both
+grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Marker (um)
+     - Lines
+     - Space, run
+   * - (1357.56, 24.20)
+     - south VDD tap rail (4.2 to 22.2) and VSS tap rail (26.2 to 44.2), both
+       18 um wide, x = 7.66 to 2,707.46
+     - 4.0 um over 2,699.8 um
+   * - (1357.56, 2277.82)
+     - north VSS rail (2,257.82 to 2,275.82) and VDD rail (2,279.82 to
+       2,297.82)
+     - 4.0 um over 2,699.8 um
+   * - (20.66, 1151.01)
+     - first VDD strap (x = 11.66 to 19.66, 8 um) and the west strip's VSS
+       strap (21.66 to 27.66, 6 um), y = 50.2 to 2,251.82
+     - 2.0 um over 2,201.6 um
+
+The grid script drew the rails 4 um apart and the west VSS strap 2 um from
+the VDD strap, which meets TM2.b (2.0 um) but not the wide-line rule.
+
+Why sign-off's DRC passed them
+------------------------------
+
+The kit's deck writes TM2.bR (and M1.e, M1.f, Mn.e, Mn.f) as a separation
+between the layer and its own wide part. A wide line lies in both, and its
+copy in the wide part lies between the two lines of a pair, so KLayout's
+separation check, which by default does not report a pair with a shape
+between, reports no pair of two wide lines. Measured on release 2.0's 130 MHz
+top (``build/hib_130/final.gds``) with ``scripts/wide_space.py``:
+
+::
+
+  TM2.bR ... : 3 markers
+    at (1357.56, 24.20) um, 2699.80 x 4.00 um, space 4.000 um
+    at (1357.56, 2277.82) um, 2699.80 x 4.00 um, space 4.000 um
+    at (20.66, 1151.01) um, 2.00 x 2201.62 um, space 2.000 um
+  WIDE-SPACE FAIL hib: 1 of 1 rules have markers
+
+and with ``--shielded``, as the deck measures it, 0 markers. The kit's deck
+itself (``run_drc.py --table topmetal2``, recommended rules on) ran clean on
+release 1.1's top ``build/hib/final.gds``, which has the same rails, in its
+flat mode (8 min) and its deep mode (42 s). Sign-off runs that deck, so its
+DRC cannot show these places; no pending row is written for them, since
+nothing fails there, and the own check below stands in.
+
+The ECO tops' stage
+-------------------
+
+``flow/eco_supply.tcl`` is now the ECO top's first stage: it reads release
+2.0's routed top, and the metal-only stage (``flow/eco_metal.tcl``) starts
+from its database. It reads the rule's values from the kit's rule table,
+finds every pair of the supply nets' TopMetal2 lines that breaks the rule,
+and draws one line of each pair back until the gap is the rule's space, but
+beside the via arrays and tap pins of its own net, whose TopMetal2 stays as
+it was. A kept piece runs at most 50 um beside the other line, which the
+rule allows. A line on which a kept piece would run further cannot be
+narrowed (the west VSS strap, whose via array to its TopMetal1 strap runs its
+whole length in the band); of two lines that can, the one that keeps less
+metal is. Its report (``build/hib_N_delayed/supply/supply_edit.rpt``), the
+same at both grades::
+
+  Pairs that break it before: 3
+  VDD line (7.660 2279.820 2707.460 2297.820), 4.000 um from VSS line (7.660 2257.820 2707.460 2275.820)
+    drawn back 1.000 um on its south edge to (7.660 2280.820 2707.460 2297.820), with 37 pieces of 334.860 um in all kept for its vias and pins:
+  VDD line (7.660 4.200 2707.460 22.200), 4.000 um from VSS line (7.660 26.200 2707.460 44.200)
+    drawn back 1.000 um on its north edge to (7.660 4.200 2707.460 21.200), with 37 pieces of 334.860 um in all kept for its vias and pins:
+  VDD line (11.660 50.200 19.660 2251.820), 2.000 um from VSS line (21.660 50.200 27.660 2251.820)
+    drawn back 3.000 um on its east edge to (11.660 50.200 16.660 2251.820), with 2 pieces of 8.000 um in all kept for its vias and pins:
+  Pairs mended: 3; pairs that break the rule after: 0; every via array's and tap pin's TopMetal2 lies on its net's lines
+  DEF against the base: the same but for TopMetal2 stripes of the supply nets (78 before, 154 after)
+
+The 37 pieces of each rail are its 36 via arrays (8.0 um each) and its three
+taps, two of which overlap a via array (22.86 and 20.0 um). The first VDD
+strap keeps its via array to the TopMetal1 strap beneath (x = 11.66 to 15.66)
+inside its 5.0 um, and 4 um of full width at each end for its jogs' arrays.
+11,310.7 um2 of TopMetal2 go, by the mask comparison below.
+
+The stage fails unless no pair is left, every via array's and pin's
+TopMetal2 is covered, the via arrays and pins are as before, and its DEF
+equals release 2.0's but for TopMetal2 stripes of the supply nets; it fails
+too on a base with signal wire on TopMetal2. The metal-only stage that
+follows routed exactly as before: at both grades the ECO top's final DEF
+equals, outside the special nets, the one that the metal stage gives on
+release 2.0's top as before (which matched the checksum recorded before this
+change), and only 82 lines of the special nets differ (3 stripes out, 79
+in). Both tops rebuild to the
+same DEF with 3 and 7 threads; their checksums are recorded again in
+``runs/release_2_1_final_def.sha256`` (3c0824b). The lanes do not change.
+
+.. image:: supply_wide_space_130.png
+
+The 130 MHz ECO top's south-west corner (``make GRADE=130 supply-picture``):
+TopMetal2 filled in blue, TopMetal1 in tan, TopVia2 cuts in black, and
+release 2.0's TopMetal2 outlined in red. The VDD rail (lower) stands back
+from the VSS rail but at the via arrays of the VDD straps; the first VDD
+strap (top left) stands back from the narrower west VSS strap beside it but
+at its end.
+
+The layer rule of the ECO held TopMetal2. It is now changed at the top
+alone, with its reason, in the tops' ``[frozen]`` tables and in ``make
+mask-compare``, which at the top now takes TopMetal2 as changeable::
+
+  TopMetal2.drawing 134/0: 11310.740 um2 changed within (7.66,21.2;2707.46,2280.82), 786 shapes before, 862 after (changeable)
+  masks changed, held: none
+  masks changed, base: none
+  MASK-COMPARE PASS hib: masks changed Via1 Metal2 Via2 Metal3 TopMetal2
+
+(the 130 MHz grade; the 115 MHz grade's is the same). The lanes' masks are
+unchanged: Via1, Metal2, Via2, Metal3.
+
+The own check
+-------------
+
+``scripts/wide_space.py`` measures M1.e, M1.f, Mn.e, Mn.f (Metal2 to Metal5)
+and TM2.bR as the deck defines them, with the kit's values (rule table) and
+layers (layer properties) read at run time, but with no shape hiding a pair
+(verification notes, section Wide-line spacing). It exits 2 on a missing
+file, cell, layer or rule value and on a rule whose layer has no shape.
+
+- ``make GRADE=N wide-space`` (in ``delayed-own-checks``): the ECO lane with
+  the ten metal rules, the ECO top with those and TM2.bR, and release 2.0's
+  top of the grade, which must fail with the three TM2.bR markers.
+- ``make wide-space-cases`` (in CI): ten small layouts from
+  ``tests/cases/wide_space_cases.txt``, each held to its verdict and marker
+  counts; with the first case's verdict turned to pass it ends
+  ``WIDE-SPACE-CASES FAIL: 9 of 10 cases as expected``, and with the kit's
+  layer table missing every case is wrong.
+
+Results (development build, this machine, 3c0824b):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Verdict
+   * - ``hib_lane_130_delayed``, ``hib_lane_115_delayed``
+     - PASS, 10 rules, no marker
+   * - ``hib_130_delayed``, ``hib_115_delayed``
+     - PASS, 11 rules, no marker
+   * - ``hib_130``, ``hib_115`` (release 2.0)
+     - FAIL: TM2.bR 3 markers, the places above; no other rule
+   * - ``hib``, ``hib_saturation`` (release 1.1)
+     - FAIL: TM2.bR 3 markers, the same places; no other rule
+   * - ``hib_lane``, ``hib_lane_130``, ``hib_lane_115``
+     - PASS, 10 rules, no marker
+
+Release 2.0's and 1.1's tops are released masks and stay as they are; their
+markers are listed in the README's known issues.
