@@ -409,6 +409,7 @@ $(DELAYED_LANE)/equiv/passed: $(DELAYED_LANE)/final.odb $(DELAYED_SRC)/design.js
 # equivalence with the patched RTL
 DELAYED_CHECKS = CHECK_LANE=$(DELAYED_LANE) CHECK_LANE_NAME=$(LANE_NAME)_delayed CHECK_TOP=$(DELAYED_TOP) \
   RELEASE_TOP_NAME=$(TOP_NAME)_delayed CHECK_SCAN_REPORT=$(TOP)/4_global.log CHECKS=$(BUILD)/checks$(grade)_delayed \
+  TOP_REFERENCE_DEF=$(BUILD)/hib_saturation_supply/final.def \
   IR_MAPS=runs/grade_$(GRADE)_delayed BENCH_SOURCES=$(DELAYED_SRC)
 .PHONY: delayed-own-checks
 delayed-own-checks:
@@ -1063,10 +1064,19 @@ function:
 	signoff run signoff/$(TOP_NAME).toml --only lock,design,bench --out $(BUILD)/signoff/$(TOP_NAME).function
 
 # A grade is held to release 1.1's routed levels as well: die, core, pins
-# and their order, macros, supply grid and taps must be theirs
+# and their order, macros, supply grid and taps must be theirs. ECO 2's top
+# is held to release 1.1's top after the same supply stage as its own
+# (TOP_REFERENCE_DEF), whose grid differs from release 1.1's in TopMetal2
+# stripes of the supply nets alone.
 CELL_LEFS := --lef $(PLATFORM)/lef/sg13g2_stdcell.lef
 LANE_REFERENCE := $(if $(GRADE),--reference $(BASE_LANE)/final.def)
-TOP_REFERENCE := $(if $(GRADE),--reference $(SATURATION)/final.def --reference-signoff signoff/hib_saturation.toml)
+TOP_REFERENCE_DEF ?= $(SATURATION)/final.def
+TOP_REFERENCE = $(if $(GRADE),--reference $(TOP_REFERENCE_DEF) --reference-signoff signoff/hib_saturation.toml)
+SATURATION_SUPPLY := $(BUILD)/hib_saturation_supply
+$(SATURATION_SUPPLY)/final.odb: $(SATURATION)/final.odb flow/eco_supply.tcl
+	mkdir -p $(@D)
+	@$(unchanged) || { echo "$@"; ECO_BASE=$(SATURATION) ECO_OUT=$(@D) $(call layout,flow/eco_supply.tcl,$(@D)/supply.log) && $(record_inputs); }
+$(SATURATION_SUPPLY)/final.def: $(SATURATION_SUPPLY)/final.odb
 check-floorplan: $(LANE)/5_place.odb $(TOP)/5_place.odb
 	$(PYTHON) scripts/check_floorplan.py hib_lane --outline $(LANE)/2_outline.def --placed $(LANE)/5_place.def \
 	  $(CELL_LEFS) --lef $(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef --settings flow/hib_lane/setup.tcl $(LANE_REFERENCE)
@@ -1077,7 +1087,7 @@ check-floorplan: $(LANE)/5_place.odb $(TOP)/5_place.odb
 # The same targets on the release's routed top, which an ECO must keep,
 # and for a grade on its routed lane too
 .PHONY: check-floorplan-top
-check-floorplan-top: $(CHECK_TOP)/final.odb
+check-floorplan-top: $(CHECK_TOP)/final.odb $(if $(GRADE),$(TOP_REFERENCE_DEF))
 	$(PYTHON) scripts/check_floorplan.py hib --outline $(TOP)/2_outline.def --placed $(CHECK_TOP)/final.def \
 	  $(CELL_LEFS) --lef $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef --lef $(LANE)/views/hib_lane.lef --settings flow/hib/setup.tcl \
 	  --signoff signoff/$(RELEASE_TOP_NAME).toml $(TOP_REFERENCE)

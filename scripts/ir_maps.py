@@ -449,12 +449,16 @@ def node_drops(folder, net, def_file, tech_lef, pin_rects):
         if layer0 == layer1:
             if layer0 not in ohms:
                 raise Unreadable(f"{net}: no resistance for {layer0}")
+            # A wire's width across the resistor, but never more than the
+            # wire's own width: the solver's chain along a wide rail also
+            # runs across it, through the nodes of its via arrays, and such a
+            # link is not as wide as the rail is long
             middle = ((x0 + x1) / 2, (y0 + y1) / 2)
             across = 1 if abs(x1 - x0) >= abs(y1 - y0) else 0
             width = 0.0
             for box in wires[layer0].at(*middle) if layer0 in wires else []:
                 if contains(box, *middle):
-                    width = max(width, box[2 + across] - box[across])
+                    width = max(width, min(box[2 + across] - box[across], box[2] - box[0], box[3] - box[1]))
             width = width or least.get(layer0)
             if not width:
                 raise Unreadable(f"{net}: no width for {layer0}")
