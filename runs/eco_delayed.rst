@@ -250,6 +250,9 @@ A box planted on Activ and one on Metal4 fail it, one on Metal2 passes. At
 115 MHz both levels give the same four masks (``MASK-COMPARE PASS hib_lane``
 and ``hib``: Via1 Metal2 Via2 Metal3).
 
+These runs predate the tops' supply stage, which since changes TopMetal2 at
+the top as well (run record supply-wide-space).
+
 The spare check after the ECO at 115 MHz passes too: 12 spares used in the
 lane's tables' band and 14 east of it.
 

@@ -128,6 +128,61 @@ mask-compare``, which at the top now takes TopMetal2 as changeable::
 (the 130 MHz grade; the 115 MHz grade's is the same). The lanes' masks are
 unchanged: Via1, Metal2, Via2, Metal3.
 
+Sign-off of the ECO levels
+--------------------------
+
+Whole sign-off of the four ECO levels, one at a time, on the development
+build of 3c0824b (lanes unchanged, tops with the supply stage), the tops with
+``--record``, from 16:30 to 17:42 UTC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup / hold (ns)
+     - Power (mW)
+     - Static IR drop, VDD / VSS (sign-off's solver)
+   * - ``hib_lane_130_delayed``
+     - SIGNOFF OPEN, 30 passed; open: equiv (the tool row)
+     - +0.206 / +0.083
+     - 31.65
+     - 0.633 / 0.604 mV
+   * - ``hib_130_delayed``
+     - SIGNOFF OPEN, 31 passed; open: levels (the lane's verdict)
+     - +0.265 / +0.068
+     - 158.23
+     - 4.75 / 4.30 mV at ``u_lane2``
+   * - ``hib_lane_115_delayed``
+     - SIGNOFF OPEN, 30 passed; open: equiv (the tool row)
+     - +1.027 / +0.085
+     - 27.89
+     - 0.807 / 0.565 mV
+   * - ``hib_115_delayed``
+     - SIGNOFF OPEN, 31 passed; open: levels (the lane's verdict)
+     - +1.146 / +0.076
+     - 140.54
+     - 4.19 / 3.79 mV at ``u_lane2``
+
+Setup, hold, power and every other recorded figure are those of the runs
+before the supply stage, so ``--record`` left ``runs/signoff.csv`` as it was.
+At both tops DRC (the kit's main and extra rules), LVS, grid, frozen (11 of 11
+items: base layers, pins, pin order, outline, Via3 to TopVia2) and goals pass;
+``nets_rerouted`` is 3 against release 2.0's top (at most 4), one more than
+before: the supply net VDD. The twelve planted faults are caught at both
+tops.
+
+The VDD rails' narrowing raises the static drop that the solver finds on
+VDD. Release 2.0's combined-drop figures (README: 6.31 and 5.88 mV at 1.25
+times the power for the worst lane instance, of which the lane's own 0.63 and
+0.81 mV) put the top's part at ``u_lane2`` at 4.42 mV at 130 MHz and 3.89 mV
+at 115 MHz; the ECO tops give 4.75 and 4.19 mV. The limits are 12 mV (1%)
+for the top and 24 mV for both levels at 1.25 times. The tap current runs
+east-west along the rails, which are now 17 um wide over most of their
+length (about 6% more resistance), and the source boxes that sign-off makes
+at the taps are 17 um squares, not 18 um. VSS, whose rails did not change,
+gives 4.30 and 3.79 mV.
+
 The own check
 -------------
 
@@ -166,3 +221,37 @@ Results (development build, this machine, 3c0824b):
 
 Release 2.0's and 1.1's tops are released masks and stay as they are; their
 markers are listed in the README's known issues.
+
+Own checks of the ECO levels
+----------------------------
+
+``make GRADE=N delayed-own-checks`` on the layouts and sign-off runs above.
+Two checks failed at first on the 130 MHz grade, both on the new TopMetal2:
+
+- The floorplan check of the top holds a grade's top to release 1.1's top
+  (die, core, pins, macros, grid and taps) and reported the VDD grid as
+  different: 3 stripes missing and 79 extra, the supply stage's edit. The ECO
+  levels' check now takes as its reference release 1.1's top after the same
+  supply stage (``build/hib_saturation_supply``, made by
+  ``flow/eco_supply.tcl`` from ``build/hib_saturation``, whose report is the
+  same three pairs), so every target stays as strict and the grid must equal
+  release 1.1's grid with the same three edits: ``targets: 38 checked, 0
+  missed or unreadable``. Release 2.0's levels keep release 1.1's top as their
+  reference.
+- The IR maps rebuild each grid node's drop from the solver's currents and
+  rebuilt resistances, and check it against the solver's own drops at the
+  pins. On the 130 MHz ECO top VDD came out 0.26 to 0.61 mV (98% of pins) below
+  the solver, over 10% of the 4.75 mV worst, so the check failed. The cause
+  is in the rebuild: a link of the solver's chain along a rail that runs
+  across the rail, which the new rail's chain does at every via array (from
+  the rail's centre to the array's bottom row of nodes and back), was given
+  the rail's length as its width and so almost no resistance. A link's width
+  is now never more than its wire's own width (``scripts/ir_maps.py``). On
+  the ECO top the rebuild then lies within -0.318 to -0.139 mV (VDD) and
+  -0.101 to +0.287 mV (VSS) of the solver, and the check passes. On release
+  2.0's 130 MHz top, with a power and IR run of sign-off that counts the
+  top's own cells alone (``--only power,ir``), the rebuild lies within
+  -0.097 to +0.018 mV (VDD) and -0.103 to -0.000 mV (VSS) with the new rule
+  and within -0.104 to -0.004 and -0.115 to -0.004 mV with the old; release
+  2.0's whole sign-off runs were not repeated for it, so its pictures in
+  ``runs/grade_N`` stay those of the old rule.
