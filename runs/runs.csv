@@ -64,3 +64,7 @@ mbist-enable-planted,hib_lane and hib,release 2.0's case analysis on the enable 
 mbist-enable-clean,all four grade levels,make signoff-release-2.0 from a clean checkout: SIGNOFF PASS for hib_lane_115 hib_115 hib_lane_130 and hib_130 (record and lock pass); every final DEF matches its checksum; own checks of both grades (mbist-enable-final among them) and both hand-off checks pass; worst setup and hold over the four levels,0.227,0.00,0.068,not read,0,,,e0f046d
 mbist-enable-others,ECO 2 levels and release 1.1's levels,whole sign-offs with --record on eb078b7's constraints: ECO lanes SIGNOFF OPEN on the equiv tool row (retried: 20 registers undecided) and ECO tops on levels; hib_lane hib hib_saturation SIGNOFF PASS; setup and hold as before,0.206,0.00,0.066,0,0,,,eb078b7 on recorded layouts
 mbist-enable-release,all four grade levels,signoff run --release on the constraints that time the memory test enable: SIGNOFF PASS for hib_lane_115 hib_115 hib_lane_130 and hib_130,0.227,0.00,0.068,0,0,,,da5813d on 5e179e9 layouts
+supply-wide-space,hib_130_delayed,supply stage on release 2.0's top (3 TM2.bR pairs mended: VDD rails and first VDD strap drawn back) then the metal stage as before; whole sign-off with --record: SIGNOFF OPEN on levels; frozen and goals pass; static IR VDD 4.75 mV VSS 4.30 mV,0.265,0.00,0.068,0,0,,,3c0824b
+supply-wide-space,hib_115_delayed,the same at 115 MHz; whole sign-off with --record: SIGNOFF OPEN on levels; frozen and goals pass; static IR VDD 4.19 mV VSS 3.79 mV,1.146,0.00,0.076,0,0,,,3c0824b
+supply-wide-space-lanes,hib_lane_130_delayed and hib_lane_115_delayed,whole sign-off of the unchanged ECO lanes for the tops' levels and DRC: SIGNOFF OPEN on the equiv tool row (20 registers undecided); worst of both,0.206,0.00,0.083,0,0,,,3c0824b
+wide-space-check,every top and lane of releases 1.1 2.0 and 2.1,scripts/wide_space.py (M1.e M1.f Mn.e Mn.f TM2.bR with every pair counted): no marker on the four ECO levels and on every lane; 3 TM2.bR markers on hib hib_saturation hib_115 and hib_130 (known issue); make wide-space-cases 10 of 10 as expected,,,,,3,,,3c0824b
