@@ -255,3 +255,13 @@ Two checks failed at first on the 130 MHz grade, both on the new TopMetal2:
   and within -0.104 to -0.004 and -0.115 to -0.004 mV with the old; release
   2.0's whole sign-off runs were not repeated for it, so its pictures in
   ``runs/grade_N`` stay those of the old rule.
+
+The other own checks passed on both grades (scan shift, reset-X, flat
+timing, combined IR, current density, tap currents, SRAM clocks, off-grid,
+the stricter antenna reading: no item, wide-line spacing, spare check after
+the ECO, masks, the equivalence checker on the ECO lanes, and at 130 MHz the
+stimulus digests). ``make GRADE=N delayed-handoff`` wrote the ECO levels'
+hand-off views again from these runs and ended ``HANDOFF-CHECK PASS: 0
+faults`` at both grades; the top's abstract is release 2.0's (``abstract as
+release 2.0's but for 0 antenna lines added and 0 removed``), since its
+obstructions cover every layer and its pins did not move.
