@@ -252,7 +252,9 @@ Two checks failed at first on the 130 MHz grade, both on the new TopMetal2:
   2.0's 130 MHz top, with a power and IR run of sign-off that counts the
   top's own cells alone (``--only power,ir``), the rebuild lies within
   -0.097 to +0.018 mV (VDD) and -0.103 to -0.000 mV (VSS) with the new rule
-  and within -0.104 to -0.004 and -0.115 to -0.004 mV with the old; release
+  and within -0.104 to -0.004 and -0.115 to -0.004 mV with the old; on
+  release 2.0's 115 MHz top, run the same way, within -0.088 to +0.017 and
+  -0.091 to +0.001 mV with the new rule; release
   2.0's whole sign-off runs were not repeated for it, so its pictures in
   ``runs/grade_N`` stay those of the old rule.
 
