@@ -267,3 +267,26 @@ hand-off views again from these runs and ended ``HANDOFF-CHECK PASS: 0
 faults`` at both grades; the top's abstract is release 2.0's (``abstract as
 release 2.0's but for 0 antenna lines added and 0 removed``), since its
 obstructions cover every layer and its pins did not move.
+
+Clean-checkout run
+------------------
+
+``make THREADS=8 signoff`` on a clean clone of eec86b4 (the layouts, flow
+and checks of b12ee74; later commits change documents and run records
+only), from 17:53 UTC on this machine:
+
+- Release 1.1's, release 2.0's and ECO 2's final DEFs, the new ECO tops'
+  included, all matched their checksums.
+- Sign-off: ``hib_lane_115_delayed`` and ``hib_lane_130_delayed`` SIGNOFF
+  OPEN, 30 passed, open: equiv (the tool row); ``hib_115_delayed`` and
+  ``hib_130_delayed`` SIGNOFF OPEN, 32 passed (record included), open:
+  levels; static VDD drop 4.19 and 4.75 mV as above.
+- ``delayed-own-checks`` of both grades passed, with ``WIDE-SPACE PASS`` on
+  both levels and the expected failure on release 2.0's top, ``MASK-COMPARE
+  PASS hib: masks changed Via1 Metal2 Via2 Metal3 TopMetal2``, no item in
+  the stricter antenna reading, and the combined drop 6.24 and 6.73 mV;
+  ``delayed-handoff`` ended ``HANDOFF-CHECK PASS: 0 faults`` at both grades.
+- ``make delayed-mutants delayed-coverage``: ``ECO-MUTANTS PASS: caught 65
+  of 65`` at 7.692 and 8.695 ns, the planted no-op mutant surviving as it
+  must, and every added line reached, the planted unreachable line failing.
+- Status 0 at 21:39 UTC (3 h 46 min, with other runs on the machine).
